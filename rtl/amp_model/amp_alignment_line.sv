@@ -58,9 +58,11 @@ module amp_alignment_line (
   end
 
   // capture the read data at the macro pins
+  // Open the gate during reset too, so that a simulator that sees no falling edge
+  // of the reset still loads the reset values.
   clock_gate u_capture_gate (
     .clk(clk),
-    .enable(capture),
+    .enable(~reset_n | capture),
     .test_enable(scan_en),
     .gated_clk(capture_clk)
   );

@@ -100,9 +100,11 @@ module amp_lms_updater
 
   // Hold the error and the last two basis terms for the sweep, because the next capture replaces
   // the buffer before the sweep reaches them.
+  // Open the gate during reset too, so that a simulator that sees no falling edge
+  // of the reset still loads the reset values.
   clock_gate u_sweep_gate (
     .clk(clk),
-    .enable(sweep_start),
+    .enable(~reset_n | sweep_start),
     .test_enable(scan_en),
     .gated_clk(sweep_clk)
   );

@@ -85,9 +85,11 @@ module amp_mac_array
 
     assign load = coefficient_write && (coefficient_index == INDEX_WIDTH'(k));
 
+    // Open the gate during reset too, so that a simulator that sees no falling edge
+    // of the reset still loads the reset values.
     clock_gate u_gate (
       .clk(clk),
-      .enable(load),
+      .enable(~reset_n | load),
       .test_enable(scan_en),
       .gated_clk(gated_clk)
     );

@@ -20,9 +20,11 @@ module amp_output_stage (
   logic out_clk;
 
   // keep the slot B estimate for the updater
+  // Open the gate during reset too, so that a simulator that sees no falling edge
+  // of the reset still loads the reset values.
   clock_gate u_hat_gate (
     .clk(clk),
-    .enable(estimate_slot_b),
+    .enable(~reset_n | estimate_slot_b),
     .test_enable(scan_en),
     .gated_clk(hat_clk)
   );
@@ -55,7 +57,7 @@ module amp_output_stage (
   // hold the output data while valid is low
   clock_gate u_out_gate (
     .clk(clk),
-    .enable(valid_delay_2),
+    .enable(~reset_n | valid_delay_2),
     .test_enable(scan_en),
     .gated_clk(out_clk)
   );

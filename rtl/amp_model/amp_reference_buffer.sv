@@ -72,9 +72,11 @@ module amp_reference_buffer
   assign error_q = {reference[11], reference[11:0]} - {estimate_hat[11], estimate_hat[11:0]};
 
   // store the captured set
+  // Open the gate during reset too, so that a simulator that sees no falling edge
+  // of the reset still loads the reset values.
   clock_gate u_capture_gate (
     .clk(clk),
-    .enable(capture),
+    .enable(~reset_n | capture),
     .test_enable(scan_en),
     .gated_clk(capture_clk)
   );

@@ -75,9 +75,11 @@ module amp_register_block
   end
 
   // write the alignment delay
+  // Open the gate during reset too, so that a simulator that sees no falling edge
+  // of the reset still loads the reset values.
   clock_gate u_align_gate (
     .clk(clk),
-    .enable(configuration_write && bus_address[1:0] == 2'd2),
+    .enable(~reset_n | (configuration_write && bus_address[1:0] == 2'd2)),
     .test_enable(scan_en),
     .gated_clk(align_clk)
   );
@@ -93,7 +95,7 @@ module amp_register_block
   // write the drive gain
   clock_gate u_gain_gate (
     .clk(clk),
-    .enable(configuration_write && bus_address[1:0] == 2'd3),
+    .enable(~reset_n | (configuration_write && bus_address[1:0] == 2'd3)),
     .test_enable(scan_en),
     .gated_clk(gain_clk)
   );

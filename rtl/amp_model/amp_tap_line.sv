@@ -22,9 +22,11 @@ module amp_tap_line
   logic aligned_clk;
 
   // shift the forward taps on slot A
+  // Open the gate during reset too, so that a simulator that sees no falling edge
+  // of the reset still loads the reset values.
   clock_gate u_forward_gate (
     .clk(clk),
-    .enable(basis_slot_a),
+    .enable(~reset_n | basis_slot_a),
     .test_enable(scan_en),
     .gated_clk(forward_clk)
   );
@@ -41,7 +43,7 @@ module amp_tap_line
   // to three newer aligned samples shift in before the estimate of a sample is taken as reference.
   clock_gate u_aligned_gate (
     .clk(clk),
-    .enable(basis_slot_b),
+    .enable(~reset_n | basis_slot_b),
     .test_enable(scan_en),
     .gated_clk(aligned_clk)
   );
