@@ -1,0 +1,41 @@
+# Mimetite-IMD top level
+
+export DESIGN_NAME = mimetite
+export SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+export VERILOG_FILES = $(RTL_FILES)
+
+# The hardened partition, by its placed abstract
+export PARTITION = amp_model
+export ADDITIONAL_LEFS += $(ABSTRACT_DIR)/$(PARTITION).lef
+export ADDITIONAL_SLOW_LIBS = $(ABSTRACT_DIR)/$(PARTITION)_slow.lib
+export ADDITIONAL_FAST_LIBS = $(ABSTRACT_DIR)/$(PARTITION)_fast.lib
+
+# Outline
+# A 945 um column of SRAMs in the west, the 2 by 2 partitions with their 80 um channels, and 50 um
+# strips on the north, south and east edges.
+export DIE_AREA = 0 0 3038.4 2032.38
+export CORE_AREA = 10.08 11.34 3028.32 2018.52
+
+# Floorplan hooks
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)mimetite/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)mimetite/rows.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)mimetite/pins.tcl
+export PDN_TCL = $(FLOW_DIR)mimetite/pdn.tcl
+
+# Channels between partitions, and the strips that hold the port registers
+export PARTITION_CHANNEL = 80
+export TOP_STRIP = 50
+
+# SRAM column, and a halo on every side
+# The pin side gets no more than the halo, since two facing macros share one channel of logic.
+export SRAM_COLUMN_INSET = 40
+export SRAM_HALO = 20
+export SRAM_PIN_KEEP_OUT = 20
+
+# Top signals stay on Metal2 to Metal5, in the channels and the top's own area
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.60
