@@ -92,6 +92,12 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives every clear pin directly and releases it with the clocks stopped"
 
 # scan, stitched after placement
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain passes a lockup latch where it enters or leaves a partition or changes clock, so that a shift is not lost to clock skew between the levels"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
