@@ -54,10 +54,12 @@
       "+test=reset_traffic",
       "+test=delay_fill",
       "+test=fading_reload",
-      "+test=reset_minimum",
+      "+test=reset_minimum +seed=1",
+      "+test=reset_minimum +seed=2",
       "+test=reset_sweep_clk",
       "+test=reset_sweep_ring",
-      "+test=random +seed=1"
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ],
     "timescale": "1ns/1ps"
   },

@@ -132,9 +132,9 @@ project's own.
      - medium
      - The held request and the returned data and status have no reset and load only when a command
        starts or an access ends. The ring side sees the ``clk`` reset through its own synchronizer and
-       ends a pending command refused. Each reset lasts at least 160 ns, which covers the handshake
+       ends a pending command refused. Each reset lasts at least 240 ns, which covers the handshake
        (interface, section Resets).
-     - ``mimetite_tb +test=reset_crossing``: each reset alone and both together at 160 ns, from a
+     - ``mimetite_tb +test=reset_crossing``: each reset alone and both together at 240 ns, from a
        random start state, in each cycle of a transfer between the clocks.
    * - R11
      - A ring write lost between the updater's read and write. If the updater read a coefficient in

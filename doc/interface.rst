@@ -674,8 +674,10 @@ nine edges after the top's R, but that partition's sweeps then start one edge ap
 Minimum length
 --------------
 
-Hold ``rst_n`` and ``ring_rst_n`` each low for at least 160 ns (four ``ring_clk`` periods), alone or
-together. The slower clock sets this length, and it also covers more than 21 ``clk`` periods.
+Hold ``rst_n`` and ``ring_rst_n`` each low for at least 240 ns (six ``ring_clk`` periods), alone or
+together. The slower clock sets this length, and it also covers more than 31 ``clk`` periods. Four
+``ring_clk`` periods would just cover the request in flight (below), with about 7 ns to spare in the
+worst synchronizer settling, so two more periods are added as margin.
 
 .. list-table::
    :header-rows: 1
@@ -696,7 +698,7 @@ together. The slower clock sets this length, and it also covers more than 21 ``c
    * - a request in flight when ``rst_n`` falls
      - the ring side drops the request at the next edge, before the ``clk`` side leaves reset, so the
        ``clk`` side never executes a command that the ring has reported refused
-     - 4 ``ring_clk`` periods, 160 ns
+     - 4 ``ring_clk`` periods, 160 ns, plus 80 ns of margin
    * - an access in flight when ``ring_rst_n`` falls
      - the ``clk`` side takes the request through its synchronizer, finishes the access, raises its
        acknowledge and drops it once it sees the request low, so the ring side's acknowledge
@@ -704,7 +706,7 @@ together. The slower clock sets this length, and it also covers more than 21 ``c
      - up to about 14 ``clk`` periods, 105 ns
    * - both resets together
      - all of the above at once, and neither side holds a request, so either release order is free
-     - 160 ns
+     - 240 ns
 
 
 Where requests meet

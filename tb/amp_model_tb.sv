@@ -61,7 +61,7 @@ module amp_model_tb;
   localparam int MAX_CANDIDATES = 600;
   localparam int HISTORY_LENGTH = 1024;
   localparam real RING_HALF_NS = 20.0;
-  localparam real RESET_LENGTH_NS = 160.0;
+  localparam real RESET_LENGTH_NS = 240.0;
 
   // pins
   logic clk;
