@@ -6,16 +6,18 @@ The plan was reviewed against the requirements alone, before any design work, in
 passes: ordinary operation, limits, errors and mode changes, and the budgets. Each pass worked
 concrete cases through the plan by reading and recomputing, and ran no tool. It showed five faults,
 R1 to R5. A second review worked cases through the LMS, ring and reset rules of the specification and
-showed six more, R6 to R11. Each fix below is now part of the specification, and the last column names
-the test or run that must show it.
+showed six more, R6 to R11. Each fix below is part of the specification, and the last column names
+the runs that cover it.
 
 Tests are named by their run: ``mimetite_tb +test=NAME`` is a run of the top testbench,
 ``amp_model_tb +test=NAME`` a run of the partition testbench, and ``tests/NAME`` a test of the
-project's own.
+project's own. Every run of both testbenches compares the data outputs with the reference model after
+every ``clk`` edge, and the top testbench also compares ``ring_out`` with its own ring model after
+every ``ring_clk`` edge, so each run below also checks the traffic it drives.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 36 8 30 22
+   :widths: 4 34 8 28 26
 
    * -
      - Failing case
@@ -32,9 +34,12 @@ project's own.
        coefficient a cycle without pause. A sweep takes only the reference of its first cycle or the
        cycle before, discards older ones, and applies a zero step when it finds none (interface,
        section LMS).
-     - ``tests/lms_latency``: depth 2 with references on both parities, depth 3 with a steady stream,
-       and a stream with gaps. Every sweep ends within ``3 * MEMORY_DEPTH + 5`` cycles and every
-       coefficient is refreshed every ``3 * MEMORY_DEPTH`` cycles.
+     - ``tests/lms_latency`` at depth 2 and at depth 3: steady references on both parities,
+       references one edge before each sweep, and gaps in both streams, with the coefficients
+       compared with the model at every edge. A coefficient may change only in its own slot of a
+       sweep, every sweep with a trainable reference must end within ``3 * MEMORY_DEPTH + 5`` edges
+       of it, and in steady traffic every sweep must find a reference. The worst case measured is
+       11 edges at depth 2 and 14 at depth 3.
    * - R2
      - Ring results in their own packet. The address is complete at the third byte, and the request,
        two ``clk`` synchronizer stages, the access and two ``ring_clk`` stages put the result at the
@@ -44,9 +49,12 @@ project's own.
      - Split transactions. A write or read leaves with status pending, the node keeps the result, and
        a later fetch returns it. A command while a result is pending is answered busy (interface,
        section Configuration ring).
-     - ``mimetite_tb +test=ring_access``: writes and reads back a register, a fading gain and a
-       coefficient of every node, and checks pending, applied, refused and busy, including a command
-       sent while one is pending.
+     - ``mimetite_tb +test=ring_status``: on every node, none before any command, the reset values
+       and register widths, a register and a fading gain or coefficient written and read back,
+       unmapped addresses refused, busy for a write and a read sent while a write is held pending by
+       a stopped ``clk``, commands refused during ``rst_n``, and a pending write ended refused by
+       ``rst_n``. ``amp_model_tb +test=status``: the same statuses at the partition pins, and busy
+       and refused commands leave the stored result alone.
    * - R3
      - Unwritten SRAM words reach the data path. With ``d = 127`` just after reset, the first 127 reads
        of a carrier fetch words never written (unknown in simulation, power-up data in silicon).
@@ -57,9 +65,12 @@ project's own.
      - Fill counts per carrier (saturating at 128) and per alignment SRAM (256), cleared by ``rst_n``.
        A word not written since reset reads as zero (interface, sections Delay and Partition
        pipeline).
-     - ``mimetite_tb +test=max_delay``: ``d = 127`` and ``align_delay = 255`` from reset, bit for bit
-       against the reference model. ``tests/four_state``: no unknown on any output after reset.
-       ``mimetite_tb +test=reset_clk``: ``rst_n`` in mid-traffic followed by a delay increase.
+     - ``mimetite_tb +test=delay_fill``: ``d = 127`` and ``align_delay = 255`` from reset with the
+       LMS on, 127 zero samples on every port and then data, followed by ``rst_n`` in mid-traffic, 20
+       pairs and a delay increase to 100, which must give zeros and no sample from before the reset.
+       ``amp_model_tb +test=align_reset``: ``align_delay = 255`` from reset. The four-state
+       benches ``tests/four_state_mimetite_tb.sv`` and ``tests/four_state_amp_model_tb.sv``: no output
+       unknown after reset.
    * - R4
      - Beat parity as the only phase marker. A mid-traffic ``rst_n`` releases on one of two edges, so
        the first beat taken can be the source's phase 1. Carriers 6 to 11 then take the delays, gains
@@ -67,8 +78,9 @@ project's own.
      - medium
      - The first beat after an idle cycle or after reset is phase 0, so one idle cycle re-aligns, and
        the swapped outcome until then is stated (interface, section Ingest).
-     - ``mimetite_tb +test=phase_realign``: a source that keeps streaming across ``rst_n``, a dropped
-       beat, then one idle cycle. Checks the stated swap and the recovery.
+     - ``mimetite_tb +test=reset_traffic``: a source that keeps streaming across ``rst_n``, released
+       on each of the two source phases, then one idle cycle, and dropped beats followed by one idle
+       cycle. The stated swap and the recovery are checked at the ports.
    * - R5
      - Alignment pairing without the slot B pipeline. The estimate for a sample written at cycle
        ``c`` exists about 11 cycles later, so with a small ``align_delay`` the error needs an
@@ -77,8 +89,9 @@ project's own.
      - medium
      - The reference pairs with the model input written ``align_delay + K`` samples earlier, with
        ``K = 7`` the lag of the slot B path (interface, section LMS).
-     - ``amp_model_tb +test=alignment``: pairing at ``align_delay`` 0 and 255.
-       ``amp_model_tb +test=lms_converge``: the fit converges against a known reference amplifier.
+     - ``amp_model_tb +test=align``: the fit converges against a known amplifier at ``align_delay``
+       0 and 255, with the model checked at every edge and the coefficients read back.
+       ``amp_model_tb +test=lms``: the same at ``align_delay = 37``.
    * - R6
      - Pairing that depends on the sweep phase. A sweep that took the reference of the cycle before
        its start read ``y_hat`` and the taps at its start. ``y_hat`` moves on every second edge, so the
@@ -88,8 +101,9 @@ project's own.
      - high
      - The reference, ``y_hat``, the aligned taps and the trainable flag are stored together one edge
        after the reference is sampled, whichever sweep then takes them (interface, section LMS).
-     - ``amp_model_tb +test=lms_pairing``: references on both parities against the sweeps, each
-       step checked against the model. ``tests/lms_latency``.
+     - ``amp_model_tb +test=ref_parity``: reference streams on both parities and at every offset
+       from the sweep start, against the model. ``tests/lms_latency``: coefficients against the
+       model at every edge, on both parities, at depth 2 and 3.
    * - R7
      - Training after a carrier pause. When the carriers resume after a pause, the aligned taps and
        the ``y_hat`` pipeline still hold samples from before it, and the alignment SRAM reads into
@@ -98,11 +112,13 @@ project's own.
        coefficients away from the fit.
      - high
      - A run count, cleared by two idle edges, and a reference is trainable only when the run holds
-       at least ``align_delay + 7 + MEMORY_DEPTH`` samples. An untrainable reference gives a zero step
-       (interface, section LMS).
-     - ``amp_model_tb +test=carrier_pause``: pauses of one, two and many sample periods at
-       ``align_delay`` 0 and 255. No step before the run is long enough, and the steps after it
-       match the model.
+       at least ``align_delay + 7 + MEMORY_DEPTH`` samples. An edge that clears the count and takes
+       a sample sets it to 1. An untrainable reference gives a zero step (interface, section LMS).
+     - ``amp_model_tb +test=gaps``: bursts of 1 to 40 samples around the trainable length, with
+       spacings that do and do not clear the count, at ``align_delay = 1``, then random input.
+       ``tests/lms_latency``: gaps in both streams. A pause at ``align_delay = 255`` can occur only in
+       the top testbench runs that draw ``align_delay`` at random (``random``, ``reset_minimum`` and
+       ``ring_framing``).
    * - R8
      - Ring framing after reset. A node leaving ring reset while a packet passes counts bytes from the
        middle of the packet and takes an address or data byte for a header. A byte of 0x41, for one,
@@ -112,8 +128,10 @@ project's own.
      - After a ring reset a node forwards nothing until it has seen valid low for one cycle. The flop
        that tracks the previous valid has no reset, so a low during the reset counts (interface,
        section Framing).
-     - ``mimetite_tb +test=reset_ring``: ``ring_rst_n`` released while a source streams packets. No
-       register changes, and framing resumes after one idle cycle.
+     - ``mimetite_tb +test=ring_framing``: ``ring_rst_n`` in mid-traffic while the host streams
+       packets, with the idle cycle in four places. No packet sent while unframed may be forwarded or
+       executed, the first packet after the idle must start at the planned edge, and every register
+       reads back unchanged. ``amp_model_tb +test=ring_reset``: valid held high through a ring reset.
    * - R9
      - ``rst_n`` corrupts the fading tables. The reset is asynchronous and can fall while a table SRAM
        is in a read or write cycle, so its enable and address inputs change inside the cycle and the
@@ -122,8 +140,10 @@ project's own.
      - medium
      - The tables' contents are not specified after ``rst_n``. ``fade_enable`` resets to 0, so the
        gains are unity until the host reloads a table and enables it (interface, section Resets).
-     - ``mimetite_tb +test=reset_clk``: ``rst_n`` during table traffic, unity gains until the reload,
-       then the reloaded gains.
+     - ``mimetite_tb +test=fading_reload``: random tables with fading on, ``rst_n`` with the carriers
+       stopped, unity gains until the reload, then the reloaded gains and ``step_length`` 0. The
+       reset falls during table reads only in ``mimetite_tb +test=reset_minimum`` rounds whose random
+       draw streams through the reset with fading enabled.
    * - R10
      - One domain's reset changes data in a crossing. With a reset on the ring side's held address and
        data, a ``ring_rst_n`` while the ``clk`` side takes them would change them during the access,
@@ -134,21 +154,37 @@ project's own.
        starts or an access ends. The ring side sees the ``clk`` reset through its own synchronizer and
        ends a pending command refused. Each reset lasts at least 240 ns, which covers the handshake
        (interface, section Resets).
-     - ``mimetite_tb +test=reset_crossing``: each reset alone and both together at 240 ns, from a
-       random start state, in each cycle of a transfer between the clocks.
+     - ``mimetite_tb +test=reset_sweep_clk`` and ``+test=reset_sweep_ring``: a write or read on each
+       node with one reset of 240 ns asserted in 7 ns steps across the command's crossing, each
+       status and register value checked against the allowed outcomes.
+       ``mimetite_tb +test=reset_minimum`` (seeds 1 and 2): random settings and traffic with
+       commands in flight, then each reset alone, both together and both overlapping, at 240 ns.
+       ``amp_model_tb +test=reset`` and ``+test=ring_reset``: each reset at 32 and 16 offsets
+       across a write's handshake.
    * - R11
      - A ring write lost between the updater's read and write. If the updater read a coefficient in
        one cycle and wrote it back later, a ring write landing in between was overwritten by the old
        value plus the step, although the ring reported it applied.
      - medium
-     - The updater reads, steps and writes a coefficient at one edge. A ring write at that edge wins
-       and the update is lost, and at any other edge both take effect in order (interface, section
-       Where requests meet).
-     - ``amp_model_tb +test=coefficient_collision``: ring writes to one coefficient at each edge
-       around its sweep write, each outcome checked against the allowed set.
+     - The updater reads, steps and writes a coefficient at one edge. The register block holds a ring
+       write or read of coefficient ``k`` until the updater's write edge for ``k``, so a ring write
+       always wins that edge and that sweep's update is lost (interface, section Where requests
+       meet).
+     - ``amp_model_tb +test=collision`` (seeds 6 and 7, coefficient 0 and the last one): ring writes
+       aimed at every phase of the sweep on both input parities, each followed by a read. The
+       outcome must match the model for a landing at some edge while the command is in flight. The
+       bench reports the edge it resolves but does not require it to be the updater's write edge.
 
-The first review also checked these and found them to close: the floorplan arithmetic (partition
-utilization 55.9% on the estimate, die 2,715 by 1,810 um at 3:2), the pin faces in all four
-orientations, the SRAM clock-to-output at the slow corner with about 1.4 ns left, the 26-cycle latency
-sum, the scan and port counts, the channel tracks against the signals per arm, and the top's IR drop
-and current density with TopMetal2 fed at both edges.
+The interface also gives these rules that no run checks: that bytes 1 to 6 of a fetch are 0 while
+the status is none or pending, the forwarded header of an abandoned packet, and that a fetch within
+5 idle cycles of its command reads pending (``mimetite_tb +test=ring_status`` accepts pending or
+applied there).
+
+The first review also checked these against the plan's estimate and found them to close: the
+floorplan arithmetic (partition utilization 55.9%, die 2,715 by 1,810 um at 3:2), the pin faces in
+all four orientations, the SRAM clock-to-output at the slow corner with about 1.4 ns left, the
+26-cycle latency sum, the scan and port counts, the channel tracks against the signals per arm, and
+the top's IR drop and current density with TopMetal2 fed at both edges. The floorplan has since been
+derived again from the first synthesis (partition core 961.44 by 903.42 um, die 3,038.4 by
+2,032.38 um, SRAM column in facing R0 and MX pairs), and those figures, which the specification
+gives, were not reviewed again.

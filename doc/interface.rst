@@ -20,7 +20,8 @@ Ports
 
 Top level ``mimetite``. Port ``p`` (0 to 3) uses bits ``[24p+23:24p]`` of ``ref_data`` and
 ``out_data`` and bit ``p`` of ``ref_valid`` and ``out_valid``. External delays are those of mode
-``func``. Each input is driven by an ``sg13g2_buf_4`` and each output drives 20 fF.
+``func``. In mode ``shift`` every data, ring and scan port has an external delay of 20 ns. Each input
+is driven by an ``sg13g2_buf_4`` and each output drives 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -135,14 +136,14 @@ Top level ``mimetite``. Port ``p`` (0 to 3) uses bits ``[24p+23:24p]`` of ``ref_
      - 9
      - mode ``shift``
      - north
-     - input 20 ns
+     - input 3.6 ns (chains 0 to 7), 20 ns (chain 8)
      - scan chain inputs (see the specification, section Scan)
    * - ``scan_out``
      - out
      - 9
      - mode ``shift``
      - north
-     - output 20 ns
+     - output 3.6 ns (chains 0 to 7), 20 ns (chain 8)
      - chain outputs
 
 Partition ``amp_model``. The top drives the raw ``rst_n`` and ``ring_rst_n`` to each partition. The
@@ -199,7 +200,8 @@ partition's port budgets are given in the specification, section Partition port 
 
 Every partition data input and output is registered at the boundary. An output holds its last value
 while its valid is low, and after reset the data outputs are 0 and the valids low. In the RTL
-``scan_out`` is tied to 0 and ``scan_in`` is not read, until the chains are stitched.
+``scan_out`` is tied to 0 and ``scan_in`` is not read, because the chains are stitched in the layout
+(see the specification, section Scan).
 
 ``in_valid`` of a partition is never high at two consecutive edges, because the top gives each port
 at most one sample every two edges. A partition testbench must keep to that rule too.
@@ -521,23 +523,30 @@ status byte it replaces the status with:
 
 A busy or refused command does nothing, and the node's stored result stays as it was.
 
-The target of a fetch replaces bytes 1 to 6 with the address and data of its stored result, and byte
-7 with the result's status (none, pending, applied or refused). The data is the read data for a read,
-the written data for a write, and the command's own data for a refused command. With status none or
-pending, bytes 1 to 6 are 0. The status reported is the one held when the fetch's header byte passes
-the node. A fetch is never busy.
+The target of a fetch reports the status held when the fetch's header byte passes the node (none,
+pending, applied or refused) in byte 7. While that status is none or pending, bytes 1 to 6 are 0.
+Once a result exists, bytes 1 and 2 hold the command's address and bytes 3 to 6 its data, which is
+the read data for an applied read. For a write, and for any refused command, the data is the
+command's own data bytes as they were sent, without the register's width mask. A fetch is never
+busy.
 
-Timing of a result. With the ``clk`` domain running, a command's result leaves pending at most 12
-``ring_clk`` cycles after the edge at which the node took its status byte. A fetch whose header
-reaches the node later than that returns applied or refused. Poll with fetches until the status is
-no longer pending.
+Timing of a result. With the ``clk`` domain running and no other request at the register, a
+command's result leaves pending 6 or 7 ``ring_clk`` cycles after the edge at which the node took its
+status byte. A coefficient access waits up to ``3 * MEMORY_DEPTH - 1`` ``clk`` cycles for its slot
+(see Where requests meet), and a table access one ``clk`` cycle behind a step read, which can delay
+the result by one or two cycles. Every result leaves pending within 12 cycles. So a fetch that
+follows its command with at most 5 idle cycles between them returns pending, and one whose header
+reaches the node more than 12 cycles after the status byte returns applied or refused. Poll with
+fetches until the status is no longer pending.
 
 Framing
 -------
 
 A node takes a packet start at a valid byte whose previous cycle had valid low, or at the byte after
-a complete 8-byte packet while valid stays high. A low valid inside a packet abandons it: nothing is
-executed, and the bytes already forwarded stay as they were forwarded.
+a complete 8-byte packet while valid stays high. A low valid inside a packet abandons it. Nothing is
+executed, and the bytes already forwarded stay as they were forwarded. The header of an abandoned
+packet was processed as usual when it passed, so its hop count was decremented, or its executed bit
+set at the target, even though nothing executes.
 
 After a ring reset a node is unframed. It forwards nothing (its valid output stays low) until it has
 seen its ``ring_in_valid`` low for one cycle. Cycles during the reset count, so a source that holds
@@ -637,11 +646,14 @@ called R. R is the first edge at which the domain accepts a transfer. A beat, re
 input sample or ring byte sampled before R is ignored. With ``test_mode`` high the synchronizers are
 bypassed and the raw resets act directly.
 
-Every level has its own synchronizers. If ``rst_n`` rises at least 2.5 ns plus the flops' recovery
-time before a ``clk`` edge, all five levels see it at the same edge and share one R. The same holds
-for ``ring_rst_n`` and ``ring_clk``. A release closer to an edge can give a partition an R one edge
-apart from the top's. The data path does not notice, because the first sample reaches a partition
-nine edges after the top's R, but that partition's sweeps then start one edge apart.
+Every level has its own synchronizers. All five levels share one R when the release reaches every
+level's synchronizers between the same two clock edges. The timing constraints bound the raw reset
+path within each level to one ``clk`` period (7.518 ns) but not the difference between the levels,
+so a release close to a ``clk`` edge can give a partition an R one or two edges apart from the top's.
+For ``ring_rst_n`` the levels' R can differ by one ``ring_clk`` edge at most. The data path does not
+notice, because the first sample reaches a partition nine edges after the top's R, but that
+partition's sweeps then start that many edges apart. The margin from a clock edge that a release
+needs to reach all levels at one edge will come from flat timing.
 
 ``rst_n`` alone
 ---------------
@@ -736,12 +748,15 @@ Where requests meet
      - slot A and slot B at one edge
      - Slot A enters, and slot B enters one edge later.
    * - coefficient ``k``
-     - ring write and sweep write at one edge
-     - The ring write wins and that sweep's update of ``k`` is lost. At any other edges both take
-       effect in edge order, so a sweep after the ring write steps the written value.
+     - ring write and sweep write
+     - The register block holds a ring access to coefficient ``k`` until the updater's write edge for
+       ``k``, at most ``3 * MEMORY_DEPTH - 1`` edges later. A ring write therefore always lands on
+       that edge and wins, and that sweep's update of ``k`` is lost. The next sweep steps the
+       written value.
    * - coefficient ``k``
      - ring read and sweep write
-     - The order is free. The read returns the value before or after the update.
+     - The read is taken at the updater's write edge for ``k`` and returns the value held just before
+       that edge, which is the value that the sweep steps.
    * - ``delay[c]``
      - ring write while carriers stream
      - The new value becomes active at the first pair written after the write, between the command's

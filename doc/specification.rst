@@ -22,19 +22,32 @@ Levels and clocks
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Own cells, estimate
+     - Own cells, first synthesis
      - SRAMs
    * - top
      - ``mimetite``
      - 1
      - 13,000
+     - 17,459
      - 6 x ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (delay lines),
        3 x ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (fading tables)
    * - partition
      - ``amp_model``
      - ``u_amp0`` to ``u_amp3`` (ports 0 to 3)
      - 18,000 each
+     - 32,012 each
      - 1 x ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (alignment delay line)
+
+The first synthesis (run P1, at ``MEMORY_DEPTH`` 2) gave the partition 32,012 cells, of which 2,025
+are registers, and 389,771 um2 of standard-cell area. The top, with the partitions as black boxes,
+has 17,459 cells and 2,756 registers (275,075 um2). The design is therefore well off the plan. With
+four placements it holds about 156,000 cells after placement, against the 85,000 that were planned.
+The partition is 1.8 times its estimate, and most of the excess is the multiply-accumulate array,
+about 20,000 cells for 18 real products (three for each complex coefficient). The array must form
+all ``3 * MEMORY_DEPTH`` complex products of a slot in one cycle, so it cannot be made smaller
+without changing the architecture. Nothing was padded or cut to meet the estimate, and the floorplan
+below is derived from the synthesized sizes.
 
 Both levels import the package ``mimetite_pkg``, which holds ``MEMORY_DEPTH`` (the number of taps of
 the memory polynomial), the opcodes, the status codes and the widths. The partition is instantiated
@@ -62,8 +75,8 @@ Carrier ingest
 
 ``car_data`` carries six lanes of 24 bits. Beats come in pairs. In phase 0 lane ``l`` holds carrier
 ``l``, and in phase 1 it holds carrier ``l+6``. The first beat after an idle cycle or after reset is
-phase 0, so one idle cycle re-aligns the pairs. Each lane has a pin register at the mouth of
-its channel in the west SRAM column.
+phase 0, so one idle cycle re-aligns the pairs. The pins of each lane enter level with that lane's
+channel in the west SRAM column, so its pin registers sit at the channel's mouth.
 
 Delay lines
 -----------
@@ -115,6 +128,8 @@ run of samples. A sweep visits one coefficient each cycle without pause, so each
 refreshed once every ``3 * MEMORY_DEPTH`` cycles. A sweep takes the reference of its first cycle or
 the cycle before, and older references are discarded. The updater reads, adds and writes a
 coefficient in the same cycle through a ``3 * MEMORY_DEPTH``-way multiplexer and a narrow write bus.
+A ring access to a coefficient shares that port. The register block holds it until the updater's
+write cycle for that coefficient, so a ring write replaces that sweep's update.
 
 Configuration ring
 ------------------
@@ -174,8 +189,32 @@ reference sampled at ``T - 1`` and the last coefficient ``k = 3 * MEMORY_DEPTH -
 cycles at depth 2 plus one for each added coefficient.
 
 The sustained workload of the top testbench measures the carrier latency and the port throughput
-(figures ``carrier_latency_cycles`` and ``port_cycles_per_sample``), and a test of its own measures
-the LMS latency at the coefficient registers.
+at the pins, and the LMS latency test of the project measures the LMS latency at the coefficient
+registers, at depth 2 and at depth 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Requirement
+     - Measured
+     - Measured by
+   * - carrier latency (``carrier_latency_cycles``)
+     - 26 cycles
+     - 25 cycles
+     - ``mimetite_tb +test=workload``
+   * - port throughput (``port_cycles_per_sample``)
+     - 2 cycles per sample (66.5 MS/s)
+     - 2 cycles per sample (66.5 MS/s)
+     - ``mimetite_tb +test=workload``
+   * - LMS latency at depth 2 (``lms_latency_cycles``)
+     - 11 cycles
+     - 11 edges
+     - ``tests/lms_latency``
+   * - LMS latency at depth 3
+     - 14 cycles
+     - 14 edges
+     - ``tests/lms_latency``
 
 
 Floorplan
@@ -191,56 +230,69 @@ section Ports.
 Partition
 ---------
 
-The partition core is sized from its standard-cell area and its SRAM at 56% utilization, where
-utilization counts the standard cells and the SRAM against the core area. The SRAM size comes from
-the kit's LEF. The estimate uses 18 um2 per cell after scan, clock tree and repair. The synthesized
-cell area grows by about 35% on its way there (scan flops about 12%, the clock tree and repair
-buffers about 20%), so that factor is applied to the first synthesis' area.
+The partition core was sized from the first synthesis for 56% utilization, where utilization counts
+the standard cells and the SRAM against the core area. The SRAM size comes from the kit's LEF, and
+each register becomes a scan flop of 14.5 um2 more. The plan's estimate is given beside the
+synthesized figures for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Estimate
-     - First synthesis
+     - First synthesis (run P1)
    * - standard cells
      - 18,000
-     - to be filled from the first synthesis
-   * - standard-cell area after scan, tree and repair
-     - 324,000 um2
-     - to be filled from the first synthesis (synthesized area x 1.35)
+     - 32,012, of which 2,025 registers
+   * - standard-cell area
+     - 324,000 um2 (18 um2 a cell, after scan, tree and repair)
+     - 389,771 um2 synthesized
+   * - scan flops in place of the registers
+     - included above
+     - 29,363 um2 (2,025 x 14.5 um2)
    * - SRAM ``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 x 118.78 um
      - 49,488.5 um2
      - 49,488.5 um2
-   * - core area at 56%
-     - 666,944 um2
-     - to be filled from the first synthesis
+   * - cells and SRAM
+     - 373,489 um2
+     - 468,622 um2 after the scan swap, 486,637 um2 placed
    * - core outline
-     - 820 x 815 um (668,300 um2, 55.9%)
-     - to be filled from the first synthesis
+     - 820 x 815 um (668,300 um2)
+     - 961.44 x 903.42 um (868,584 um2)
+   * - utilization
+     - 55.9%
+     - 54.0% after the scan swap, 56.0% placed
 
-Keep the core close to square, because the die height and the channel lengths follow from it. The
-SRAM lies flush with the north and west core edges of the master (the outer corner) in R0, so that
-its pins, which are all on its lower edge on Metal2, face south into the logic. It blocks Metal1 to
-Metal4. It has a halo of 20 um on its east side and a pin-side band of 40 um in which placement
-density is limited to half, to let its 186 signal pins escape. The halo and band take 436.6 x 158.8
-um (69,300 um2), so on the estimate the standard cells fill 54% of the rest of the core.
+The die is 981.6 by 926.1 um, with the core 10.08 um inside its east and west edges and 11.34 um
+inside its north and south edges. Placement adds port, tie and repair buffers (about 18,000 um2 in
+run P1), which bring the placed design to the 56% target. The clock tree and routing repair add
+more, so the floorplan check allows the placed utilization to lie up to 2 points under or 5 points
+over 56%. Beyond that the outline must be derived again.
 
-The I/O registers sit at the south-east (inner) corner, the drive scaling, basis generator and tap
-lines beside them, the multiply-accumulate array in the middle with the coefficient registers, and
-the LMS updater between the array and the ``ref_*`` pins. All 109 pins sit within about 150 um of the
-south-east corner: the 50 pins of ``in_*`` and ``out_*`` on the south edge (Metal4), and the 59 pins
-of ``ref_*``, the ring, scan, resets, ``scan_en``, ``test_mode`` and both clocks on the east edge
-(Metal3). Metal2 is left free of pins because the cells' wiring crowds it.
+The SRAM lies flush with the north and west core edges of the master (the outer corner) in R0, so
+that its pins, which are all on its lower edge on Metal2, face south into the logic. It blocks
+Metal1 to Metal4. The rows are cut under the SRAM, under a 20 um halo on its east side and under a
+40 um keep-out on its pin side, to let its 186 signal pins escape. The cut takes 436.64 by 158.78 um
+(69,330 um2), and the placed cells fill 54.7% of the core area that is left.
+
+All 109 pins sit within 95 um of the south-east corner, starting 20.16 um from it, at a pitch of three
+routing tracks. The 50 pins of ``out_*`` and ``in_*`` are on the south edge (Metal2, 1.44 um pitch,
+outputs nearest the corner). The 59 pins of both clocks, ``ref_*``, the resets, ``test_mode``,
+``scan_en``, scan and the ring are on the east edge (Metal3, 1.26 um pitch, clocks nearest the
+corner). The placer has no region constraints, and the pins draw the boundary registers to the
+south-east (inner) corner.
 
 Die
 ---
 
-The four partitions form a 2 by 2 block, mirrored about a central cross of two 80 um channels:
+The four partitions form a 2 by 2 block, mirrored about a central cross of two channels:
 ``u_amp0`` north-west in R0, ``u_amp2`` north-east in MY, ``u_amp1`` south-west in MX and ``u_amp3``
 south-east in R180. Each orientation turns the master's south-east corner toward the hub, so all
 partition pins face a channel and the routes from the hub have the same length and the same register
-stages. North partitions serve the north combiner's ports (0 and 2).
+stages. North partitions serve the north combiner's ports (0 and 2). The partitions' lower-left
+corners lie at x 945.12 and 2,006.4 um and at y 49.98 and 1,055.88 um. These are on the 0.48 by
+0.42 um routing grid, so that every partition pin lands on a track of the top. The channels
+therefore come out at 79.68 um (vertical) and 79.8 um (horizontal), just under the 80 um limit.
 
 .. list-table::
    :header-rows: 1
@@ -249,44 +301,43 @@ stages. North partitions serve the north combiner's ports (0 and 2).
      - Derivation
      - Value
    * - partition block width
-     - 2 x 820 + 80
-     - 1,720 um
+     - 2 x 981.6 + 79.68
+     - 2,042.88 um
    * - partition block height
-     - 2 x 815 + 80
-     - 1,710 um
+     - 2 x 926.1 + 79.8
+     - 1,932.0 um
    * - die height
-     - block height + north strip 50 + south strip 50
-     - 1,810 um
+     - south strip 49.98 + block height + north strip 50.4
+     - 2,032.38 um
    * - die width
-     - 1.5 x die height (3:2)
-     - 2,715 um
-   * - west region width
-     - die width - block width - east strip 50
-     - 945 um
+     - west region 945.12 + block width + east strip 50.4
+     - 3,038.4 um
+   * - aspect ratio
+     - 3,038.4 / 2,032.38
+     - 1.495 (3:2)
    * - die area
-     - 2,715 x 1,810
-     - 4.91 mm2
+     - 3,038.4 x 2,032.38
+     - 6.18 mm2
 
-With a core of ``w`` by ``h`` um from the first synthesis, the die is ``1.5 (2h + 180)`` by
-``2h + 180`` um and the west region is ``3h + 140 - 2w`` um wide. The west region must hold the
-784.5 um fading tables plus about 140 um for the combiners, and the west column needs
-``2h + 80`` um to be at least 1,558 um (the macros and six channels of 60 um, below). If the core
-comes out less than about 740 um high, the column sets the die height instead, and the north and
-south strips take up the difference.
+The west region keeps the 945 um width of the plan, which holds the 784.48 um fading tables and the
+logic east of them, and the die height follows from the partitions. The strips, about 50 um wide on
+the north, south and east edges, hold the ring head and tail, the reference pin registers and the
+output port registers.
 
-The strips, about 50 um wide on the north, south and east edges, hold the ring head and tail, the
-reference pin registers and the output port registers. The top's own logic of about 13,000 cells
-(234,000 um2) fills about 17% of the die area left after the partitions and SRAMs (1.38 mm2), so the
-die size is set by the partitions and not by the top.
+The core less the partitions and the SRAMs leaves 1.56 mm2 for the top's own logic. That logic is
+275,075 um2 synthesized and 351,000 um2 after the scan swap and placement, so it fills 22% of that
+area. The die size is set by the partitions and not by the top. Placement reports the top at 80%,
+because it counts the partitions and SRAMs as macros (4,844,617 um2 of the core).
 
 West SRAM column
 ----------------
 
-The nine top SRAMs stand in one column in lane order, placed 20 um from the west edge. Each SRAM has
-its pins on its lower edge, so R0 puts them south and MX puts them north. Each fading table sits
-between its two lanes and faces the channel of its even lane, and each lane has a channel
-whose west mouth holds that lane's pin register. The ``car_data`` pins of lane ``l`` are placed on the
-west edge level with channel ``l``.
+The nine top SRAMs stand in one column in lane order, from the north core edge down, with their west
+edges at x 49.92 um (about 40 um inside the core). Each SRAM has its pins on its lower edge, so R0 puts
+them south and MX puts them north. The macros form facing pairs, the upper one in R0 and the lower
+one in MX, across a lane channel, and the delay line of lane 5 faces the last channel alone. The
+backs of neighbouring pairs are 20 um apart. Each fading table is paired with the delay line of one
+of its two lanes, and lanes 1 and 2 share a channel.
 
 .. list-table::
    :header-rows: 1
@@ -308,56 +359,58 @@ west edge level with channel ``l``.
      - channel 0
    * - 3
      - delay line, lane 1
-     - MX
+     - R0
      - 136.97
      - channel 1
    * - 4
      - delay line, lane 2
-     - R0
+     - MX
      - 136.97
-     - channel 2
+     - channel 1
    * - 5
      - fading table 1
-     - MX
+     - R0
      - 118.78
      - channel 2
    * - 6
      - delay line, lane 3
      - MX
      - 136.97
-     - channel 3
+     - channel 2
    * - 7
      - delay line, lane 4
      - R0
      - 136.97
-     - channel 4
+     - channel 3
    * - 8
      - fading table 2
      - MX
      - 118.78
-     - channel 4
+     - channel 3
    * - 9
      - delay line, lane 5
-     - MX
+     - R0
      - 136.97
-     - channel 5
+     - channel 4
 
-Channel ``2t`` lies between delay line ``2t`` and table ``t``, and channel ``2t+1`` between table
-``t`` and delay line ``2t+1``. The backs of delay lines 1 and 2, and of 3 and 4, face each other
-10 um apart. The macros take 1,178.16 um of the 1,710 um between the strips, the two back-to-back
-gaps take 20 um, and the six lane channels share the remaining 511.8 um, so each is 85 um high. The
-delay lines are 702.83 um wide and the tables 784.48 um, which leaves 140 um of the west region east
-of the tables and 222 um east of the delay lines for the fading multipliers and the combiners. The
-combiners lie at the mouth of the horizontal channel, between channels 2 and 3.
+The top's core is 2,007.18 um high. The macros take 1,178.16 um and the four back-to-back gaps
+80 um, so each of the five lane channels is 149.8 um high, channel 4 running along the south core
+edge. Every SRAM keeps cells out of a 20 um halo on all sides, its pin side included, because two
+facing macros share the logic of one channel. The ``car_data`` pins of each lane are placed on the
+west edge level with its channel (lane 1 above lane 2 in channel 1), and ``car_valid`` enters with
+lane 3. The delay lines are 702.83 um wide and the tables 784.48 um, which leaves 192.4 um of the
+west region east of the delay lines and 110.7 um east of the tables, less the halo, for the fading
+multipliers and the combiners. The horizontal channel opens into the west region beside channel 2.
 
 Channels and hub
 ----------------
 
 Top signals stay in the channels and the top's own area and never cross a partition, which routing
-blockages over the partitions enforce. An 80 um channel holds 190 tracks on each horizontal layer
-(Metal3 and Metal5 at 0.42 um pitch) and 166 on each vertical layer (Metal2 and Metal4 at 0.48 um).
-The busiest arm carries 100 signals, under a third of the tracks on two layers, so Metal5 keeps room
-for the top's straps.
+blockages over the partitions enforce. The blockages stop 2 um inside each partition edge, where the
+top reaches the pins. The horizontal channel holds 190 tracks on each horizontal layer (Metal3 and
+Metal5 at 0.42 um pitch) and the vertical channel 166 on each vertical layer (Metal2 and Metal4 at
+0.48 um). The busiest arm carries 100 signals, under a third of the tracks on two layers, so Metal5
+keeps room for the top's straps.
 
 .. list-table::
    :header-rows: 1
@@ -385,8 +438,8 @@ for the top's straps.
      - 332
 
 The hub registers (``in_*`` drivers, ``ref_*`` drivers and ``out_*`` capture) are 300 scan flops of
-about 69 um2, 20,700 um2 in all. At 60% density they need 34,500 um2, so they fill the 80 x 80 um
-crossing and about 90 um of each arm next to it.
+63.5 um2 (``sg13g2_sdfrbpq_1``), 19,050 um2 in all. At 60% density they need 31,750 um2, so they fill
+the crossing of the channels and about 80 um of each arm next to it.
 
 
 Partition port budgets
@@ -406,12 +459,19 @@ derates, skew and repeaters, and neither side's layout can take the other's marg
 period, 0.23 ns is setup uncertainty, which leaves 7.288 ns. The top gets 3.6 ns and the partition
 the remaining 3.688 ns.
 
-The ring has no register between two partitions, so a hop from one partition's ring node to the next
-is split three ways. Each partition keeps 9.77 ns at its end and the top's wire gets the 20.23 ns
-between them, which is why the ring pins carry 30 ns of external delay in each direction. Scan ports
-take the top's scan budget of 20 ns in mode ``shift``, where both clocks run at 40 ns. The raw
-resets are bounded so that a release reaches all levels' synchronizers in the same cycle (see the
-interface document, section Resets).
+The ring ports keep the 20 ns budget of the top's ring pins on each side of the boundary, so the
+partition has 19.77 ns from its pin to its ring node and 19.77 ns from its ring node to its pin.
+These shares are not a split of one hop. A hop from one partition's ring node to the next passes the
+first partition's output share, the channel wire and the second partition's input share, which add
+up to more than the 40 ns period. The hop closes because the ring node's output is a register next
+to the pin and its input reaches a register through a few gates, so each share is a few ns in
+practice. Flat timing must show the sum.
+
+Scan ports carry nothing in mode ``func`` and keep the budget of the other ports on their clock. In
+mode ``shift``, where both clocks run at 40 ns, every data, ring and scan port has 20 ns outside the
+partition. The raw resets are bounded to one ``clk`` period from the pin to the synchronizers, with
+no hold check, and that bound does not keep the releases of the levels in one cycle (see the
+interface document, section First active edge).
 
 Minimum delays are zero, so each side fixes its own hold margin.
 
@@ -440,42 +500,53 @@ Minimum delays are zero, so each side fixes its own hold margin.
      - output delay 3.6 ns (min 0)
    * - ``ring_in_data``, ``ring_in_valid``
      - ``ring_clk``, func
-     - pin to ring node, 9.77 ns
-     - previous node's end and the wire, 30 ns
-     - input delay 30 ns (min 0)
+     - pin to ring node, 19.77 ns
+     - previous node and the wire, 20 ns
+     - input delay 20 ns (min 0)
    * - ``ring_out_data``, ``ring_out_valid``
      - ``ring_clk``, func
-     - ring node to pin, 9.77 ns
-     - wire and the next node's end, 30 ns
-     - output delay 30 ns (min 0)
-   * - ``scan_in[4:0]``
-     - shift, 40 ns
-     - pin to first chain flop, 19.77 ns
-     - top chain and lockup latch to pin, 20 ns
-     - input delay 20 ns (min 0)
-   * - ``scan_out[4:0]``
-     - shift, 40 ns
-     - last chain flop to pin, 19.77 ns
-     - pin to lockup latch and top chain, 20 ns
+     - ring node to pin, 19.77 ns
+     - wire and the next node, 20 ns
      - output delay 20 ns (min 0)
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk``, func
+     - 3.688 ns
+     - 3.6 ns
+     - input or output delay 3.6 ns (min 0)
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``ring_clk``, func
+     - 19.77 ns
+     - 20 ns
+     - input or output delay 20 ns (min 0)
+   * - every data, ring and scan port
+     - shift, both clocks at 40 ns
+     - 19.77 ns
+     - 20 ns
+     - input or output delay 20 ns (min 0)
    * - ``rst_n``, ``ring_rst_n``
      - asynchronous
-     - pin to synchronizers, 1.0 ns
-     - north pin to partition pin, 1.5 ns
-     - maximum delay 1.0 ns, no hold check
+     - pin to synchronizers, 7.518 ns
+     - top pin to partition pin, 7.518 ns
+     - maximum delay 7.518 ns, no hold check
    * - ``scan_en``, ``test_mode``
      - constant in each mode
      - none
      - none
-     - case analysis
+     - case analysis (0 in func, 1 in shift)
    * - ``clk``, ``ring_clk``
      - clocks
      - own tree
      - hub tree, balanced
      - clock definitions
 
-Flat timing across both levels with extracted parasitics checks each budget in all four placed
-contexts.
+Flat timing across both levels with extracted parasitics must show each budget in all four placed
+contexts. That reconciliation has not been run yet.
+
+After placement in run P1 both levels meet setup at the slow corner. The partition's worst slack is
++0.09 ns, on the path from the tap line's slot select into the first partial-sum register of the
+array, and the top's is +0.45 ns, on an SRAM read into its capture register. The top's figure uses
+the partition's timing views, so it is an estimate until flat timing has been run. Clock trees,
+routing, extraction, hold after the tree and the fast corner were not checked in that run.
 
 
 Power grid
@@ -490,8 +561,9 @@ supply pins. The top runs horizontal TopMetal2 straps over the whole die and joi
 partitions' TopMetal1 pins by vias alone. Outside the partitions it adds TopMetal1, Metal5 and Metal1
 rails, and Metal5 straps over the top SRAMs cross their Metal4 supply pins. The top is fed at both
 ends of each TopMetal2 strap, on the west and east edges, where the chip's supply ring joins it,
-and the IR analysis uses those feed points alone. A script of the project checks the current density
-of the straps and vias against the technology LEF's DC limits.
+and the IR analysis uses those feed points alone. The current density of the straps and vias must be
+checked against the technology LEF's DC limits by a script of the project, which has not been
+written yet.
 
 
 Clock trees
@@ -510,9 +582,10 @@ the ring nodes, the tail and the ring sides of the crossings.
 Scan
 ====
 
-Scan is full, with mux-D scan flops swapped in after the floorplan and stitched by location. Clock
-gates (``sg13g2_slgcp_1``) take ``scan_en`` as their test enable, and ``test_mode`` selects the raw
-resets in place of the synchronized ones. Each chain stays on one clock, and no chain ends on the
+Scan is full, with mux-D scan flops swapped in after the floorplan and stitched by location after a
+first global placement. Clock gates (``sg13g2_slgcp_1``) take ``scan_en`` as their test enable, and
+``test_mode`` selects the raw resets in place of the synchronized ones. Each chain stays on one clock.
+Every chain ends on a flop with a reset, so that ``scan_out`` is known after reset, and never on the
 first stage of a synchronizer.
 
 .. list-table::
@@ -522,37 +595,43 @@ first stage of a synchronizer.
      - Chain
      - Clock
      - Route
-     - Length
+     - Length (flops)
    * - partition
-     - ``scan_in[3:0]`` to ``scan_out[3:0]``
+     - ``scan_in[c]`` to ``scan_out[c]``, ``c`` = 0 to 3
      - ``clk``
-     - the partition's ``clk`` flops, split evenly
-     - to be filled from the first synthesis
+     - the partition's 1,868 ``clk`` flops, split by location into four equal chains
+     - 467 each
    * - partition
      - ``scan_in[4]`` to ``scan_out[4]``
      - ``ring_clk``
      - the partition's ring flops
-     - to be filled from the first synthesis
+     - 157
    * - top
      - ``scan_in[c]`` to ``scan_out[c]``, ``c`` = 0 to 7
      - ``clk``
-     - top ``clk`` flops, then chains ``2(c mod 2)`` and ``2(c mod 2)+1`` of the partition
-       that serves port ``floor(c/2)``
-     - to be filled from the first synthesis
+     - 323 or 324 top ``clk`` flops, then chains ``2(c mod 2)`` and ``2(c mod 2)+1`` of the
+       partition that serves port ``floor(c/2)``
+     - 1,257 or 1,258
    * - top
      - ``scan_in[8]`` to ``scan_out[8]``
      - ``ring_clk``
-     - top ring flops, then the ring chains of the partitions in ring order
-     - to be filled from the first synthesis
+     - the ring head's 157 flops, the ring chains of ``u_amp0`` to ``u_amp3`` in ring order, then
+       the 9 flops of the ring tail
+     - 794
 
-A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain crosses a level boundary.
+The top places a lockup latch (``sg13g2_dllrq_1``) wherever a chain enters a partition or leaves
+one for the next segment. The latch is open while the clock of the level before it is low, so that
+skew between the levels' clocks cannot carry a bit through two flops at one edge. There are 21
+latches, two in each ``clk`` chain and five in the ring chain.
 
 
 Memory depth
 ============
 
-``MEMORY_DEPTH`` is planned at 2 and may be set to 3 after the first synthesis, whichever brings the
-partition nearer 18,000 cells. All units work at both values.
+``MEMORY_DEPTH`` was planned at 2, to be set to 3 after the first synthesis if that brought the
+partition nearer 18,000 cells. A trial synthesis at depth 3 gave 42,364 cells against 32,012 at
+depth 2, so ``MEMORY_DEPTH`` stays at 2. All units work at both values, and the LMS latency test runs
+at both.
 
 .. list-table::
    :header-rows: 1
@@ -575,8 +654,9 @@ partition nearer 18,000 cells. All units work at both values.
    * - samples in a run before a reference is trainable
      - ``align_delay + 9``
      - ``align_delay + 10``
-   * - partition cells
-     - to be filled from the first synthesis
-     - to be filled from the first synthesis
-
-Chosen depth: to be filled from the first synthesis.
+   * - LMS latency measured
+     - 11 edges
+     - 14 edges
+   * - partition cells (synthesis)
+     - 32,012
+     - 42,364 (trial)
