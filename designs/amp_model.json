@@ -35,17 +35,18 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload",
-      "+test=basic",
-      "+test=lms",
-      "+test=align",
-      "+test=align_reset",
-      "+test=collision",
-      "+test=status",
-      "+test=gaps",
-      "+test=ref_parity",
-      "+test=reset",
-      "+test=ring_reset"
+      "+test=workload +seed=1",
+      "+test=basic +seed=2",
+      "+test=lms +seed=3",
+      "+test=align +seed=4",
+      "+test=align_reset +seed=5",
+      "+test=collision +seed=6",
+      "+test=collision +seed=7",
+      "+test=status +seed=8",
+      "+test=gaps +seed=9",
+      "+test=ref_parity +seed=10",
+      "+test=reset +seed=11",
+      "+test=ring_reset +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -459,13 +459,12 @@ derates, skew and repeaters, and neither side's layout can take the other's marg
 period, 0.23 ns is setup uncertainty, which leaves 7.288 ns. The top gets 3.6 ns and the partition
 the remaining 3.688 ns.
 
-The ring ports keep the 20 ns budget of the top's ring pins on each side of the boundary, so the
-partition has 19.77 ns from its pin to its ring node and 19.77 ns from its ring node to its pin.
-These shares are not a split of one hop. A hop from one partition's ring node to the next passes the
-first partition's output share, the channel wire and the second partition's input share, which add
-up to more than the 40 ns period. The hop closes because the ring node's output is a register next
-to the pin and its input reaches a register through a few gates, so each share is a few ns in
-practice. Flat timing must show the sum.
+The ring ports split one hop. A hop runs from one node's register to the next node's register, and
+between two partitions it crosses the first partition's output share, the top's channel wire and the
+second partition's input share. Each partition keeps 10 ns of the 40 ns ring cycle on each side
+(an external budget of 30 ns), and the top's wire gets the remaining 20 ns, as at the top's own ring
+pins. The ring node's output is a register next to the pin and its input reaches a register through
+a few gates, so each partition share is a few ns in practice.
 
 Scan ports carry nothing in mode ``func`` and keep the budget of the other ports on their clock. In
 mode ``shift``, where both clocks run at 40 ns, every data, ring and scan port has 20 ns outside the
@@ -500,14 +499,14 @@ Minimum delays are zero, so each side fixes its own hold margin.
      - output delay 3.6 ns (min 0)
    * - ``ring_in_data``, ``ring_in_valid``
      - ``ring_clk``, func
-     - pin to ring node, 19.77 ns
-     - previous node and the wire, 20 ns
-     - input delay 20 ns (min 0)
+     - pin to ring node, 9.77 ns
+     - previous node and the wire, 30 ns
+     - input delay 30 ns (min 0)
    * - ``ring_out_data``, ``ring_out_valid``
      - ``ring_clk``, func
-     - ring node to pin, 19.77 ns
-     - wire and the next node, 20 ns
-     - output delay 20 ns (min 0)
+     - ring node to pin, 9.77 ns
+     - wire and the next node, 30 ns
+     - output delay 30 ns (min 0)
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - ``clk``, func
      - 3.688 ns

@@ -31,8 +31,8 @@ output_ns = [0.0, 3.6]
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*"]
 modes = ["func"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
+input_ns = [0.0, 30.0]
+output_ns = [0.0, 30.0]
 
 # scan ports idle in functional mode, at the budget of the clk chains
 [[timing.port]]

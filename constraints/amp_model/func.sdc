@@ -35,8 +35,9 @@ set ring_arrival [at_mean_arrival ring_clk]
 
 # Port budgets outside the partition, in ns after the mean clock arrival. Every data port has a
 # register on each side of the boundary and a short route to the hub between them, so each side
-# gets half of the usable cycle, rounded down: 7.518 less 0.23 ns on clk, and 40 ns on ring_clk
-# as at the top.
+# gets half of the usable cycle, rounded down: 7.518 less 0.23 ns on clk. A ring hop runs from one
+# node's register to the next node's through the top's channel, so each partition keeps 10 ns of the
+# 40 ns ring cycle and the top's wire gets the other 20.
 set port_budgets {
     in_data     input   sample  3.6
     in_valid    input   sample  3.6
@@ -44,8 +45,8 @@ set port_budgets {
     ref_valid   input   sample  3.6
     out_data    output  sample  3.6
     out_valid   output  sample  3.6
-    ring_in_*   input   ring    20.0
-    ring_out_*  output  ring    20.0
+    ring_in_*   input   ring    30.0
+    ring_out_*  output  ring    30.0
 }
 
 # apply the budgets
