@@ -97,4 +97,4 @@ reason = "scan flops are swapped in and stitched into chains after placement"
 
 # sustained traffic
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
