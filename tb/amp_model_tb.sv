@@ -57,6 +57,7 @@ module amp_model_tb;
 
   localparam int SOURCE_RANDOM = 0;
   localparam int SOURCE_AMPLIFIER = 1;
+  localparam int SOURCE_LIMITS = 2;
 
   localparam int MAX_CANDIDATES = 600;
   localparam int HISTORY_LENGTH = 1024;
@@ -149,6 +150,7 @@ module amp_model_tb;
   int reference_percent;
   int reference_offset;
   int reference_source;
+  int limit_index;
 
   // accepted samples since reset, for the reference amplifier
   complex_t sample_history [HISTORY_LENGTH];
@@ -248,6 +250,25 @@ module amp_model_tb;
     angle = 6.283185307179586 * real'($urandom_range(1000000)) / 1000000.0;
     value.i = clip12(int'($floor(radius * $cos(angle) * 2048.0 + 0.5)));
     value.q = clip12(int'($floor(radius * $sin(angle) * 2048.0 + 0.5)));
+    return value;
+  endfunction
+
+  // Components that drive scaling takes onto and just inside its clamp limits at
+  // the current gain, in turn, so that every limit value is met.
+  function automatic int limit_component(int index);
+    int gain;
+    int target;
+    target = (index % 26 < 13) ? -2052 + index % 13 : 2039 + index % 13;
+    gain = int'(candidates[0].model.get_register(ADDRESS_DRIVE_GAIN));
+    if (gain == 0) return clip12(target);
+    return clip12(int'($floor(real'(target) * 4096.0 / real'(gain) + 0.5)));
+  endfunction
+
+  function automatic complex_t limit_sample();
+    complex_t value;
+    value.i = limit_component(limit_index);
+    value.q = limit_component(7 * limit_index + 3);
+    limit_index++;
     return value;
   endfunction
 
@@ -365,7 +386,9 @@ module amp_model_tb;
     next_cycle = edge_count + 1 - (release_edge + release_latency);
     // keep samples two edges apart, also across a change of mode
     take_sample = next_input(next_cycle) && edge_count + 1 > last_sample_edge + 1;
-    sample = (reference_source == SOURCE_AMPLIFIER) ? disk_sample() : random_sample(input_amplitude);
+    if (reference_source == SOURCE_AMPLIFIER) sample = disk_sample();
+    else if (reference_source == SOURCE_LIMITS && take_sample) sample = limit_sample();
+    else sample = random_sample(input_amplitude);
     if (take_sample) begin
       last_sample_edge = edge_count + 1;
       if (rst_n && next_cycle >= 0) begin
@@ -817,7 +840,9 @@ module amp_model_tb;
   task automatic run_basic();
     logic [31:0] value;
     logic [15:0] drive_gains [4];
+    logic [15:0] limit_gains [4];
     drive_gains = '{16'h1800, 16'hFFFF, 16'h0000, 16'h0C00};
+    limit_gains = '{16'h1000, 16'h1800, 16'h1003, 16'h0C00};
     $display("basic: identity model, drive gain, coefficient writes, register widths");
     check_all_registers();
     input_amplitude = 2048;
@@ -837,6 +862,15 @@ module amp_model_tb;
       ring_write(ADDRESS_DRIVE_GAIN, {16'h0000, drive_gains[index]});
       steady_traffic(index % 2, 0, SOURCE_RANDOM);
       wait_edges(160);
+      stop_traffic();
+    end
+
+    // take every value at and next to the clamp limits of drive scaling
+    foreach (limit_gains[index]) begin
+      ring_write(ADDRESS_DRIVE_GAIN, {16'h0000, limit_gains[index]});
+      limit_index = 0;
+      steady_traffic(index % 2, 0, SOURCE_LIMITS);
+      wait_edges(2 * 2 * 26 + 20);
       stop_traffic();
     end
 
@@ -978,6 +1012,58 @@ module amp_model_tb;
     converge(255, 0, 0, 18000);
   endtask
 
+  // Lower align_delay to 0 just after the reads at fill old_delay - 1 and
+  // old_delay, with zero samples and the LMS on. The next sets are trainable
+  // and hold taps read with old_delay, which must be zero although the memory
+  // still holds samples from before rst_n, so no coefficient may move.
+  task automatic lowered_align_delay(input int old_delay, input int parity);
+    longint first_sample;
+    longint target;
+    longint predicted_edge;
+    realtime byte7_time;
+    int attempts;
+    logic [7:0] status;
+    logic [15:0] result_address;
+    logic [31:0] result_data;
+    $display("  align_delay %0d lowered to 0 after %0d zero samples since rst_n", old_delay, old_delay);
+    pulse_clk_reset();
+    wait_active();
+    ring_write(ADDRESS_MU_SHIFT, 32'd0);
+    ring_write(ADDRESS_LMS_ENABLE, 32'd1);
+    ring_write(ADDRESS_ALIGN_DELAY, old_delay);
+    input_amplitude = 0;
+    steady_traffic(parity, 0, SOURCE_RANDOM);
+    reference_mode = REFERENCE_PERCENT;
+    reference_percent = 100;
+    wait (sample_count > 0);
+    first_sample = cycle + 1;
+
+    // aim the write, which lands three edges after its byte 7 reaches the node
+    target = first_sample + 2 * old_delay + 2;
+    attempts = 0;
+    forever begin
+      @(negedge ring_clk);
+      byte7_time = $realtime + 8.0 * 2.0 * RING_HALF_NS + RING_HALF_NS;
+      predicted_edge = edge_count + longint'($floor((byte7_time - last_posedge_time) / (2.0 * clk_half_ns))) + 1;
+      if (predicted_edge - first_edge + 3 >= target) break;
+      attempts++;
+      if (attempts > 200) begin
+        fail("no ring edge found for the align_delay write");
+        break;
+      end
+    end
+    if (predicted_edge - first_edge + 3 > target + 6) fail("align_delay write aimed too late");
+    ring_command(OPCODE_WRITE, ADDRESS_ALIGN_DELAY, 32'd0, status);
+    if (byte7_edge != predicted_edge) fail("align_delay write not sent at the aimed edge");
+    ring_complete(status, result_address, result_data);
+    if (status != STATUS_APPLIED) fail($sformatf("align_delay write finished with %02x", status));
+    models_set(ADDRESS_ALIGN_DELAY, 32'd0);
+    wait_edges(60);
+    stop_traffic();
+    input_amplitude = 2048;
+    check_all_registers();
+  endtask
+
   task automatic run_align_reset();
     $display("align_reset: align_delay 255 from reset, unwritten words read as zero");
     ring_write(ADDRESS_ALIGN_DELAY, 32'd255);
@@ -987,6 +1073,17 @@ module amp_model_tb;
     steady_traffic(1, 1, SOURCE_AMPLIFIER);
     wait_edges(2400);
     reference_source = SOURCE_RANDOM;
+    wait_edges(600);
+    stop_traffic();
+    check_all_registers();
+
+    // words written before rst_n read as zero until written again
+    lowered_align_delay(50, 0);
+    lowered_align_delay(51, 1);
+    lowered_align_delay(99, 0);
+    steady_traffic(0, 1, SOURCE_RANDOM);
+    reference_mode = REFERENCE_PERCENT;
+    reference_percent = 50;
     wait_edges(600);
     stop_traffic();
     check_all_registers();
@@ -1131,12 +1228,16 @@ module amp_model_tb;
     sent.push_back(make_packet(OPCODE_READ, 16'h0003, 32'h0, 5'd0, 1'b1));
     sent.push_back(make_packet(OPCODE_NOOP, 16'h0003, 32'h0000_0666, 5'd0, 1'b0));
     sent.push_back(make_packet(OPCODE_FETCH, 16'h0001, 32'h0, 5'd7, 1'b0));
+    sent.push_back(make_packet(OPCODE_WRITE, 16'h0003, 32'h0000_0555, 5'd16, 1'b0));
+    sent.push_back(make_packet(OPCODE_READ, 16'h0003, 32'h0, 5'd31, 1'b0));
     sent[2][7:0] = 8'h5A;
     ring_transfer(sent, returned);
     if (returned[0] !== {sent[0][63:61], 5'd0, sent[0][55:0]}) fail("packet for the next node not passed with hop - 1");
     if (returned[1] !== sent[1]) fail("executed packet changed");
     if (returned[2] !== sent[2]) fail("no-op packet changed");
     if (returned[3] !== {sent[3][63:61], 5'd6, sent[3][55:0]}) fail("fetch for a later node changed");
+    if (returned[4] !== {sent[4][63:61], 5'd15, sent[4][55:0]}) fail("packet with hop 16 not passed with hop 15");
+    if (returned[5] !== {sent[5][63:61], 5'd30, sent[5][55:0]}) fail("packet with hop 31 not passed with hop 30");
     check_register(ADDRESS_DRIVE_GAIN);
 
     // cut a packet short
@@ -1244,8 +1345,49 @@ module amp_model_tb;
     check_all_registers();
   endtask
 
+  function automatic logic [15:0] nonzero_component();
+    int magnitude;
+    magnitude = random_range(1000, 12000);
+    return 16'(($urandom_range(1) == 1) ? magnitude : -magnitude);
+  endfunction
+
+  // With the synchronizers bypassed and clk slowed, rst_n falls and rises
+  // between two clk edges, so that only the asynchronous clear can empty the
+  // registers and pipelines. The reset follows edge phase + 2 of a sweep.
+  task automatic reset_between_edges(input int phase, input int parity);
+    for (int k = 0; k < NUM_COEFFICIENTS; k++)
+      ring_write(ADDRESS_COEFFICIENT + k, {nonzero_component(), nonzero_component()});
+    ring_write(ADDRESS_MU_SHIFT, 32'd5);
+    ring_write(ADDRESS_ALIGN_DELAY, 32'd3);
+    ring_write(ADDRESS_DRIVE_GAIN, 32'h0000_1400);
+    ring_write(ADDRESS_LMS_ENABLE, 32'd1);
+    steady_traffic(parity, 0, SOURCE_RANDOM);
+    reference_mode = REFERENCE_PERCENT;
+    reference_percent = 100;
+    wait_edges(80);
+    while (modulo(cycle, SWEEP_LENGTH) != phase) @(negedge clk);
+    test_mode = 1'b1;
+    release_latency = 1;
+    clk_half_ns = 150.0;
+    repeat (2) @(posedge clk);
+    #(20.0);
+    rst_n = 1'b0;
+    #(RESET_LENGTH_NS);
+    rst_n = 1'b1;
+    release_edge = edge_count;
+    @(posedge clk);
+    clk_half_ns = period_ns / 2.0;
+    wait_active();
+    wait_edges(60);
+    stop_traffic();
+    check_all_registers();
+    test_mode = 1'b0;
+    release_latency = 3;
+  endtask
+
   task automatic run_reset();
     logic [7:0] status;
+    logic [1:0] opcode;
     logic [15:0] result_address;
     logic [31:0] result_data;
     int applied;
@@ -1299,6 +1441,31 @@ module amp_model_tb;
     $display("  writes across rst_n: %0d refused at once, %0d refused, %0d applied", refused_at_once, refused, applied);
     if (applied == 0 || refused == 0) fail("offsets did not reach both outcomes of a write across rst_n");
 
+    // An unmapped command keeps its refusal across rst_n at every step of its
+    // handshake, also when the acknowledge is seen after the reset.
+    refused = 0;
+    for (int offset = 0; offset < 32; offset++) begin
+      opcode = (offset % 2 == 0) ? OPCODE_WRITE : OPCODE_READ;
+      fork
+        ring_command(opcode, (offset % 2 == 0) ? 'h0004 : 'h00FF, 32'h5A00_0000 + offset, status);
+        begin
+          #(240.0 + 12.0 * offset);
+          pulse_clk_reset();
+        end
+      join
+      if (status == STATUS_PENDING) begin
+        ring_complete(status, result_address, result_data);
+        if (status != STATUS_REFUSED) fail($sformatf("unmapped command across rst_n finished with %02x", status));
+        else if (result_data !== 32'h5A00_0000 + offset) fail("unmapped command across rst_n returned other data");
+        refused++;
+      end else if (status != STATUS_REFUSED) begin
+        fail($sformatf("unmapped command across rst_n returned %02x", status));
+      end
+      wait_active();
+    end
+    $display("  unmapped commands across rst_n: %0d refused after pending", refused);
+    if (refused == 0) fail("no unmapped command was pending when rst_n fell");
+
     // send a command as rst_n releases
     for (int offset = 0; offset < 8; offset++) begin
       hold_clk_reset();
@@ -1321,6 +1488,10 @@ module amp_model_tb;
       wait_active();
       check_register(ADDRESS_ALIGN_DELAY);
     end
+
+    // rst_n with no clk edge, at every phase of a sample pair and of a sweep
+    for (int parity = 0; parity < 2; parity++)
+      for (int phase = 0; phase < SWEEP_LENGTH; phase++) reset_between_edges(phase, parity);
 
     input_amplitude = 2048;
     steady_traffic(0, 1, SOURCE_RANDOM);
@@ -1415,6 +1586,22 @@ module amp_model_tb;
     if (status != STATUS_NONE) fail($sformatf("unframed node executed a command: status %02x", status));
     check_register(ADDRESS_MU_SHIFT);
 
+    // start a packet while the ring is in reset, which the node must not forward
+    packet = make_packet(OPCODE_WRITE, ADDRESS_MU_SHIFT, 32'h0000_000E, 5'd0, 1'b0);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    for (int index = 0; index < 12; index++) begin
+      @(negedge ring_clk);
+      if (ring_out_valid !== 1'b0 || ring_out_data !== '0) fail("ring output not cleared while ring_rst_n is low");
+      ring_in_valid = index >= 2 && index < 10;
+      ring_in_data = ring_in_valid ? packet[63 - 8 * (index - 2) -: 8] : '0;
+    end
+    ring_rst_n = 1'b1;
+    repeat (3) @(negedge ring_clk);
+    ring_fetch(status, result_address, result_data);
+    if (status != STATUS_NONE) fail($sformatf("packet sent in ring reset executed: status %02x", status));
+    check_register(ADDRESS_MU_SHIFT);
+
     // reset the ring inside a packet
     packet = make_packet(OPCODE_WRITE, ADDRESS_MU_SHIFT, 32'h0000_000D, 5'd0, 1'b0);
     for (int index = 0; index < 4; index++) begin
@@ -1486,6 +1673,7 @@ module amp_model_tb;
     reference_percent = 0;
     reference_offset = 0;
     reference_source = SOURCE_RANDOM;
+    limit_index = 0;
     sample_count = 0;
     configured_align_delay = 0;
     write_window_armed = 1'b0;

@@ -1771,6 +1771,35 @@ module mimetite_tb;
     queue_read_all();
     ring_batch_run();
 
+    // With the synchronizers bypassed and clk stopped, no clk edge meets rst_n
+    // low, so only the asynchronous clear can empty the pipelines. Each round
+    // stops clk at another phase of the beat pairs.
+    for (int phase = 0; phase < 4; phase++) begin
+      note($sformatf("rst_n in test_mode with clk stopped after phase %0d of the traffic", phase));
+      queue_random_configuration(300, 1'b0);
+      ring_batch_run();
+      references_all(REFERENCE_FULL);
+      carrier_pattern = PATTERN_RANDOM;
+      traffic_start();
+      run_cycles(120);
+      while (clk_cycle % 4 != phase)
+        @(posedge clk);
+      test_mode = 1'b1;
+      clk_stall = 1'b1;
+      #(clk_period);
+      reset_pulse(1'b1, 1'b0, RESET_MINIMUM_NS);
+      #(clk_period);
+      clk_stall = 1'b0;
+      run_cycles(4);
+      if (clk_first_active_cycle != clk_release_cycle + 1)
+        fail("test_mode: clk domain did not take the first edge after release");
+      test_mode = 1'b0;
+      run_cycles(200);
+      data_path_idle();
+      queue_read_all();
+      ring_batch_run();
+    end
+
     note("phase swap: rst_n with the source streaming on, then one idle cycle");
     reset_pulse(1'b1, 1'b0, RESET_MINIMUM_NS);
     wait_domains_active();
@@ -1951,6 +1980,13 @@ module mimetite_tb;
     fading_tables(steps, step_lengths);
     traffic_start();
     run_cycles(2 * 20 * steps - 40);
+    data_path_idle();
+
+    note("step lengths above 512 and 1024 pairs");
+    step_lengths = '{600, 1030, 513};
+    fading_tables(3, step_lengths);
+    traffic_start();
+    run_cycles(2 * 1040);
     data_path_idle();
 
     note("step_length 0 holds step 0");
@@ -2193,6 +2229,41 @@ module mimetite_tb;
     else
       note($sformatf("%0d reset times swept: writes kept the old value %0d times and took the new one %0d times", points, kept_old,
                      took_new));
+
+    // an unmapped command ends refused wherever rst_n meets its crossing
+    if (clk_reset) begin
+      refused = 0;
+      points = 0;
+      for (int node = 0; node < NODE_COUNT; node++) begin
+        for (real offset = -RING_PERIOD_NS; offset <= 6.0 * RING_PERIOD_NS; offset = offset + 9.0) begin
+          int address = (node == 0) ? 'h000C : ((points % 2 == 0) ? 'h0004 : 'h00FF);
+          logic [1:0] opcode = (points % 2 == 0) ? OPCODE_WRITE : OPCODE_READ;
+          logic [7:0] status;
+          longint start;
+          int id;
+          bit complete;
+          start = ring_cycle + 4;
+          host_start_cycle = start;
+          id = ring_send(node, opcode, address, random_word(), 1'b0);
+          reset_pulse_at(ring_edge_time(start + 7 + node) + offset, 1'b1, 1'b0, RESET_MINIMUM_NS);
+          host_start_cycle = 0;
+          wait_domains_active();
+          ring_wait(id, complete);
+          if (complete && packet_status[id] == STATUS_PENDING) begin
+            ring_fetch_until_done(node, status);
+            if (status != STATUS_REFUSED)
+              fail($sformatf("offset %0.1f ns: unmapped command on node %0d finished with status %02h", offset, node, status));
+            refused = refused + 1;
+          end else if (complete && packet_status[id] != STATUS_REFUSED) begin
+            fail($sformatf("offset %0.1f ns: unmapped command on node %0d returned status %02h", offset, node, packet_status[id]));
+          end
+          points = points + 1;
+        end
+      end
+      note($sformatf("unmapped commands across rst_n: %0d of %0d ended refused after pending", refused, points));
+      if (refused == 0)
+        fail("no unmapped command was pending when rst_n fell");
+    end
     queue_read_all();
     ring_batch_run();
   endtask
