@@ -80,6 +80,10 @@ foreach inst [concat $macros $cells] {
 }
 check [expr { $unplaced == 0 }] "every instance is placed ($unplaced are not)"
 
+# Check legality: rows, sites and overlaps of cells and macros
+set illegal [catch { check_placement -verbose } result]
+check [expr { !$illegal }] "check_placement finds no illegal or overlapping instance"
+
 puts "Routing layers"
 check [expr { $settings(MIN_ROUTING_LAYER) eq "Metal2" && $settings(MAX_ROUTING_LAYER) eq "Metal5" }] \
   "signals are routed on Metal2 to Metal5 ($settings(MIN_ROUTING_LAYER) to $settings(MAX_ROUTING_LAYER))"

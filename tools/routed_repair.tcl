@@ -1,0 +1,14 @@
+# Timing repair on the routed design
+
+# Repair setup, hold and limits on extracted parasitics, then route and extract again
+# Detailed routing takes long nets round the crowded places, which costs the multiplier paths up
+# to 0.3 ns against the global routes. laypnr undoes a round that makes timing worse.
+lassign $::env(ROUTED_REPAIR_MARGINS) setup_margin hold_margin
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Report the repaired slack
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
