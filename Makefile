@@ -31,29 +31,137 @@ srams = $(shell sed -n 's/^export SRAMS = //p' flow/$(1)/config.mk)
 synth_dir = $(BUILD)/$(1)/synth
 results_dir = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 ABSTRACT_DIR = $(BUILD)/$(PARTITION)/abstract
-ABSTRACT = $(ABSTRACT_DIR)/$(PARTITION).lef $(ABSTRACT_DIR)/$(PARTITION)_slow.lib $(ABSTRACT_DIR)/$(PARTITION)_fast.lib
+ABSTRACT = $(ABSTRACT_DIR)/$(PARTITION).lef $(addprefix $(ABSTRACT_DIR)/$(PARTITION),_slow.lib _typ.lib _fast.lib)
 
+# Hand-off views of the routed partition, which the top is built with
+VIEWS_DIR = $(BUILD)/$(PARTITION)/views
+VIEWS = $(addprefix $(VIEWS_DIR)/$(PARTITION),.lef .gds _slow.lib _typ.lib _fast.lib)
+
+# The top takes the partition's routed views. Early work may point it at the placed abstract instead
+# (PARTITION_VIEWS=abstract), which has no GDS, so the top then ends at its final DEF.
+PARTITION_VIEWS ?= views
+ifeq ($(PARTITION_VIEWS),abstract)
+TOP_VIEWS_DIR = $(ABSTRACT_DIR)
+TOP_VIEWS = $(ABSTRACT)
+else
+TOP_VIEWS_DIR = $(VIEWS_DIR)
+TOP_VIEWS = $(VIEWS)
+endif
+views_dir_amp_model = $(ABSTRACT_DIR)
+views_dir_mimetite = $(TOP_VIEWS_DIR)
+
+# Pictures are drawn by OpenROAD, which reads the DEF
+PICTURE_TOOL = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# GDS of the cells, and of the hardened blocks that each level places
+CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+GDS_ALLOW_EMPTY = $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(PLATFORM_DIR)/config.mk)
+gds_blocks_amp_model =
+gds_blocks_mimetite = $(TOP_VIEWS_DIR)/$(PARTITION).gds
+
+# Scan chain stitching after global placement; an empty SCAN_STITCH leaves the chains open
+SCAN_STITCH ?= $(wildcard flow/scan_stitch.tcl)
+
+# Hooks that each stage reads
 FLOORPLAN_HOOKS = flow/common.mk flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl
+PLACE_HOOKS = $(SCAN_STITCH)
+CTS_HOOKS = flow/post_cts.tcl flow/sram_clocks.tcl
+GLOBAL_ROUTE_HOOKS = flow/fastroute.tcl flow/global_route_check.tcl $(wildcard flow/$(1)/antenna_cells.tcl)
+DETAILED_ROUTE_HOOKS = flow/fill_cells.tcl tools/routed_repair.tcl
 
-.PHONY: all synth floorplan place abstract timing check ci clean \
-	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) timing-$(level) check-$(level))
-all: place
+.PHONY: signoff check-layout lms-latency four-state scan-shift flat-timing
+.PHONY: all synth floorplan place cts grt route final gds abstract views pictures timing check ci clean \
+	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) \
+	  route-$(level) final-$(level) gds-$(level) picture-$(level) timing-$(level) check-$(level))
+all: gds views pictures
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+cts: $(foreach level,$(LEVELS),cts-$(level))
+grt: $(foreach level,$(LEVELS),grt-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+final: $(foreach level,$(LEVELS),final-$(level))
+gds: $(foreach level,$(LEVELS),gds-$(level))
+pictures: $(foreach level,$(LEVELS),picture-$(level))
 abstract: $(ABSTRACT)
+views: $(VIEWS)
 timing: $(foreach level,$(LEVELS),timing-$(level))
 check: $(foreach level,$(LEVELS),check-$(level))
 
-# Continuous integration: both levels through placement, held to the floorplan and scan targets
-ci: check
+# Continuous integration: both levels through placement, the top on the partition's placed abstract,
+# held to the floorplan and scan targets. It builds in a folder of its own, so that it leaves the
+# routed levels alone.
+CI_BUILD = $(BUILD)/ci
+CI_STEPS = function-amp_model function-mimetite lms-latency four-state \
+	check scan-shift equivalence-amp_model early-amp_model early-mimetite
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci: $$step"; \
+	  if $(MAKE) --no-print-directory BUILD=$(CI_BUILD) PARTITION_VIEWS=abstract $$step; then \
+	    passed=$$((passed + 1)); echo "== ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "== ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Function checks of sign-off: the bench, coverage and mutants of one level
+SIGNOFF_JOBS ?= 8
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/$*.function
+
+# Constraints and taps of one placed level; the top reads the partition's views of this build
+early-%: $(BUILD)/%/placed.def
+	signoff run signoff/$*.toml --early $< -D views=$(TOP_VIEWS_DIR) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/$*.early
+
+# Whole sign-off of one level from the routed build
+signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) -D views=$(TOP_VIEWS_DIR) --out $(BUILD)/signoff/$*
+
+# The project's own simulations
+lms-latency:
+	bash tests/run_lms_latency.sh
+four-state:
+	bash tools/four_state.sh
+scan-shift: $(call results_dir,$(PARTITION))/3_place.odb $(call results_dir,$(TOP))/3_place.odb
+	BUILD=$(BUILD) bash tools/scan_shift.sh --work $(BUILD)/scan_shift/$(PARTITION) $(PARTITION)
+	BUILD=$(BUILD) bash tools/scan_shift.sh --work $(BUILD)/scan_shift/$(TOP) $(TOP)
+
+# The project's own checks of the routed top: outline, and no top wire over a partition
+check-layout: $(BUILD)/$(TOP)/final.def $(TOP_VIEWS)
+	CHECK_LAYOUT=$< PARTITION=$(PARTITION) \
+	CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(foreach sram,$(call srams,$(TOP)),$(SRAM_DIR)/lef/$(sram).lef) $(TOP_VIEWS_DIR)/$(PARTITION).lef" \
+	$(LAYOUT_TOOL) -exit -no_init tests/check_top_layout.tcl
+
+# Current density of every supply segment, from a whole sign-off run of the level
+current-density-%: $(BUILD)/%/final.def
+	python3 tests/check_current_density.py --def $< --lef $(TECH_LEF) --lef $(SC_LEF) \
+	  $(foreach sram,$(call srams,$*),--lef $(SRAM_DIR)/lef/$(sram).lef) \
+	  $(if $(filter $*,$(TOP)),--lef $(TOP_VIEWS_DIR)/$(PARTITION).lef) $(BUILD)/signoff/$*
+
+# Release sign-off: every level from a clean build to GDS, the command, then the project's own checks
+signoff:
+	$(MAKE) gds views pictures
+	$(MAKE) signoff-$(PARTITION)
+	$(MAKE) signoff-$(TOP)
+	$(MAKE) current-density-$(PARTITION) current-density-$(TOP) check-layout scan-shift lms-latency four-state flat-timing
 
 # Stages of one level
 define level_rules
 synth-$(1): $(call synth_dir,$(1))/$(1).v
 floorplan-$(1): $(call results_dir,$(1))/2_floorplan.odb
 place-$(1): $(call results_dir,$(1))/3_place.odb
+cts-$(1): $(call results_dir,$(1))/4_cts.odb
+grt-$(1): $(call results_dir,$(1))/5_1_grt.odb
+route-$(1): $(call results_dir,$(1))/5_route.odb
+final-$(1): $(BUILD)/$(1)/final.def
+gds-$(1): $(BUILD)/$(1)/final.gds
+picture-$(1): $(BUILD)/$(1)/layout.png
 
 # Synthesize, then keep the netlist and the constraints for layout
 $(call synth_dir,$(1))/$(1).v: $$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl flow/$(1)/config.mk
@@ -77,7 +185,8 @@ LAYOUT_$(1) = $$(LAYOUT) DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
 	WORK_HOME=$$(abspath $$(BUILD)/$(1)) \
 	SYNTH_DIR=$$(abspath $$(call synth_dir,$(1))) \
 	RTL_FILES="$$(abspath $$(RTL_$(1)))" \
-	ABSTRACT_DIR=$$(abspath $$(ABSTRACT_DIR)) \
+	ABSTRACT_DIR=$$(abspath $$(views_dir_$(1))) \
+	SCAN_STITCH_TCL=$$(abspath $$(SCAN_STITCH)) \
 	-o $$(abspath $$(call results_dir,$(1)))/1_2_yosys.v \
 	-o $$(abspath $$(call results_dir,$(1)))/1_2_yosys.sdc
 
@@ -92,12 +201,62 @@ $(call results_dir,$(1))/2_floorplan.odb: $(call synth_dir,$(1))/$(1).v flow/$(1
 	$$(LAYOUT_$(1)) floorplan
 
 # Placement, up to a legal placement
-$(call results_dir,$(1))/3_place.odb: $(call results_dir,$(1))/2_floorplan.odb
+$(call results_dir,$(1))/3_place.odb: $(call results_dir,$(1))/2_floorplan.odb $$(PLACE_HOOKS)
 	@echo "== placement of $(1)"
 	$$(LAYOUT_$(1)) clean_place
 	$$(LAYOUT_$(1)) place
 	EXPORT_DB=$$(abspath $$@) EXPORT_DEF=$$(abspath $$(BUILD)/$(1)/placed.def) \
+		EXPORT_NETLIST=$$(abspath $$(BUILD)/$(1)/placed.v) \
 		$$(LAYOUT_TOOL) -exit -no_init flow/export_def.tcl
+
+# The placed netlist is written with the placed database
+$(BUILD)/$(1)/placed.v $(BUILD)/$(1)/placed.def: $(call results_dir,$(1))/3_place.odb
+
+# Clock trees, then timing repair against the constraints read again
+$(call results_dir,$(1))/4_cts.odb: $(call results_dir,$(1))/3_place.odb $(call CTS_HOOKS,$(1))
+	@echo "== clock trees of $(1)"
+	$$(LAYOUT_$(1)) clean_cts
+	$$(LAYOUT_$(1)) do-4_1_cts do-4_cts
+
+# Global route, with repair on its parasitics and antenna repair
+$(call results_dir,$(1))/5_1_grt.odb: $(call results_dir,$(1))/4_cts.odb $(call GLOBAL_ROUTE_HOOKS,$(1))
+	@echo "== global route of $(1)"
+	$$(LAYOUT_$(1)) clean_route
+	$$(LAYOUT_$(1)) do-5_1_grt
+
+# Fill cells, then detailed route
+$(call results_dir,$(1))/5_2_route.odb: $(call results_dir,$(1))/5_1_grt.odb $$(DETAILED_ROUTE_HOOKS)
+	@echo "== detailed route of $(1)"
+	$$(LAYOUT_$(1)) do-5_2_route
+
+# Routed database
+$(call results_dir,$(1))/5_route.odb: $(call results_dir,$(1))/5_2_route.odb
+	$$(LAYOUT_$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist and parasitics
+$(call results_dir,$(1))/6_final.odb: $(call results_dir,$(1))/5_route.odb
+	@echo "== final database of $(1)"
+	$$(LAYOUT_$(1)) clean_finish
+	$$(LAYOUT_$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(BUILD)/$(1)/final.def: $(call results_dir,$(1))/6_final.odb
+	cp $(call results_dir,$(1))/6_final.def $$@
+
+# GDS, merged from the DEF and the cells' and macros' GDS
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/merge_gds.py $$(gds_blocks_$(1))
+	@echo "== GDS of $(1)"
+	$$(LAYOUT_$(1)) do-klayout_tech do-klayout
+	klayout -zz -r flow/merge_gds.py \
+	  -rd tech_file=$(BUILD)/$(1)/objects/ihp-sg13g2/$(1)/base/klayout.lyt \
+	  -rd in_def=$(call results_dir,$(1))/6_final.def -rd design_name=$(1) \
+	  -rd libraries="$$(CELL_GDS) $$(foreach sram,$$(call srams,$(1)),$$(SRAM_DIR)/gds/$$(sram).gds)" \
+	  -rd blocks="$$(gds_blocks_$(1))" -rd allow_empty='$$(GDS_ALLOW_EMPTY)' -rd out_file=$$@
+
+# Layout picture
+$(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/final.def flow/picture.tcl
+	PICTURE_DEF=$$< PICTURE=$$@ \
+	PICTURE_LEFS="$$(TECH_LEF) $$(SC_LEF) $$(foreach sram,$$(call srams,$(1)),$$(SRAM_DIR)/lef/$$(sram).lef) \
+	  $$(if $$(filter $(1),$$(TOP)),$$(TOP_VIEWS_DIR)/$$(PARTITION).lef)" \
+	$$(PICTURE_TOOL) flow/picture.tcl
 
 # Hold the placed design and the flow settings to the floorplan and scan targets
 check-$(1): $(call results_dir,$(1))/3_place.odb
@@ -109,8 +268,11 @@ timing-$(1): $(call results_dir,$(1))/3_place.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# The top floorplan needs the partition's abstract
-$(call results_dir,$(TOP))/2_floorplan.odb: $(ABSTRACT)
+# Equivalence of the placed netlists with the RTL
+include tools/eqcheck.mk
+
+# The top floorplan needs the partition's views
+$(call results_dir,$(TOP))/2_floorplan.odb: $(TOP_VIEWS)
 
 # Partition abstract: LEF and placed-stage timing views, each corner in a run of its own
 $(ABSTRACT) &: $(call results_dir,$(PARTITION))/3_place.odb flow/abstract.tcl
@@ -118,9 +280,60 @@ $(ABSTRACT) &: $(call results_dir,$(PARTITION))/3_place.odb flow/abstract.tcl
 	mkdir -p $(ABSTRACT_DIR)
 	$(LAYOUT_$(PARTITION)) run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
 	$(LAYOUT_$(PARTITION)) run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+	$(LAYOUT_$(PARTITION)) run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=abstract_typ CORNERS=typ
 	test -s $(ABSTRACT_DIR)/$(PARTITION).lef
 	test -s $(ABSTRACT_DIR)/$(PARTITION)_slow.lib
 	test -s $(ABSTRACT_DIR)/$(PARTITION)_fast.lib
+	test -s $(ABSTRACT_DIR)/$(PARTITION)_typ.lib
+
+# Partition hand-off: the routed LEF abstract, its GDS, and a timing view of each corner, each corner
+# in a session of its own and from constraints without driving cells
+$(VIEWS) &: $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(PARTITION)/final.gds flow/views.tcl
+	@echo "== views of $(PARTITION)"
+	rm -f $(VIEWS)
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow typ fast; do \
+	  $(LAYOUT_$(PARTITION)) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) SDC_NO_DRIVERS=1 || exit 1; \
+	done
+	cp $(BUILD)/$(PARTITION)/final.gds $(VIEWS_DIR)/$(PARTITION).gds
+	for view in $(VIEWS); do test -s $$view || { echo "missing view: $$view"; exit 1; }; done
+
+
+# Flat timing across both levels with sign-off's parasitics, each mode and corner in a session of its own
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_PARTITIONS = u_amp0 u_amp1 u_amp2 u_amp3
+FLAT_MODES = func shift
+flat_db_amp_model ?= $(call results_dir,amp_model)/6_final.odb
+flat_db_mimetite ?= $(call results_dir,mimetite)/6_final.odb
+flat_srams = $(sort $(call srams,$(TOP)) $(call srams,$(PARTITION)))
+flat_libs_slow = $(SLOW_CELLS) $(foreach sram,$(flat_srams),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+flat_libs_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach sram,$(flat_srams),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+flat_spef_slow = slow_1p08V_125C
+flat_spef_fast = fast_1p32V_m40C
+
+flat-timing:
+	@echo "== flat timing"
+	mkdir -p $(FLAT_DIR)
+	for level in $(LEVELS); do \
+	  FLAT_STEP=netlist FLAT_DIR=$(FLAT_DIR) FLAT_NETLIST=$(FLAT_DIR)/$$level.v \
+	    FLAT_DB=$$([ $$level = $(TOP) ] && echo $(flat_db_mimetite) || echo $(flat_db_amp_model)) \
+	    $(LAYOUT_TOOL) -exit -no_init flow/flat_timing.tcl || exit 1; \
+	  signoff run signoff/$$level.toml --only parasitics -j 3 --out $(FLAT_DIR)/so_$$level || exit 1; \
+	done
+	for mode in $(FLAT_MODES); do for corner in slow fast; do \
+	  libs="$(flat_libs_slow)"; spef=$(flat_spef_slow); \
+	  if [ $$corner = fast ]; then libs="$(flat_libs_fast)"; spef=$(flat_spef_fast); fi; \
+	  FLAT_STEP=timing FLAT_DIR=$(FLAT_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+	  FLAT_TOP=$(TOP) FLAT_PARTITIONS="$(FLAT_PARTITIONS)" \
+	  FLAT_TOP_NETLIST=$(FLAT_DIR)/$(TOP).v FLAT_PARTITION_NETLIST=$(FLAT_DIR)/$(PARTITION).v \
+	  FLAT_TOP_SPEF=$(FLAT_DIR)/so_$(TOP)/parasitics/$$spef.spef \
+	  FLAT_PARTITION_SPEF=$(FLAT_DIR)/so_$(PARTITION)/parasitics/$$spef.spef \
+	  FLAT_SDC=constraints/$(TOP)/$$mode.sdc FLAT_PARTITION_SDC=constraints/$(PARTITION)/func.sdc \
+	  $(LAYOUT_TOOL) -exit -no_init -threads 8 flow/flat_timing.tcl || exit 1; \
+	done; done
+	FLAT_STEP=table FLAT_DIR=$(FLAT_DIR) $(LAYOUT_TOOL) -exit -no_init flow/flat_timing.tcl
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

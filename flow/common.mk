@@ -17,6 +17,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(ADDITIONAL_FAST_LIBS)
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(LIB_FILES) $(ADDITIONAL_TYP_LIBS)
 export ADDITIONAL_LEFS += $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_GDS += $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
@@ -39,13 +40,38 @@ export MACRO_PLACE_HALO = 0 0
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree: the kit's fanout limit of 8 binds the leaves too
-export CTS_CLUSTER_SIZE = 8
+# Scan chains are stitched by location once global placement has placed the cells; SCAN_STITCH_TCL
+# names the script
+export SCAN_STITCH_TCL ?= $(wildcard $(FLOW_DIR)scan_stitch.tcl)
+export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH_TCL)
 
-# Hold into the SRAMs needs this margin on this kit
+# Clock tree: the kit's fanout limit of 8 binds the leaves too, and the root buffers stand at most
+# 160 um apart
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
+
+# Repair margins
+# Hold into the SRAMs needs 0.1 ns on this kit.
+export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
+
+# Margins of the repair on the routed design, which the detailed route stage reads here
+# The flow extracts with the kit's nominal rules, and sign-off's slow corner with 12% more
+# capacitance, which cost the partition's multiplier paths 0.14 ns of setup.
+export ROUTED_REPAIR_MARGINS = 0.2 $(HOLD_SLACK_MARGIN)
 
 # Port budgets follow the tree, so timing is repaired after the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Global route: repair on its parasitics, antenna repair, and a check of its timing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_check.tcl
+
+# Fill cells go in before detailed routing. Decap cells break the Metal1 spacing rule on this kit.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)fill_cells.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -5,11 +5,13 @@ export SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export VERILOG_FILES = $(RTL_FILES)
 
-# The hardened partition, by its placed abstract
+# The hardened partition, by its abstract, timing views and GDS
 export PARTITION = amp_model
 export ADDITIONAL_LEFS += $(ABSTRACT_DIR)/$(PARTITION).lef
 export ADDITIONAL_SLOW_LIBS = $(ABSTRACT_DIR)/$(PARTITION)_slow.lib
 export ADDITIONAL_FAST_LIBS = $(ABSTRACT_DIR)/$(PARTITION)_fast.lib
+export ADDITIONAL_TYP_LIBS = $(ABSTRACT_DIR)/$(PARTITION)_typ.lib
+export ADDITIONAL_GDS += $(ABSTRACT_DIR)/$(PARTITION).gds
 
 # Outline
 # A 945 um column of SRAMs in the west, the 2 by 2 partitions with their 80 um channels, and 50 um
@@ -39,3 +41,6 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Global route: antenna diodes at the partitions' edges first
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)mimetite/antenna_cells.tcl
