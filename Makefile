@@ -108,20 +108,23 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The top's sign-off reads the partition's views of this build
+views_option = $(if $(filter $(1),$(TOP)),-D views=$(TOP_VIEWS_DIR))
+
 # Function checks of sign-off: the bench, coverage and mutants of one level
 SIGNOFF_JOBS ?= 8
 function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/$*.function
 
-# Constraints and taps of one placed level; the top reads the partition's views of this build
+# Constraints and taps of one placed level
 early-%: $(BUILD)/%/placed.def
-	signoff run signoff/$*.toml --early $< -D views=$(TOP_VIEWS_DIR) -j $(SIGNOFF_JOBS) \
+	signoff run signoff/$*.toml --early $< $(call views_option,$*) -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/$*.early
 
 # Whole sign-off of one level from the routed build
 signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) -D views=$(TOP_VIEWS_DIR) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(call views_option,$*) --out $(BUILD)/signoff/$*
 
 # The project's own simulations
 lms-latency:
