@@ -43,3 +43,47 @@ does not reach are marked n/r.
      - n/r
      - 4,844,617 um2 (80%, partitions counted as macros)
      - placement-1
+   * - R1
+     - 860b732
+     - amp_model
+     - final (GDS, views)
+     - +0.22
+     - 0.00
+     - +0.14
+     - 0
+     - 0
+     - 498,306 um2 (57%)
+     - route-1
+   * - R1
+     - 860b732
+     - mimetite
+     - final (GDS)
+     - +0.78
+     - 0.00
+     - +0.12
+     - 0
+     - 0
+     - 4,883,090 um2 (81%, partitions counted as macros)
+     - route-1
+   * - S1
+     - c0deff1
+     - amp_model
+     - sign-off, all groups but decks
+     - +0.062 (extracted)
+     - 0.00
+     - +0.131 (fast)
+     - n/r
+     - 0
+     - 448,820 um2 of cells
+     - signoff-1
+   * - F1
+     - 860b732
+     - both, flat
+     - flat timing, routed, extracted
+     - +0.062 (func, slow)
+     - 0.00
+     - +0.119 (func, fast)
+     - n/r
+     - n/r
+     - n/r
+     - flat-timing-1
