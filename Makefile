@@ -272,7 +272,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Equivalence of the placed netlists with the RTL
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # The top floorplan needs the partition's views
 $(call results_dir,$(TOP))/2_floorplan.odb: $(TOP_VIEWS)

@@ -34,7 +34,7 @@ EQUIVALENCE_CLOCKS = "clk", "ring_clk"
 equivalence: $(foreach level,$(LEVELS),equivalence-$(level))
 
 define equivalence_rules
-equivalence-$(1): $$(EQUIVALENCE_NETLIST_$(1)) $$(RTL_$(1)) tools/eqcheck.mk tools/equivalence_netlist.tcl
+equivalence-$(1): $$(EQUIVALENCE_NETLIST_$(1)) $$(RTL_$(1)) tools/equivalence.mk tools/equivalence_netlist.tcl
 	@echo "== equivalence of $(1)"
 	rm -rf $$(EQUIVALENCE_DIR_$(1))
 	mkdir -p $$(EQUIVALENCE_DIR_$(1))/inputs
