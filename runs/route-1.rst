@@ -38,8 +38,9 @@ its extracted parasitics.
 
 The partition's clock tree shows 1.07 ns of setup skew between the deepest register and the aligned
 tap line's clock gate, and the top's 2.18 ns between a hub register and the partition clock pin of
-``u_amp2``. Both are within the slack above, but the top's tree does not yet balance the hub registers
-to the partitions' internal latency as the plan asks; that stays open.
+``u_amp2``. The top's registers reach 3.61 to 3.96 ns and the partitions' registers 3.69 to 3.81 ns,
+so the hub registers are balanced to the partitions' internal latency, but the trunk loops west along
+the horizontal channel before it reaches the hub (insertion 3.8 ns), which the plan does not intend.
 
-Not run in R1: the sign-off command on the top (its DRC with the extra rules takes over an hour on this
-die), and power sources at the TopMetal2 strap ends for the top's IR drop.
+The top's DRC and LVS passed on this GDS. Not run: the top's whole sign-off, and power sources at the
+TopMetal2 strap ends for the top's IR drop.

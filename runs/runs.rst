@@ -87,3 +87,14 @@ does not reach are marked n/r.
      - n/r
      - n/r
      - flat-timing-1
+   * - S2
+     - 60039c6
+     - amp_model
+     - sign-off, every group: SIGNOFF PASS
+     - +0.062 (extracted)
+     - 0.00
+     - +0.131 (fast)
+     - n/r
+     - 0
+     - 448,817 um2 of cells
+     - signoff-1

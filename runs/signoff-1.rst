@@ -20,4 +20,9 @@ The partition's static IR drop is within its 2.0% share; the project's current-d
 the worst Metal1 segment at 0.11 of its DC limit. Sign-off feeds the grid at every TopMetal1 strap,
 which is how the top joins it, so this drop is the partition's own share.
 
-Not run in S1: the top's sign-off, whose decks had not finished when this record was written.
+Run S2 then ran the whole command with ``--record`` on the same build (commit 60039c6) and gave
+``SIGNOFF PASS amp_model: 28 passed``, with DRC passing in 915 s. Its figures are in
+``runs/signoff.csv``.
+
+The top's DRC (2,975 s with the extra rules) and LVS passed in runs of the decks alone on the GDS of
+run R1. The top's whole sign-off run has not been made.

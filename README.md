@@ -17,12 +17,12 @@ cycle rules in [doc/interface.rst](doc/interface.rst), and the review table in
 ## Status
 
 Both levels are built at full size from a clean checkout through GDS, and the partition's hand-off
-views exist. `amp_model` passes every sign-off check on its routed build (run S1, with its decks in a
-run of their own); the top has not been through the sign-off command yet, so **the design is not
-signed off**. What is open:
+views exist. `amp_model` is signed off: `signoff run signoff/amp_model.toml` gave SIGNOFF PASS on its
+routed build (run S2). The top's DRC (50 min with the extra rules) and LVS pass, but its whole sign-off
+run has not been made, so **the assembled design is not signed off**. What is open:
 
-- the top's whole sign-off run (its DRC with the extra rules takes over an hour on this die);
-- the top's clock tree does not yet balance the hub registers to the partitions' internal latency;
+- the top's whole sign-off run, and the output buffer that the stitcher leaves off `scan_out[8]`;
+- the top's clock trunk loops west along the horizontal channel before it reaches the hub (insertion 3.8 ns);
 - flat timing shows `u_amp3/ring_out_valid` driving 10 gates at the top, over the fanout limit of 8;
 - the top's IR drop with feed points only at the TopMetal2 strap ends, as the plan feeds it;
 - the size: the partition is 32,012 cells against its estimate of 18,000 at `MEMORY_DEPTH` 2 (depth 3
@@ -47,8 +47,8 @@ Figures name their run; runs/runs.rst gives each run's commit and record.
 | top outline about 3:2 | 1.495 | R1, tests/check_top_layout.tcl |
 | partition static IR drop within its 2.0% share, no DC electromigration violation | passes sign-off; worst Metal1 segment at 0.11 of its DC limit | S1 |
 | top static IR drop within its 1.0% share | not run through sign-off yet | open |
-| partition DRC and LVS (no waiver) | pass | S1 |
-| top DRC and LVS | not run yet | open |
+| partition sign-off | SIGNOFF PASS | S2, 60039c6 |
+| top DRC and LVS (no waiver) | pass | R1, decks alone |
 | mutants caught (bars 26 of 30, 14 of 20 in control) | partition 28/30 and 20/20, top 30/30 and 17/20 | 03cce91 |
 | line and branch coverage, 90% | 100% and 100% at both levels | 03cce91 |
 
