@@ -5,6 +5,7 @@
     "rtl/common/synchronizer.sv",
     "rtl/common/reset_synchronizer.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/scan_lockup.sv",
     "rtl/common/ram_1p_256x32.sv",
     "rtl/common/ram_1p_256x64.sv",
     "rtl/common/ram_2p_256x32.sv",

@@ -608,20 +608,23 @@ first stage of a synchronizer.
    * - top
      - ``scan_in[c]`` to ``scan_out[c]``, ``c`` = 0 to 7
      - ``clk``
-     - 323 or 324 top ``clk`` flops, then chains ``2(c mod 2)`` and ``2(c mod 2)+1`` of the
-       partition that serves port ``floor(c/2)``
+     - chains ``2(c mod 2)`` and ``2(c mod 2)+1`` of the partition that serves port ``floor(c/2)``,
+       then 323 or 324 top ``clk`` flops
      - 1,257 or 1,258
    * - top
      - ``scan_in[8]`` to ``scan_out[8]``
      - ``ring_clk``
-     - the ring head's 157 flops, the ring chains of ``u_amp0`` to ``u_amp3`` in ring order, then
-       the 9 flops of the ring tail
+     - the ring chains of ``u_amp0`` to ``u_amp3``, the 9 flops of the ring tail, then the ring
+       head's 157 flops, which is the ring order starting at ``u_amp0``
      - 794
 
-The top places a lockup latch (``sg13g2_dllrq_1``) wherever a chain enters a partition or leaves
-one for the next segment. The latch is open while the clock of the level before it is low, so that
-skew between the levels' clocks cannot carry a bit through two flops at one edge. There are 21
-latches, two in each ``clk`` chain and five in the ring chain.
+The top's RTL connects the partition chains. A lockup latch (``scan_lockup``, an
+``sg13g2_dllrq_1``) follows every partition chain, and is open while the partition's clock is low,
+so that skew between the levels' clocks cannot carry a bit through two flops at one edge. There are
+20 latches, two in each ``clk`` chain and four in the ring chain. In the RTL the last latch of a
+chain drives ``scan_out``, and the top's own flops are stitched in between that latch and the port
+after placement. The partitions' scan pins are therefore the same in the synthesized and the final
+netlist, and equivalence checking compares them.
 
 
 Memory depth

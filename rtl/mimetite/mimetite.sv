@@ -66,7 +66,9 @@ module mimetite (
   logic [3:0] amp_ref_valid;
   logic [3:0][23:0] amp_out_data;
   logic [3:0] amp_out_valid;
+  logic [3:0][4:0] amp_scan_in;
   logic [3:0][4:0] amp_scan_out;
+  logic [3:0][4:0] amp_scan_held;
   logic [3:0][23:0] return_data;
   logic [3:0] return_valid;
   logic [3:0][23:0] port_data;
@@ -362,7 +364,7 @@ module mimetite (
     .ring_out_valid(ring_valid[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(5'd0),
+    .scan_in(amp_scan_in[0]),
     .scan_out(amp_scan_out[0])
   );
 
@@ -383,7 +385,7 @@ module mimetite (
     .ring_out_valid(ring_valid[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(5'd0),
+    .scan_in(amp_scan_in[1]),
     .scan_out(amp_scan_out[1])
   );
 
@@ -404,7 +406,7 @@ module mimetite (
     .ring_out_valid(ring_valid[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(5'd0),
+    .scan_in(amp_scan_in[2]),
     .scan_out(amp_scan_out[2])
   );
 
@@ -425,7 +427,7 @@ module mimetite (
     .ring_out_valid(ring_valid[4]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(5'd0),
+    .scan_in(amp_scan_in[3]),
     .scan_out(amp_scan_out[3])
   );
 
@@ -452,7 +454,39 @@ module mimetite (
     .ring_out_valid(ring_out_valid)
   );
 
-  // Scan chains are stitched after synthesis, so the scan pins are not used here.
-  assign scan_out = '0;
+  // Scan chains through the partitions
+  // Chain c passes chains 2(c mod 2) and 2(c mod 2) + 1 of partition c / 2, and chain 8 passes chain 4
+  // of every partition in ring order. A lockup latch on the partition's clock follows each partition
+  // chain. This level's own flops are stitched in after placement, between the last latch and scan_out.
+  for (genvar p = 0; p < 4; p++) begin : g_partition_scan
+    for (genvar k = 0; k < 4; k++) begin : g_chain
+      scan_lockup u_scan_lockup (
+        .clk(clk),
+        .scan_data(amp_scan_out[p][k]),
+        .scan_data_held(amp_scan_held[p][k])
+      );
+    end
+
+    scan_lockup u_scan_lockup_ring (
+      .clk(ring_clk),
+      .scan_data(amp_scan_out[p][4]),
+      .scan_data_held(amp_scan_held[p][4])
+    );
+
+    assign amp_scan_in[p][0] = scan_in[2 * p];
+    assign amp_scan_in[p][1] = amp_scan_held[p][0];
+    assign amp_scan_in[p][2] = scan_in[2 * p + 1];
+    assign amp_scan_in[p][3] = amp_scan_held[p][2];
+    assign scan_out[2 * p] = amp_scan_held[p][1];
+    assign scan_out[2 * p + 1] = amp_scan_held[p][3];
+
+    if (p == 0) begin : g_ring_first
+      assign amp_scan_in[p][4] = scan_in[8];
+    end else begin : g_ring_next
+      assign amp_scan_in[p][4] = amp_scan_held[p - 1][4];
+    end
+  end
+
+  assign scan_out[8] = amp_scan_held[3][4];
 
 endmodule
