@@ -218,11 +218,9 @@ proc scan_place { inst point } {
 }
 
 # Refuse a database whose chains are stitched already
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { [string match {scan_in\[*\]} [$bterm getName]] && $net ne "NULL" && [llength [$net getITerms]] > 0 } {
-    utl::error FLW 910 "[$bterm getName] already drives a chain."
-  }
+# Stitching ends with the scan enable tree, whose port buffer then stands.
+if { [$block findInst scan_enable_port] ne "NULL" } {
+  utl::error FLW 910 "The scan chains are stitched already."
 }
 
 # Count the scan ports: the last pair carries the ring chain
@@ -261,32 +259,72 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops: [llength $flops_clk] on clk, [llength $flops_ring_clk] on ring_clk"
 
-# Find the partitions, in port order, and share their clk chains out among the level's clk chains
-set partition_names {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] findMTerm "scan_in\[0\]"] ne "NULL" } {
-    lappend partition_names [$inst getName]
+# Follow a net back through buffers to the pin that drives it
+proc scan_source { net } {
+  while { $net ne "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return [list "" $net]
+    }
+    set inst [$driver getInst]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      return [list $driver $net]
+    }
+    set net [[$inst findITerm A] getNet]
   }
+  return [list "" "NULL"]
 }
-set partitions {}
-foreach name [lsort -dictionary $partition_names] {
-  lappend partitions [$block findInst $name]
-}
-set partition_clock_chains 0
-if { [llength $partitions] > 0 } {
-  while { [[[lindex $partitions 0] getMaster] findMTerm "scan_in\[[expr { $partition_clock_chains + 1 }]\]"] ne "NULL" } {
-    incr partition_clock_chains
+
+# Find where each chain starts
+# Where the RTL drives scan_out through partition chains and lockup latches, this level's flops
+# follow that part of the chain. Where scan_out is tied, the chain starts at scan_in.
+set ::scan_starts {}
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  lassign [scan_source [$scan_out getNet]] driver net
+  if { $driver eq "" || [[[$driver getInst] getMaster] getName] in { sg13g2_tielo sg13g2_tiehi } } {
+    set net [$scan_in getNet]
+    if { $net eq "NULL" } {
+      set net [odb::dbNet_create $block "scan_in_$chain"]
+      $scan_in connect $net
+    }
+    lappend ::scan_starts [list $net [scan_port_point $scan_in] {} [list "port [$scan_in getName]"] 0 0]
+    continue
   }
-  if { ([llength $partitions] * $partition_clock_chains) % $clock_chains != 0 } {
-    utl::error FLW 913 "[llength $partitions] partitions with $partition_clock_chains clk chains each do not share out over $clock_chains chains."
+  set start_net $net
+  set start_point [scan_pin_point $driver]
+  set segments {}
+  set order {}
+  set latches 0
+  set partition_flops 0
+  while { $driver ne "" } {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if { [$master getName] eq "sg13g2_dllrq_1" } {
+      set order [linsert $order 0 "latch [$inst getName]"]
+      incr latches
+      set net [[$inst findITerm D] getNet]
+    } elseif { [$master findMTerm "scan_in\[0\]"] ne "NULL"
+               && [regexp {^scan_out\[(\d+)\]$} [[$driver getMTerm] getName] -> index] } {
+      set segments [linsert $segments 0 "[$inst getName]/$index"]
+      set order [linsert $order 0 "partition [$inst getName] $index"]
+      set net [[$inst findITerm "scan_in\[$index\]"] getNet]
+    } else {
+      utl::error FLW 914 "scan_out\[$chain\] is driven through [$inst getName], which is neither a partition's chain nor a lockup latch."
+    }
+    lassign [scan_source $net] driver net
   }
+  if { $net eq "NULL" || [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_in\[$chain\]"] < 0 } {
+    utl::error FLW 915 "The chain that drives scan_out\[$chain\] does not start at scan_in\[$chain\]."
+  }
+  set order [linsert $order 0 "port [$scan_in getName]"]
+  lappend ::scan_starts [list $start_net $start_point $segments $order $latches 1]
 }
-set shares [expr { [llength $partitions] * $partition_clock_chains / $clock_chains }]
 
 # Plan each chain as a list of segments
-# A top clk chain runs through its own flops and then through partition chains, taken in
-# order so that each is used once. The ring chain follows the ring: the level's own ring
-# flops, each partition's ring chain, then the ring tail.
+# A clk chain takes a share of the level's clk flops. The ring chain follows the ring: after the
+# partitions' ring chains, the ring tail and then the ring head.
 set ring_tail {}
 set ring_head {}
 foreach inst $flops_ring_clk {
@@ -298,35 +336,20 @@ foreach inst $flops_ring_clk {
 }
 set plans {}
 for { set chain 0 } { $chain < $clock_chains } { incr chain } {
-  set plan [list [list flops clk {}]]
-  for { set share 0 } { $share < $shares } { incr share } {
-    set index [expr { $chain * $shares + $share }]
-    lappend plan [list partition clk [lindex $partitions [expr { $index / $partition_clock_chains }]] [expr { $index % $partition_clock_chains }]]
-  }
-  lappend plans $plan
+  lappend plans [list [list flops clk {}]]
 }
-set plan [list [list flops ring_clk $ring_head]]
-foreach partition $partitions {
-  lappend plan [list partition ring_clk $partition $partition_clock_chains]
+if { [lindex $::scan_starts $ring_chain 5] } {
+  lappend plans [list [list flops ring_clk $ring_tail] [list flops ring_clk $ring_head]]
+} else {
+  lappend plans [list [list flops ring_clk [concat $ring_head $ring_tail]]]
 }
-if { [llength $ring_tail] > 0 } {
-  lappend plan [list flops ring_clk $ring_tail]
-}
-lappend plans $plan
 
 # Find where each segment starts and ends
 proc scan_segment_ends { block chain plan } {
-  set ends {}
+  set ends [list [lindex $::scan_starts $chain 1]]
   foreach segment $plan {
-    if { [lindex $segment 0] eq "partition" } {
-      lassign $segment kind clock partition index
-      lappend ends [scan_pin_point [$partition findITerm "scan_in\[$index\]"]] \
-        [scan_pin_point [$partition findITerm "scan_out\[$index\]"]]
-    } else {
-      lappend ends {} {}
-    }
+    lappend ends {} {}
   }
-  set ends [linsert $ends 0 [scan_port_point [$block findBTerm "scan_in\[$chain\]"]]]
   lappend ends [scan_port_point [$block findBTerm "scan_out\[$chain\]"]]
   return $ends
 }
@@ -380,59 +403,58 @@ if { $clock_chains > 0 } {
 }
 
 # Order the flops of every segment between its neighbours
+# A segment runs from where the chain stands to the next segment's centre, or to scan_out.
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set plan [lindex $plans $chain]
-  set ends [scan_segment_ends $block $chain $plan]
+  set point [lindex $::scan_starts $chain 1]
+  set port_point [scan_port_point [$block findBTerm "scan_out\[$chain\]"]]
   for { set s 0 } { $s < [llength $plan] } { incr s } {
-    if { [lindex $plan $s 0] ne "flops" } {
+    set flops [lindex $plan $s 2]
+    if { [llength $flops] == 0 } {
       continue
     }
-    set start [lindex $ends [expr { 2 * $s }]]
-    set end [lindex $ends [expr { 2 * $s + 3 }]]
-    set ordered [scan_order [lindex $plan $s 2] $allowed_last $start $end]
+    set end $port_point
+    set next [lindex $plan [expr { $s + 1 }] 2]
+    if { [llength $next] > 0 } {
+      set x 0
+      set y 0
+      foreach inst $next {
+        lassign [scan_inst_point $inst] inst_x inst_y
+        set x [expr { $x + $inst_x / double([llength $next]) }]
+        set y [expr { $y + $inst_y / double([llength $next]) }]
+      }
+      set end [list $x $y]
+    }
+    set ordered [scan_order $flops $allowed_last $point $end]
     lset plans $chain $s 2 $ordered
+    set point [scan_inst_point [lindex $ordered end]]
   }
 }
 
 # Stitch every chain
-# A lockup latch, open while this level's clock is low, sits wherever a chain leaves or enters a
-# partition, so that skew between the levels' clocks cannot move a bit through two flops at one edge.
+# A lockup latch, open while the clock is low, sits wherever this level's part of a chain changes
+# clock, so that skew between the clocks cannot move a bit through two flops at one edge.
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 set new_nets 0
 set chain_summaries {}
 set chain_orders {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set net [$scan_in getNet]
-  if { $net eq "NULL" } {
-    set net [odb::dbNet_create $block "scan_in_$chain"]
-    $scan_in connect $net
-  }
-  set point [scan_port_point $scan_in]
-  set previous port
+  lassign [lindex $::scan_starts $chain] net point segments order latches
+  set start_net $net
   set previous_clock ""
   set length 0
-  set latches 0
   set wire 0
-  set order [list "port [$scan_in getName]"]
-  set segments {}
 
   foreach segment [lindex $plans $chain] {
-    set kind [lindex $segment 0]
-    set clock [lindex $segment 1]
-    if { $kind eq "flops" && [llength [lindex $segment 2]] == 0 } {
+    lassign $segment kind clock flops
+    if { [llength $flops] == 0 } {
       continue
     }
 
-    # insert a lockup latch at a partition boundary or a change of clock
-    if { $previous ne "port" && ($previous eq "partition" || $kind eq "partition" || $clock ne $previous_clock) } {
-      if { $kind eq "partition" } {
-        set latch_point [scan_pin_point [[lindex $segment 2] findITerm "scan_in\[[lindex $segment 3]\]"]]
-      } else {
-        set latch_point $point
-      }
-      set latch_point [scan_clear_point $block $latch_point]
+    # insert a lockup latch at a change of clock
+    if { $previous_clock ne "" && $clock ne $previous_clock } {
+      set latch_point [scan_clear_point $block $point]
       set name "scan_lockup_${chain}_$latches"
       set latch [odb::dbInst_create $block $lockup_master $name]
       set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
@@ -451,66 +473,80 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       incr latches
     }
 
-    if { $kind eq "flops" } {
-      foreach inst [lindex $segment 2] {
-        set scan_data [$inst findITerm SCD]
-        $scan_data disconnect
-        $scan_data connect $net
-        set output [$inst findITerm Q]
-        set net [$output getNet]
-        if { $net eq "NULL" } {
-          set net [odb::dbNet_create $block "scan_net_$new_nets"]
-          incr new_nets
-          $output connect $net
-        }
-        set inst_point [scan_inst_point $inst]
-        set wire [expr { $wire + [scan_distance $point $inst_point] }]
-        set point $inst_point
-        lappend order "flop [$inst getName]"
-        incr length
-      }
-      lappend segments "$clock:[llength [lindex $segment 2]]"
-    } else {
-      lassign $segment kind clock partition index
-      set input [$partition findITerm "scan_in\[$index\]"]
-      set tie_net [$input getNet]
-      $input disconnect
-      if { $tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [$tie_net getFirstOutput] ne "NULL" } {
-        odb::dbInst_destroy [[$tie_net getFirstOutput] getInst]
-        odb::dbNet_destroy $tie_net
-      }
-      $input connect $net
-      set wire [expr { $wire + [scan_distance $point [scan_pin_point $input]] }]
-      set output [$partition findITerm "scan_out\[$index\]"]
+    foreach inst $flops {
+      set scan_data [$inst findITerm SCD]
+      $scan_data disconnect
+      $scan_data connect $net
+      set output [$inst findITerm Q]
       set net [$output getNet]
       if { $net eq "NULL" } {
         set net [odb::dbNet_create $block "scan_net_$new_nets"]
         incr new_nets
         $output connect $net
       }
-      set point [scan_pin_point $output]
-      lappend order "partition [$partition getName] $index"
-      lappend segments "[$partition getName]/$index"
+      set inst_point [scan_inst_point $inst]
+      set wire [expr { $wire + [scan_distance $point $inst_point] }]
+      set point $inst_point
+      lappend order "flop [$inst getName]"
+      incr length
     }
-    set previous $kind
+    lappend segments "$clock:[llength $flops]"
     set previous_clock $clock
   }
 
-  # drive scan_out from the chain's end in place of its tie cell
+  # Drive scan_out from the chain's end through a port buffer
+  # The port buffer that the flow put on the tied output is kept and fed from the chain. Where there is
+  # none, a new one is placed at the port, since sign-off wants a buffer at every port that switches.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set old_net [$scan_out getNet]
-  $scan_out disconnect
-  if { $old_net ne "NULL" } {
-    foreach iterm [$old_net getITerms] {
-      if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo" } {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-    }
-    if { [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0 } {
-      odb::dbNet_destroy $old_net
+  set port_net [$scan_out getNet]
+  set port_buffer ""
+  if { $port_net ne "NULL" } {
+    set driver [$port_net getFirstOutput]
+    if { $driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      set port_buffer [$driver getInst]
     }
   }
-  $scan_out connect $net
+  if { $port_buffer eq "" } {
+    if { $port_net ne "NULL" } {
+      $scan_out disconnect
+      foreach iterm [$port_net getITerms] {
+        if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo" } {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      if { [llength [$port_net getITerms]] == 0 && [llength [$port_net getBTerms]] == 0 } {
+        odb::dbNet_destroy $port_net
+      }
+    }
+    set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    $scan_out connect $port_net
+    set port_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+    scan_place $port_buffer [scan_clear_point $block [scan_port_point $scan_out]]
+    [$port_buffer findITerm X] connect $port_net
+  }
+  set buffer_input [$port_buffer findITerm A]
+  set old_net [$buffer_input getNet]
+  $buffer_input disconnect
+  $buffer_input connect $net
+
+  # Remove the tie cell or the buffers that the old end of the chain leaves without a load
+  while { $old_net ne "NULL" && $old_net ne $start_net && [llength [$old_net getITerms]] == 1
+          && [llength [$old_net getBTerms]] == 0 && [$old_net getFirstOutput] ne "NULL" } {
+    set cell [[$old_net getFirstOutput] getInst]
+    set master [[$cell getMaster] getName]
+    if { $master eq "sg13g2_tielo" } {
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $old_net
+      break
+    }
+    if { ![string match sg13g2_buf_* $master] } {
+      break
+    }
+    set above [[$cell findITerm A] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $old_net
+    set old_net $above
+  }
   set wire [expr { $wire + [scan_distance $point [scan_port_point $scan_out]] }]
   lappend order "port [$scan_out getName]"
 
