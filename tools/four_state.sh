@@ -73,11 +73,11 @@ for level in "${levels[@]}"; do
   mkdir -p "$work"
   files=$work/files.f
 
-  # design: the RTL with the clock gate model, or the netlist with the PDK's cells
+  # design: the RTL with the models of the cells it instantiates, or the netlist with the PDK's cells
   if [ "$view" = rtl ]; then
     python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
       "$description" > "$files"
-    echo tb/models/sg13g2_slgcp_1.v >> "$files"
+    ls tb/models/*.v >> "$files"
   else
     grep -v '^\s*\(#\|//\|$\)' "$netlist_list" > "$files"
     printf '%s\n' "$cell_dir/sg13g2_udp.v" "$cell_dir/sg13g2_stdcell.v" >> "$files"
