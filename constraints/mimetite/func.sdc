@@ -22,6 +22,10 @@ set_case_analysis 0 [get_ports test_mode]
 # port loads
 set_load 0.020 [all_outputs]
 
+# Hold every net to the kit's fanout limit of 8, also a net that a partition's output drives, whose
+# view carries no limit of its own
+set_max_fanout 8 [current_design]
+
 # Drive every input, the clocks too, from a neighbour's buffer. Timing views are written with
 # SDC_NO_DRIVERS set.
 if {![info exists ::env(SDC_NO_DRIVERS)]} {
@@ -72,17 +76,20 @@ set_output_delay {*}$ring_arrival -min 0.0 [get_ports {scan_out[8]}]
 # Bound the raw resets to one sample cycle. Both are asynchronous and reach only the reset
 # synchronizers of the top and the partitions, so they are timed by this limit alone.
 set_max_delay -ignore_clock_latency 7.518 -from [get_ports {rst_n ring_rst_n}]
+
 # Drop the hold checks of the raw resets, which release only through the synchronizers.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Bound ring_clk to clk paths to one sample cycle. The ring head holds a command stable before it
 # raises the request, and the clk side takes the command two synchronizer stages later.
 set_max_delay -ignore_clock_latency 7.518 -from [get_clocks ring_clk] -to [get_clocks clk]
+
 # Drop the hold checks of ring_clk to clk paths, which land only on synchronizers and held data.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Bound clk to ring_clk paths to one sample cycle. The answer and the acknowledge are registered
 # in the clk domain, and the ring side takes the answer two synchronizer stages after the acknowledge.
 set_max_delay -ignore_clock_latency 7.518 -from [get_clocks clk] -to [get_clocks ring_clk]
+
 # Drop the hold checks of clk to ring_clk paths, which land only on synchronizers and held data.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

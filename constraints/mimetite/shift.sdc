@@ -22,6 +22,10 @@ set_case_analysis 1 [get_ports test_mode]
 # port loads
 set_load 0.020 [all_outputs]
 
+# Hold every net to the kit's fanout limit of 8, also a net that a partition's output drives, whose
+# view carries no limit of its own
+set_max_fanout 8 [current_design]
+
 # Drive every input, the clocks too, from a neighbour's buffer. Timing views are written with
 # SDC_NO_DRIVERS set.
 if {![info exists ::env(SDC_NO_DRIVERS)]} {
@@ -52,16 +56,19 @@ set_output_delay {*}$ring_arrival -min 0.0 $ring_outputs
 # Bound the raw resets as in functional mode. With test_mode high they reach every register's
 # clear pin, and the tester releases them with the clocks stopped.
 set_max_delay -ignore_clock_latency 7.518 -from [get_ports {rst_n ring_rst_n}]
+
 # Drop the hold checks of the raw resets, which never change while the clocks run in this mode.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Bound ring_clk to clk paths as in functional mode. The chains never cross between the clocks,
 # so only the ring head's handshake crosses, and it keeps the functional limit.
 set_max_delay -ignore_clock_latency 7.518 -from [get_clocks ring_clk] -to [get_clocks clk]
+
 # Drop the hold checks of ring_clk to clk paths, which land only on synchronizers and held data.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Bound clk to ring_clk paths as in functional mode, for the same handshake.
 set_max_delay -ignore_clock_latency 7.518 -from [get_clocks clk] -to [get_clocks ring_clk]
+
 # Drop the hold checks of clk to ring_clk paths, which land only on synchronizers and held data.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
