@@ -21,6 +21,11 @@ SLOW_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CTS_TOOL_ARGS = -max_skew 0.25
 LAYOUT += CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
+# Trees behind the top's clock gates, built ahead of the trunk taps' tree: unbalanced, and without
+# inverters, which the tree step would copy out to their loads
+CTS_GATED_TOOL_ARGS = -no_tree_balance -no_inverters
+LAYOUT += CTS_GATED_TOOL_ARGS="$(CTS_GATED_TOOL_ARGS)"
+
 # Repair timing on the routed design, after detailed routing
 POST_DETAIL_ROUTE_TCL = $(CURDIR)/tools/routed_repair.tcl
 LAYOUT += POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL)
