@@ -65,7 +65,7 @@ SCAN_STITCH ?= $(wildcard flow/scan_stitch.tcl)
 # Hooks that each stage reads
 FLOORPLAN_HOOKS = flow/common.mk flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl
 PLACE_HOOKS = $(SCAN_STITCH)
-CTS_HOOKS = flow/post_cts.tcl flow/sram_clocks.tcl
+CTS_HOOKS = flow/post_cts.tcl flow/sram_clocks.tcl $(wildcard flow/$(1)/clock_trunk.tcl)
 GLOBAL_ROUTE_HOOKS = flow/fastroute.tcl flow/global_route_check.tcl $(wildcard flow/$(1)/antenna_cells.tcl)
 DETAILED_ROUTE_HOOKS = flow/fill_cells.tcl tools/routed_repair.tcl
 
@@ -195,7 +195,7 @@ LAYOUT_$(1) = $$(LAYOUT) DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
 
 # Floorplan from a fresh copy of the netlist
 $(call results_dir,$(1))/2_floorplan.odb: $(call synth_dir,$(1))/$(1).v flow/$(1)/config.mk \
-		$$(FLOORPLAN_HOOKS) $$(wildcard flow/$(1)/*.tcl)
+		$$(FLOORPLAN_HOOKS) $$(filter-out %/antenna_cells.tcl %/clock_trunk.tcl,$$(wildcard flow/$(1)/*.tcl))
 	@echo "== floorplan of $(1)"
 	rm -rf $$(addprefix $$(BUILD)/$(1)/,logs objects reports results)
 	mkdir -p $$(dir $$@)

@@ -42,5 +42,13 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Clock trunks from the north pins down the vertical channel to the hub, where one driver feeds the
+# four partition clock pins and another the taps of the top's own trees
+# The root buffers stand up to 600 um apart: at 160 um the tree below a tap became a long chain of
+# single buffers, and the top's registers arrived 1.6 ns after the partitions'.
+export PRE_CTS_TCL = $(FLOW_DIR)mimetite/clock_trunk.tcl
+export CTS_BUF_DISTANCE = 600
+export CTS_ARGS += -clk_nets {clk_tap ring_clk_tap}
+
 # Global route: antenna diodes at the partitions' edges first
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)mimetite/antenna_cells.tcl
