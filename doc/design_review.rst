@@ -188,3 +188,13 @@ the top's IR drop and current density with TopMetal2 fed at both edges. The floo
 derived again from the first synthesis (partition core 961.44 by 903.42 um, die 3,038.4 by
 2,032.38 um, SRAM column in facing R0 and MX pairs), and those figures, which the specification
 gives, were not reviewed again.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 0f394f6, which connected the partitions' scan chains in the top's RTL.
+The first full pass (synthesis to GDS and the sign-off command at both levels, in both modes and at
+every corner, and flat timing across the levels) called for no other RTL change. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, and its commit message must name
+that reason.

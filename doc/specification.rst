@@ -539,13 +539,15 @@ Minimum delays are zero, so each side fixes its own hold margin.
      - clock definitions
 
 Flat timing across both levels with extracted parasitics must show each budget in all four placed
-contexts. That reconciliation has not been run yet.
+contexts. Run F2 (runs/flat-timing-2.rst) shows every one of the 40 rows met on the routed levels.
+The largest top share of a ``clk`` port is 2.086 ns of 3.6 (``in_data`` at ``u_amp2``), the largest
+partition share 1.387 ns of 3.688 (``ref_data`` at ``u_amp2``), and the earliest arrival at a pin is
+0.158 ns after the mean clock or later at the fast corner. Ring shares are under 3.4 ns of 10 ns
+(partition) and 20 ns (top).
 
-After placement in run P1 both levels meet setup at the slow corner. The partition's worst slack is
-+0.09 ns, on the path from the tap line's slot select into the first partial-sum register of the
-array, and the top's is +0.45 ns, on an SRAM read into its capture register. The top's figure uses
-the partition's timing views, so it is an estimate until flat timing has been run. Clock trees,
-routing, extraction, hold after the tree and the fast corner were not checked in that run.
+Flat, the worst setup slack is +0.071 ns at the slow corner, inside a partition on the path from the
+tap line's slot select into the first partial-sum register of the array, which is the partition's
+own sign-off figure. The worst hold slack is +0.069 ns at the fast corner, on the top's carrier input.
 
 
 Power grid
@@ -560,9 +562,9 @@ supply pins. The top runs horizontal TopMetal2 straps over the whole die and joi
 partitions' TopMetal1 pins by vias alone. Outside the partitions it adds TopMetal1, Metal5 and Metal1
 rails, and Metal5 straps over the top SRAMs cross their Metal4 supply pins. The top is fed at both
 ends of each TopMetal2 strap, on the west and east edges, where the chip's supply ring joins it,
-and the IR analysis uses those feed points alone. The current density of the straps and vias must be
-checked against the technology LEF's DC limits by a script of the project, which has not been
-written yet.
+and the IR analysis uses those feed points alone. The current density of every strap, rail and via
+is held to the technology LEF's DC limits by the project's own check (tests/check_current_density.py),
+which reads the currents of the sign-off's IR analysis.
 
 
 Clock trees
@@ -570,12 +572,16 @@ Clock trees
 
 ``clk`` enters on the north edge above the vertical channel, runs down the channel to the hub, and
 drives the four partition clock pins from there, so all partitions see the same top insertion delay.
-The tree of the top's registers branches from the same trunk. The hub registers on the partition
+The trunk is a chain of five ``sg13g2_inv_16`` about 250 um apart. At the hub one inverter drives
+the four partition clock pins alone, on arms of equal length, and a second one drives the tap from
+which the tree of the top's own registers is built. Clock gates are placed at the centre of their
+registers, and the trees behind them are built before the tap's tree, which then balances them with
+the other registers. The hub registers on the partition
 ports are balanced to the mean arrival at the partitions' boundary registers, which the partition's
 timing views give. SRAM clock pins may arrive up to 0.5 ns before their capture registers, which
 gives the SRAM read paths that much more time. The cells' fanout limit of 8 binds the tree, so leaf
-clusters hold at most 8 sinks. ``ring_clk`` follows the same route with a small separate tree for
-the ring nodes, the tail and the ring sides of the crossings.
+clusters hold at most 8 sinks. ``ring_clk`` follows the same route, with a trunk of ``sg13g2_inv_8`` and a small
+separate tree for the ring nodes, the tail and the ring sides of the crossings.
 
 
 Scan

@@ -98,3 +98,36 @@ does not reach are marked n/r.
      - 0
      - 448,817 um2 of cells
      - signoff-1
+   * - S3
+     - a417700
+     - amp_model
+     - sign-off, every group: SIGNOFF PASS
+     - +0.071 (extracted)
+     - 0.00
+     - +0.126 (fast)
+     - n/r
+     - 0
+     - 449,899 um2 of cells
+     - signoff-2
+   * - S3
+     - a417700
+     - mimetite
+     - sign-off, every group: SIGNOFF PASS
+     - +0.749 (extracted)
+     - 0.00
+     - +0.120 (fast)
+     - n/r
+     - 0
+     - 389,020 um2 of cells (partitions as macros)
+     - signoff-2
+   * - F2
+     - a417700
+     - both, flat
+     - flat timing, routed, extracted
+     - +0.071 (func, slow)
+     - 0.00
+     - +0.069 (func, fast)
+     - n/r
+     - n/r
+     - n/r
+     - flat-timing-2

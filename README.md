@@ -16,19 +16,21 @@ cycle rules in [doc/interface.rst](doc/interface.rst), and the review table in
 
 ## Status
 
-Both levels are built at full size from a clean checkout through GDS, and the partition's hand-off
-views exist. `amp_model` is signed off: `signoff run signoff/amp_model.toml` gave SIGNOFF PASS on its
-routed build (run S2). The top's DRC (50 min with the extra rules) and LVS pass, but its whole sign-off
-run has not been made, so **the assembled design is not signed off**. What is open:
+Both levels are signed off. `signoff run` gave **SIGNOFF PASS** for `amp_model` and for `mimetite`,
+every group in modes `func` and `shift` at every corner, DRC and LVS included (run S3, commit
+a417700, records in [runs/signoff-2.rst](runs/signoff-2.rst)). Flat timing across both levels meets
+setup and hold in both modes at the slow and fast corners, and every partition port budget holds in
+all four placements (run F2). The RTL is frozen at commit 0f394f6 (see the design review document,
+section RTL freeze). What is open:
 
-- the top's whole sign-off run, and the output buffer that the stitcher leaves off `scan_out[8]`;
-- the top's clock trunk loops west along the horizontal channel before it reaches the hub (insertion 3.8 ns);
-- flat timing shows `u_amp3/ring_out_valid` driving 10 gates at the top, over the fanout limit of 8;
-- the top's IR drop with feed points only at the TopMetal2 strap ends, as the plan feeds it;
-- the size: the partition is 32,012 cells against its estimate of 18,000 at `MEMORY_DEPTH` 2 (depth 3
-  gives 42,364), so the design holds about 156,000 placed cells against the planned 85,000 and the
-  die is 3,038 by 2,032 um instead of 2,715 by 1,810 (see runs/placement-1.rst);
-- RTL freeze is not declared yet.
+- the size: the partition is 32,086 cells against its estimate of 18,000 at `MEMORY_DEPTH` 2 (depth 3
+  gives 42,364), so the design holds 142,227 logic cells over both levels (sign-off's `all_levels_cells`, run S3)
+  against the planned 85,000 and
+  the die is 3,038 by 2,032 um instead of 2,715 by 1,810 (see runs/placement-1.rst);
+- the partition's setup margin is thin: +0.071 ns at the slow corner, inside the partition's array;
+- six mutants of the sign-off's draw survive at the two levels; tb/mutants.rst gives the reason why
+  no test reaches each of them;
+- the typical corner of flat timing was not run.
 
 ## Targets and results
 
@@ -36,21 +38,22 @@ Figures name their run; runs/runs.rst gives each run's commit and record.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| throughput, at most 2 cycles per port sample (66.5 MS/s) | 2.0 cycles (66.5 MS/s), worst port | top bench `workload`, c0deff1 |
-| carrier input to port output, at most 26 cycles plus 2d | 25 cycles, worst carrier | top bench `workload`, c0deff1 |
+| throughput, at most 2 cycles per port sample (66.5 MS/s) | 2.0 cycles (66.5 MS/s), worst port | S3 (top bench `workload`), a417700 |
+| carrier input to port output, at most 26 cycles plus 2d | 25 cycles, worst carrier | S3 (top bench `workload`), a417700 |
 | reference to last coefficient, at most 11 cycles at depth 2 | 11 (14 at depth 3, bound 14) | tests/lms_latency, c0deff1 |
-| setup at the slow corner, 0.23 ns uncertainty, 5% derates | partition +0.062 ns, flat +0.062 ns, top alone +0.78 ns (flow) | S1, F1, R1 |
-| hold at the fast corner | partition +0.131 ns, flat +0.119 ns | S1, F1 |
-| partition port budgets in all four placed contexts | all 40 rows met | F1 |
+| setup at the slow corner, 0.23 ns uncertainty, 5% derates | partition +0.071 ns, top +0.749 ns, flat +0.071 ns | S3, F2, a417700 |
+| hold at the fast corner | partition +0.126 ns, top +0.120 ns, flat +0.069 ns | S3, F2, a417700 |
+| partition port budgets in all four placed contexts | all 40 rows met | F2, a417700 |
 | partition utilization 56% | 54% after the scan swap, 56% placed | P1, 622fa5f |
 | channels between partitions at most 80 um | 79.68 and 79.80 um | P1 |
-| top outline about 3:2 | 1.495 | R1, tests/check_top_layout.tcl |
-| partition static IR drop within its 2.0% share, no DC electromigration violation | passes sign-off; worst Metal1 segment at 0.11 of its DC limit | S1 |
-| top static IR drop within its 1.0% share | not run through sign-off yet | open |
-| partition sign-off | SIGNOFF PASS | S2, 60039c6 |
-| top DRC and LVS (no waiver) | pass | R1, decks alone |
-| mutants caught (bars 26 of 30, 14 of 20 in control) | partition 28/30 and 20/20, top 30/30 and 17/20 | 03cce91 |
-| line and branch coverage, 90% | 100% and 100% at both levels | 03cce91 |
+| top outline about 3:2 | 1.495 | S3, tests/check_top_layout.tcl |
+| partition static IR drop within its 2.0% share | 0.05% (0.56 mV) | S3 |
+| top static IR drop within its 1.0% share, fed at the TopMetal2 strap ends | 0.17% (2.07 mV) | S3 |
+| no DC current-density violation | worst segment at 0.17 of its limit (Metal1), both levels | S3, tests/check_current_density.py |
+| clk down the vertical channel to the four partition pins at equal insertion | 0.47 ns at the hub driver, one net to all four pins | F2, a417700 |
+| sign-off of both levels | SIGNOFF PASS, DRC and LVS clean | S3, a417700 |
+| mutants caught (bars 85% of 30, 70% of 20 in control) | partition 28/30 and 20/20, top 29/30 and 17/20 | S3 |
+| line and branch coverage, 90% | 100% and 100% at both levels | S3 |
 
 ## Building and testing
 
