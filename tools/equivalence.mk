@@ -19,12 +19,10 @@ $(foreach level,$(LEVELS),$(eval EQUIVALENCE_HINTS_$(level) ?=))
 equivalence_libs = $(SLOW_CELLS) $(foreach sram,$(call srams,$(1)),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 
 # Scan is inserted after synthesis, so the check holds scan and test mode off and leaves the chains out.
-# The chip's scan outputs are taken off both designs. The top's chains also feed the partitions' scan
-# inputs, which the RTL ties to zero. The partition's own proof leaves those inputs free, so the copy of
-# the top netlist ties them to zero too.
+# The chip's scan outputs are taken off both designs. The top's RTL wires the partitions' scan pins
+# itself, so they are compared as they stand.
 EQUIVALENCE_CONSTANTS = {scan_en: 0, test_mode: 0}
-EQUIVALENCE_NETLIST_OPTIONS = -remove scan_out $(EQUIVALENCE_TIES_$(1))
-EQUIVALENCE_TIES_$(TOP) = -tie $(PARTITION).scan_in 5
+EQUIVALENCE_NETLIST_OPTIONS = -remove scan_out
 
 # With two clocks the control rule has to be off, so glitches on clocks and resets and the clock domain
 # crossings are not checked here. Sign-off's crossing check and the testbenches cover them.

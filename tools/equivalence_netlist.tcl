@@ -1,8 +1,7 @@
 # Netlist copy for the equivalence check
 #
-# tclsh equivalence_netlist.tcl INPUT OUTPUT MODULE [-remove PORT].. [-tie CELL.PIN WIDTH]..
+# tclsh equivalence_netlist.tcl INPUT OUTPUT MODULE [-remove PORT]..
 # -remove takes an output off the header of MODULE and declares it a wire, so the cells driving it stay.
-# -tie drives that input pin of every instance of CELL in MODULE with zeros.
 
 proc fail { message } {
   puts stderr "equivalence_netlist: $message"
@@ -36,7 +35,6 @@ proc group_end { text start } {
 # Read the options
 lassign $argv input output module
 set removals {}
-set ties {}
 set words [lrange $argv 3 end]
 while { [llength $words] } {
   set words [lassign $words option]
@@ -45,20 +43,13 @@ while { [llength $words] } {
       set words [lassign $words port]
       lappend removals $port
     }
-    -tie {
-      set words [lassign $words pin width]
-      if { ![regexp {^[A-Za-z_]\w*\.[A-Za-z_]\w*$} $pin] || ![string is integer -strict $width] } {
-        fail "-tie takes CELL.PIN WIDTH, not '$pin $width'"
-      }
-      lappend ties $pin $width
-    }
     default {
-      fail "usage: tclsh equivalence_netlist.tcl INPUT OUTPUT MODULE \[-remove PORT\].. \[-tie CELL.PIN WIDTH\].."
+      fail "usage: tclsh equivalence_netlist.tcl INPUT OUTPUT MODULE \[-remove PORT\].."
     }
   }
 }
 if { $module eq "" } {
-  fail "usage: tclsh equivalence_netlist.tcl INPUT OUTPUT MODULE \[-remove PORT\].. \[-tie CELL.PIN WIDTH\].."
+  fail "usage: tclsh equivalence_netlist.tcl INPUT OUTPUT MODULE \[-remove PORT\].."
 }
 
 # Read the netlist
@@ -97,33 +88,6 @@ foreach port $removals {
     fail "$port has no single output declaration in $module"
   }
   puts "Removed output $port of $module"
-}
-
-# Tie the pins
-foreach { pin width } $ties {
-  lassign [split $pin .] cell name
-  set count 0
-  set position 0
-  while { [regexp -indices -start $position "\n\\s*$cell\\s+(?:\\\\\\S+|\\w+)\\s*\\(" $body match] } {
-    set open [lindex $match 1]
-    set close [group_end $body $open]
-    if { $close < 0 } {
-      fail "an instance of $cell in $module is cut short"
-    }
-    set instance [string range $body $open $close]
-    if { ![regexp -indices "\\.$name\\s*\\(" $instance connection] } {
-      fail "an instance of $cell in $module leaves $name open"
-    }
-    set connection_end [group_end $instance [lindex $connection 1]]
-    set instance [string replace $instance [lindex $connection 0] $connection_end ".$name\(${width}'b0\)"]
-    set body [string replace $body $open $close $instance]
-    set position [expr { $open + [string length $instance] }]
-    incr count
-  }
-  if { $count == 0 } {
-    fail "no instance of $cell in $module"
-  }
-  puts "Tied $name of $count instances of $cell to 0"
 }
 
 # Write the copy
