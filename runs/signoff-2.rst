@@ -61,3 +61,7 @@ With the clock trunks, the top's setup slack rose from +0.257 ns (tree builder's
 netlist, sign-off's timing groups alone) to +0.749 ns. The sign-off command does not trace scan
 chains: the project's scan shift simulation did, on the placed netlists of both levels (all 9 top
 chains, 794 to 1,258 flops, every bit intact).
+
+Left unchecked by these runs, as the sign-off's notes say: the density rules of the DRC deck (no fill
+has been inserted at either level), glitch power, and a full proof of the RTL check, where 336 of
+11,362 compare points at the top and 256 of 6,275 in the partition rest on 20,000 random cycles.

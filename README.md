@@ -30,7 +30,11 @@ section RTL freeze). What is open:
 - the partition's setup margin is thin: +0.071 ns at the slow corner, inside the partition's array;
 - six mutants of the sign-off's draw survive at the two levels; tb/mutants.rst gives the reason why
   no test reaches each of them;
-- the typical corner of flat timing was not run.
+- the typical corner of flat timing was not run;
+- sign-off's DRC left the density rules out (its note: density was not checked), and neither level
+  has metal or active fill yet;
+- the RTL check is not a full proof: 336 of 11,362 compare points at the top (the carrier lanes'
+  multipliers) and 256 of 6,275 in the partition rest on 20,000 random cycles.
 
 ## Targets and results
 
