@@ -311,9 +311,12 @@ flat_db_amp_model ?= $(call results_dir,amp_model)/6_final.odb
 flat_db_mimetite ?= $(call results_dir,mimetite)/6_final.odb
 flat_srams = $(sort $(call srams,$(TOP)) $(call srams,$(PARTITION)))
 flat_libs_slow = $(SLOW_CELLS) $(foreach sram,$(flat_srams),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+flat_libs_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach sram,$(flat_srams),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 flat_libs_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(flat_srams),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 flat_spef_slow = slow_1p08V_125C
+flat_spef_typ = typ_1p20V_25C
 flat_spef_fast = fast_1p32V_m40C
 
 flat-timing:
@@ -325,8 +328,9 @@ flat-timing:
 	    $(LAYOUT_TOOL) -exit -no_init flow/flat_timing.tcl || exit 1; \
 	  signoff run signoff/$$level.toml --only parasitics -j 3 --out $(FLAT_DIR)/so_$$level || exit 1; \
 	done
-	for mode in $(FLAT_MODES); do for corner in slow fast; do \
+	for mode in $(FLAT_MODES); do for corner in slow typ fast; do \
 	  libs="$(flat_libs_slow)"; spef=$(flat_spef_slow); \
+	  if [ $$corner = typ ]; then libs="$(flat_libs_typ)"; spef=$(flat_spef_typ); fi; \
 	  if [ $$corner = fast ]; then libs="$(flat_libs_fast)"; spef=$(flat_spef_fast); fi; \
 	  FLAT_STEP=timing FLAT_DIR=$(FLAT_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
 	  FLAT_TOP=$(TOP) FLAT_PARTITIONS="$(FLAT_PARTITIONS)" \
