@@ -21,6 +21,11 @@ own (``make flat-timing``). The top now has the clock trunks down the vertical c
      - 0
      - +0.297
      - setup inside ``u_amp2``, into ``u_mac_array.real_stage[0][26]``
+   * - func, typical
+     - +1.939
+     - 0
+     - +0.163
+     -
    * - func, fast
      - +2.542
      - 0
@@ -31,6 +36,11 @@ own (``make flat-timing``). The top now has the clock trunks down the vertical c
      - 0
      - +0.297
      - setup from ``rst_n`` into ``u_amp3``, under its 7.518 ns bound
+   * - shift, typical
+     - +3.590
+     - 0
+     - +0.163
+     -
    * - shift, fast
      - +5.007
      - 0
@@ -102,4 +112,5 @@ to 0.39 ns, because the top's registers now sit 2.1 ns after the clock pin and t
 2.3 ns, where both stood near 3.8 ns before. The thinnest earliest arrival is 0.158 ns
 (``ref_data`` at ``u_amp3``), against 0.030 ns in run F1. Not tabulated: the partitions' scan ports,
 and the shift-mode shares against their 20 ns budgets (timed in the shift rows above). The typical
-corner was not run.
+rows were timed on the same builds once ``make flat-timing`` took the typical corner too; the slow and
+fast rows of that second pass were the same to the picosecond.

@@ -19,7 +19,7 @@ cycle rules in [doc/interface.rst](doc/interface.rst), and the review table in
 Both levels are signed off. `signoff run` gave **SIGNOFF PASS** for `amp_model` and for `mimetite`,
 every group in modes `func` and `shift` at every corner, DRC and LVS included (run S3, commit
 a417700, records in [runs/signoff-2.rst](runs/signoff-2.rst)). Flat timing across both levels meets
-setup and hold in both modes at the slow and fast corners, and every partition port budget holds in
+setup and hold in both modes at the slow, typical and fast corners, and every partition port budget holds in
 all four placements (run F2). The RTL is frozen at commit 0f394f6 (see the design review document,
 section RTL freeze). What is open:
 
@@ -30,7 +30,6 @@ section RTL freeze). What is open:
 - the partition's setup margin is thin: +0.071 ns at the slow corner, inside the partition's array;
 - six mutants of the sign-off's draw survive at the two levels; tb/mutants.rst gives the reason why
   no test reaches each of them;
-- the typical corner of flat timing was not run;
 - sign-off's DRC left the density rules out (its note: density was not checked), and neither level
   has metal or active fill yet;
 - the RTL check is not a full proof: 336 of 11,362 compare points at the top (the carrier lanes'
