@@ -131,3 +131,14 @@ does not reach are marked n/r.
      - n/r
      - n/r
      - flat-timing-2
+   * - M1
+     - 7c48d36
+     - both
+     - make signoff from a clean checkout: SIGNOFF PASS at both levels, own checks passed
+     - +0.071 (partition), +0.749 (top)
+     - 0.00
+     - +0.126, +0.120 (fast)
+     - n/r
+     - 0
+     - as S3 (identical DEF and GDS)
+     - release-1

@@ -19,14 +19,16 @@ cycle rules in [doc/interface.rst](doc/interface.rst), and the review table in
 Both levels are signed off. `signoff run` gave **SIGNOFF PASS** for `amp_model` and for `mimetite`,
 every group in modes `func` and `shift` at every corner, DRC and LVS included (run S3, commit
 a417700, records in [runs/signoff-2.rst](runs/signoff-2.rst)). Flat timing across both levels meets
-setup and hold in both modes at the slow, typical and fast corners, and every partition port budget holds in
-all four placements (run F2). The RTL is frozen at commit 0f394f6 (see the design review document,
-section RTL freeze). What is open:
+setup and hold in both modes at the slow, typical and fast corners, and every partition port budget
+holds in all four placements (run F2). `make signoff` rebuilt both levels from a clean checkout of
+commit 7c48d36 and passed end to end, with the same DEF and GDS as run S3 (run M1,
+[runs/release-1.rst](runs/release-1.rst)). The RTL is frozen at commit 0f394f6 (see the design
+review document, section RTL freeze). What is open:
 
 - the size: the partition is 32,086 cells against its estimate of 18,000 at `MEMORY_DEPTH` 2 (depth 3
-  gives 42,364), so the design holds 142,227 logic cells over both levels (sign-off's `all_levels_cells`, run S3)
-  against the planned 85,000 and
-  the die is 3,038 by 2,032 um instead of 2,715 by 1,810 (see runs/placement-1.rst);
+  gives 42,364), so the design holds 142,227 logic cells over both levels (sign-off's
+  `all_levels_cells`, run S3) against the planned 85,000, and the die is 3,038 by 2,032 um instead
+  of 2,715 by 1,810 (see runs/placement-1.rst);
 - the partition's setup margin is thin: +0.071 ns at the slow corner, inside the partition's array;
 - six mutants of the sign-off's draw survive at the two levels; tb/mutants.rst gives the reason why
   no test reaches each of them;
