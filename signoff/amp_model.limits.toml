@@ -34,3 +34,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
+
+# outline at 56% utilization: a 981.6 by 926.1 um die, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 910000

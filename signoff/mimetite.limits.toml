@@ -90,3 +90,9 @@ min = 66.5
 [[goal]]
 figure = "bench_carrier_latency_cycles"
 max = 26
+
+# outline that 56% partition utilization and channels of at most 80 um give: a 3038.4 by
+# 2032.38 um die, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 6180000
