@@ -198,3 +198,16 @@ The first full pass (synthesis to GDS and the sign-off command at both levels, i
 every corner, and flat timing across the levels) called for no other RTL change. A later change to
 ``rtl/`` needs a reason from a report, a review or a failing test, and its commit message must name
 that reason.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``amp_tap_line``
+     - The operands of the next slot are registered in the tap line, a cycle ahead of the array,
+       in place of a select behind the two lines. No cycle is added.
+     - Sign-off run S3, partition setup at the slow corner: +0.071 ns on every path from
+       ``u_tap_line.taps_slot_b`` into ``u_mac_array``. Of its 6.7 ns, 0.72 ns was the select's
+       buffer tree to 144 multiplexers and about 0.5 ns the multiplexer and operand fanout.

@@ -117,7 +117,9 @@ result leaves on ``out_data``. In slot B the same pipeline processes the aligned
 the alignment SRAM ``align_delay`` samples after it was written, and the result is the estimate
 ``y_hat`` that the LMS updater compares with the reference. The alignment SRAM is written in slot A
 and read in slot B, so its single port is never asked twice in one cycle. The forward and aligned
-taps are kept in separate tap lines. The coefficient registers sit inside the array.
+taps are kept in separate tap lines. The tap line loads the array's operands from the line of the
+coming slot one cycle ahead, so that the multipliers start from registers and no select fans out to
+the 144 operand bits. The coefficient registers sit inside the array.
 
 LMS updater
 -----------

@@ -67,7 +67,19 @@ module amp_tap_line
     end
   end
 
-  // select the line of the slot in the array
-  assign taps = taps_slot_b ? aligned_taps[MEMORY_DEPTH-1:0] : forward_taps;
+  // Load the operands of the next slot
+  // The line of the slot is chosen here, a cycle ahead of the array, so that the multipliers start
+  // from registers rather than behind one select that fans out to all 144 operand bits.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      taps <= '0;
+    end else if (basis_slot_b) begin
+      taps <= {aligned_taps[MEMORY_DEPTH-2:0], basis};
+    end else if (basis_slot_a) begin
+      taps <= {forward_taps[MEMORY_DEPTH-2:0], basis};
+    end else begin
+      taps <= forward_taps;
+    end
+  end
 
 endmodule
