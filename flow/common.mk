@@ -59,7 +59,8 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Margins of the repair on the routed design, which the detailed route stage reads here
 # The flow extracts with the kit's nominal rules, and sign-off's slow corner with 12% more
-# capacitance, which cost the partition's multiplier paths 0.14 ns of setup.
+# capacitance, which cost the partition's multiplier paths 0.14 to 0.21 ns of setup. The repair
+# adds that capacitance near its target (see the repair script).
 export ROUTED_REPAIR_MARGINS = 0.2 $(HOLD_SLACK_MARGIN)
 
 # Port budgets follow the tree, so timing is repaired after the constraints are read again
