@@ -59,15 +59,49 @@ GDS_ALLOW_EMPTY = $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(PLATFORM_DI
 gds_blocks_amp_model =
 gds_blocks_mimetite = $(TOP_VIEWS_DIR)/$(PARTITION).gds
 
+# Views of the hardened blocks that each level's layout reads, the GDS apart
+layout_views_amp_model =
+layout_views_mimetite = $(filter-out %.gds,$(TOP_VIEWS))
+
 # Scan chain stitching after global placement; an empty SCAN_STITCH leaves the chains open
 SCAN_STITCH ?= $(wildcard flow/scan_stitch.tcl)
 
 # Hooks that each stage reads
-FLOORPLAN_HOOKS = flow/common.mk flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl
+FLOORPLAN_HOOKS = flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl
 PLACE_HOOKS = $(SCAN_STITCH)
 CTS_HOOKS = flow/post_cts.tcl flow/sram_clocks.tcl $(wildcard flow/$(1)/clock_trunk.tcl)
 GLOBAL_ROUTE_HOOKS = flow/fastroute.tcl flow/global_route_check.tcl $(wildcard flow/$(1)/antenna_cells.tcl)
 DETAILED_ROUTE_HOOKS = flow/fill_cells.tcl tools/routed_repair.tcl
+
+# Settings that synthesis takes besides its sources
+synth_settings = NUM_CORES=8 SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_LIBS="$(SLOW_CELLS) $(foreach sram,$(call srams,$(1)),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)" \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
+	SYNTH_MACRO_LEFS="$(foreach sram,$(call srams,$(1)),$(SRAM_DIR)/lef/$(sram).lef)"
+
+# Settings that every flow stage reads
+# The stamps hold the flow's command line without the make program and the checkout's path, so that
+# neither of them redoes the layout.
+flow_settings = flow/common.mk flow/$(1)/config.mk tools/flow.mk
+flow_command = $(subst $(CURDIR)/,,$(filter-out $(MAKE),$(LAYOUT_$(1))))
+
+# Content stamps
+# Each stage depends on a stamp that lists the checksums of its input files and the settings passed
+# with them. A stamp keeps its date until that list changes, so that a new date on a source (as in a
+# fresh checkout) redoes nothing, and a missing stamp counts as changed. The stamps are also checked
+# under make -n and -q ('+'), but then into a folder of their own, so that a dry run leaves the real
+# ones as they were.
+dry_run := $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS)))
+stamp = $(BUILD)/$(1)/stamps/$(if $(dry_run),dry_run/)$(2).sum
+recorded_stamp = $(subst /dry_run/,/,$@)
+
+# Inputs that a dry run finds not yet written are left out, so that they count as changed
+hash_inputs = md5sum $(filter-out FORCE,$^)$(if $(dry_run), 2>/dev/null || true)
+write_stamp = mkdir -p $(@D) && { $(hash_inputs) && printf '%s\n' '$(1)'; } > $@.new && \
+	if cmp -s $@.new $(recorded_stamp); then touch -r $(recorded_stamp) $@.new; fi && mv $@.new $@
+
+.PHONY: FORCE
+FORCE:
 
 .PHONY: signoff check-layout lms-latency four-state scan-shift flat-timing
 .PHONY: all synth floorplan place cts grt route final gds abstract views pictures timing check ci clean \
@@ -166,22 +200,37 @@ final-$(1): $(BUILD)/$(1)/final.def
 gds-$(1): $(BUILD)/$(1)/final.gds
 picture-$(1): $(BUILD)/$(1)/layout.png
 
+# Stamps of the stages
+# A layout stage takes the previous stage's database by date, as that changes nearly every time its
+# stage runs. The floorplan holds the netlist and the partition's views by content, and the GDS merge
+# the partition's GDS, because synthesis and the partition's layout often write them again unchanged.
+# A dry run can't know that content yet, so it stops at the stage that writes it.
+$(BUILD)/$(1)/stamps/%.sum: $(call flow_settings,$(1)) FORCE
+	+@$$(call write_stamp,$$(call flow_command,$(1)))
+$(call stamp,$(1),synthesis): $$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl tools/flow.mk flow/$(1)/config.mk FORCE
+	+@$$(call write_stamp,$$(call synth_settings,$(1)))
+$(call stamp,$(1),floorplan): $(call synth_dir,$(1))/$(1).v $(call synth_dir,$(1))/$(1).sdc $$(layout_views_$(1)) \
+	$$(FLOORPLAN_HOOKS) $$(filter-out %/antenna_cells.tcl %/clock_trunk.tcl,$$(wildcard flow/$(1)/*.tcl))
+$(call stamp,$(1),placement): $$(PLACE_HOOKS)
+$(call stamp,$(1),clock_tree): $(call CTS_HOOKS,$(1))
+$(call stamp,$(1),global_route): $(call GLOBAL_ROUTE_HOOKS,$(1))
+$(call stamp,$(1),detailed_route): $$(DETAILED_ROUTE_HOOKS)
+$(call stamp,$(1),gds): flow/merge_gds.py $$(gds_blocks_$(1))
+$(call stamp,$(1),picture): flow/picture.tcl FORCE
+	+@$$(call write_stamp,)
+
 # Synthesize, then keep the netlist and the constraints for layout
-$(call synth_dir,$(1))/$(1).v: $$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl flow/$(1)/config.mk
+$(call synth_dir,$(1))/$(1).v: $(call stamp,$(1),synthesis)
 	@echo "== synthesis of $(1)"
 	mkdir -p $$(dir $$@)
 	DESIGN_NAME=$(1) \
 	SYNTH_DIR=$$(abspath $$(dir $$@)) \
-	NUM_CORES=8 \
 	RTL_FILES="$$(RTL_$(1))" \
 	SYNTH_SDC=$$(abspath $$(SDC_$(1))) \
-	SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" \
-	SYNTH_DONT_USE="$$(DONT_USE)" \
-	SYNTH_LIBS="$$(SLOW_CELLS) $$(foreach sram,$$(call srams,$(1)),$$(SRAM_DIR)/lib/$$(sram)_slow_1p08V_125C.lib)" \
-	TECH_LEF=$$(TECH_LEF) SC_LEF=$$(SC_LEF) \
-	SYNTH_MACRO_LEFS="$$(foreach sram,$$(call srams,$(1)),$$(SRAM_DIR)/lef/$$(sram).lef)" \
+	$$(call synth_settings,$(1)) \
 	$$(SYNTHESIS) 2>&1 | tee $$(dir $$@)synth.log; test $$$${PIPESTATUS[0]} -eq 0
 	cp $$@ $$(BUILD)/$(1)/synth.v
+$(call synth_dir,$(1))/$(1).sdc: $(call synth_dir,$(1))/$(1).v
 
 # Layout of one level in the flow's own folders
 LAYOUT_$(1) = $$(LAYOUT) DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
@@ -194,8 +243,7 @@ LAYOUT_$(1) = $$(LAYOUT) DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
 	-o $$(abspath $$(call results_dir,$(1)))/1_2_yosys.sdc
 
 # Floorplan from a fresh copy of the netlist
-$(call results_dir,$(1))/2_floorplan.odb: $(call synth_dir,$(1))/$(1).v flow/$(1)/config.mk \
-		$$(FLOORPLAN_HOOKS) $$(filter-out %/antenna_cells.tcl %/clock_trunk.tcl,$$(wildcard flow/$(1)/*.tcl))
+$(call results_dir,$(1))/2_floorplan.odb: $(call stamp,$(1),floorplan)
 	@echo "== floorplan of $(1)"
 	rm -rf $$(addprefix $$(BUILD)/$(1)/,logs objects reports results)
 	mkdir -p $$(dir $$@)
@@ -204,7 +252,7 @@ $(call results_dir,$(1))/2_floorplan.odb: $(call synth_dir,$(1))/$(1).v flow/$(1
 	$$(LAYOUT_$(1)) floorplan
 
 # Placement, up to a legal placement
-$(call results_dir,$(1))/3_place.odb: $(call results_dir,$(1))/2_floorplan.odb $$(PLACE_HOOKS)
+$(call results_dir,$(1))/3_place.odb: $(call results_dir,$(1))/2_floorplan.odb $(call stamp,$(1),placement)
 	@echo "== placement of $(1)"
 	$$(LAYOUT_$(1)) clean_place
 	$$(LAYOUT_$(1)) place
@@ -216,28 +264,28 @@ $(call results_dir,$(1))/3_place.odb: $(call results_dir,$(1))/2_floorplan.odb $
 $(BUILD)/$(1)/placed.v $(BUILD)/$(1)/placed.def: $(call results_dir,$(1))/3_place.odb
 
 # Clock trees, then timing repair against the constraints read again
-$(call results_dir,$(1))/4_cts.odb: $(call results_dir,$(1))/3_place.odb $(call CTS_HOOKS,$(1))
+$(call results_dir,$(1))/4_cts.odb: $(call results_dir,$(1))/3_place.odb $(call stamp,$(1),clock_tree)
 	@echo "== clock trees of $(1)"
 	$$(LAYOUT_$(1)) clean_cts
 	$$(LAYOUT_$(1)) do-4_1_cts do-4_cts
 
 # Global route, with repair on its parasitics and antenna repair
-$(call results_dir,$(1))/5_1_grt.odb: $(call results_dir,$(1))/4_cts.odb $(call GLOBAL_ROUTE_HOOKS,$(1))
+$(call results_dir,$(1))/5_1_grt.odb: $(call results_dir,$(1))/4_cts.odb $(call stamp,$(1),global_route)
 	@echo "== global route of $(1)"
 	$$(LAYOUT_$(1)) clean_route
 	$$(LAYOUT_$(1)) do-5_1_grt
 
 # Fill cells, then detailed route
-$(call results_dir,$(1))/5_2_route.odb: $(call results_dir,$(1))/5_1_grt.odb $$(DETAILED_ROUTE_HOOKS)
+$(call results_dir,$(1))/5_2_route.odb: $(call results_dir,$(1))/5_1_grt.odb $(call stamp,$(1),detailed_route)
 	@echo "== detailed route of $(1)"
 	$$(LAYOUT_$(1)) do-5_2_route
 
 # Routed database
-$(call results_dir,$(1))/5_route.odb: $(call results_dir,$(1))/5_2_route.odb
+$(call results_dir,$(1))/5_route.odb: $(call results_dir,$(1))/5_2_route.odb $(call stamp,$(1),routed)
 	$$(LAYOUT_$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, netlist and parasitics
-$(call results_dir,$(1))/6_final.odb: $(call results_dir,$(1))/5_route.odb
+$(call results_dir,$(1))/6_final.odb: $(call results_dir,$(1))/5_route.odb $(call stamp,$(1),final)
 	@echo "== final database of $(1)"
 	$$(LAYOUT_$(1)) clean_finish
 	$$(LAYOUT_$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -245,7 +293,7 @@ $(BUILD)/$(1)/final.def: $(call results_dir,$(1))/6_final.odb
 	cp $(call results_dir,$(1))/6_final.def $$@
 
 # GDS, merged from the DEF and the cells' and macros' GDS
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/merge_gds.py $$(gds_blocks_$(1))
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(call stamp,$(1),gds)
 	@echo "== GDS of $(1)"
 	$$(LAYOUT_$(1)) do-klayout_tech do-klayout
 	klayout -zz -r flow/merge_gds.py \
@@ -255,7 +303,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/merge_gds.py $$(gds_blocks
 	  -rd blocks="$$(gds_blocks_$(1))" -rd allow_empty='$$(GDS_ALLOW_EMPTY)' -rd out_file=$$@
 
 # Layout picture
-$(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/final.def flow/picture.tcl
+$(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/final.def $(call stamp,$(1),picture)
 	PICTURE_DEF=$$< PICTURE=$$@ \
 	PICTURE_LEFS="$$(TECH_LEF) $$(SC_LEF) $$(foreach sram,$$(call srams,$(1)),$$(SRAM_DIR)/lef/$$(sram).lef) \
 	  $$(if $$(filter $(1),$$(TOP)),$$(TOP_VIEWS_DIR)/$$(PARTITION).lef)" \
@@ -274,11 +322,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Equivalence of the placed netlists with the RTL
 include tools/equivalence.mk
 
-# The top floorplan needs the partition's views
-$(call results_dir,$(TOP))/2_floorplan.odb: $(TOP_VIEWS)
-
 # Partition abstract: LEF and placed-stage timing views, each corner in a run of its own
-$(ABSTRACT) &: $(call results_dir,$(PARTITION))/3_place.odb flow/abstract.tcl
+$(call stamp,$(PARTITION),abstract): flow/abstract.tcl
+$(ABSTRACT) &: $(call results_dir,$(PARTITION))/3_place.odb $(call stamp,$(PARTITION),abstract)
 	@echo "== abstract of $(PARTITION)"
 	mkdir -p $(ABSTRACT_DIR)
 	$(LAYOUT_$(PARTITION)) run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
@@ -291,7 +337,8 @@ $(ABSTRACT) &: $(call results_dir,$(PARTITION))/3_place.odb flow/abstract.tcl
 
 # Partition hand-off: the routed LEF abstract, its GDS, and a timing view of each corner, each corner
 # in a session of its own and from constraints without driving cells
-$(VIEWS) &: $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(PARTITION)/final.gds flow/views.tcl
+$(call stamp,$(PARTITION),views): flow/views.tcl
+$(VIEWS) &: $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(PARTITION)/final.gds $(call stamp,$(PARTITION),views)
 	@echo "== views of $(PARTITION)"
 	rm -f $(VIEWS)
 	mkdir -p $(VIEWS_DIR)

@@ -76,6 +76,10 @@ simulations (LMS latency, four-state reset, scan shift), synthesis and placement
 floorplan and scan check, the equivalence proof of the placed partition netlist against the RTL, and
 `signoff run --early` on both placed levels.
 
+Each stage depends on a stamp of its inputs' content (sources, constraints, hooks, settings and, for
+the top, the partition's views) in `build/<level>/stamps/`, so a stage is redone exactly when what it
+reads has changed, and a fresh checkout over an existing `build/` redoes nothing.
+
 Other targets: `make place` (both levels through placement), `make route`, `make gds` and `make views`
 for the layout stages, and `make signoff`, which rebuilds every level from a clean checkout to GDS and
 runs the sign-off command and the project's own checks.
