@@ -391,3 +391,4 @@ flat-timing:
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+include tests/records.mk

@@ -213,13 +213,14 @@ foreach side { max min } {
 close $summary
 
 # List the worst paths of each group, and the worst in full
+# Five paths of each group are written in full, so that the five worst of the design are among them.
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 \
   > $session/setup_end.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 \
   > $session/hold_end.txt
-report_checks -path_delay max -group_path_count 3 -format full_clock -fields { slew capacitance } \
+report_checks -path_delay max -group_path_count 5 -format full_clock -fields { slew capacitance } \
   -digits 3 > $session/setup_paths.txt
-report_checks -path_delay min -group_path_count 3 -format full_clock -fields { slew capacitance } \
+report_checks -path_delay min -group_path_count 5 -format full_clock -fields { slew capacitance } \
   -digits 3 > $session/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $session/electrical.txt
 
