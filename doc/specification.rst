@@ -670,3 +670,218 @@ at both.
    * - partition cells (synthesis)
      - 32,012
      - 42,364 (trial)
+
+
+Known risks
+===========
+
+The requirements name the known risks of the layout. Each is met by a choice of this plan, and the
+figures below show how it came out in run S3 (layout of commit a417700). The partition's tap line has
+changed since (see Amplifier model), so the partition's figures will move with its next layout.
+
+The global-route figures come from ``flow/region_usage.tcl``, which reads the capacity and usage
+that global routing saves in a level's database. Usage there counts the tracks taken by global
+routes and by blockages (macros, supply straps and the routing blockages over the partitions), and
+overflow counts the tracks beyond capacity. The overflow totals agree with the router's own
+congestion reports of that stage to within one percent at the top and one track in the partition.
+A group of cells is taken as the box from the 10th to the 90th percentile of its named cells (its
+registers and clock gates), since synthesis gives no other cell its module's name. To refresh the
+figures, run the script in the layout tool (``LAYOUT_TOOL`` in ``tools/flow.mk``) with
+``REGION_DB`` set to the level's ``build/LEVEL/results/ihp-sg13g2/LEVEL/base/5_1_grt.odb`` and
+``REGION_REPORT`` to the report to write. The slacks come from the sign-off's timing folders of each
+level, ``build/signoff/LEVEL/timing/MODE/CORNER/``.
+
+Multiplier-dense partition around its strip SRAM
+------------------------------------------------
+
+The partition was placed at 56% (run P1), most of it the multiply-accumulate array, around a 416.64
+by 118.78 um SRAM that blocks Metal1 to Metal4 and has all its pins on one edge. The SRAM lies in the
+outer corner in R0 with its pins facing south into the logic. A 20 um halo and a 40 um keep-out on
+the pin side keep rows away from it, so that its 186 signal pins can escape. The array takes the
+middle of the core and the boundary registers its inner corner (see Floorplan, Partition).
+Congestion was judged at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region of ``amp_model``, run S3
+     - Tracks taken
+     - Overflow
+   * - whole partition
+     - 67.2%
+     - 20 tracks in 19 gcells
+   * - SRAM and its pin-side keep-out
+     - 75.8%
+     - none
+   * - east of the SRAM, level with it
+     - 54.8%
+     - none
+   * - multiply-accumulate array
+     - 72.8%
+     - 5 tracks in 5 gcells
+   * - tap line
+     - 77.4%
+     - 12 tracks in 11 gcells
+
+The router finished with no violation, and DRC was clean (run S3). The partition's worst setup path,
++0.071 ns at the slow corner (run S3), ran from the tap line's slot select into the array's first
+partial-sum register. The change to the tap line since then removes that select.
+
+Coefficient fanout from the updater
+-----------------------------------
+
+The coefficient registers sit inside the array, beside the multipliers that they feed, and the
+updater reaches them through one narrow port: a ``3 * MEMORY_DEPTH``-way read multiplexer and one
+32-bit write bus, one coefficient each cycle. The sum and difference that the array's three-product
+form needs are formed once on the write bus, and each coefficient loads through its own clock gate,
+so one coefficient's wires, not all six, run between the updater and the array.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of ``amp_model``, run S3
+     - Value
+   * - tracks taken around the coefficient registers
+     - 74.9%, 5 tracks of overflow in 5 gcells
+   * - tracks taken around the updater
+     - 74.2%, 5 tracks of overflow in 5 gcells
+   * - worst setup path through the fanout, slow corner: from the updater's phase counter through the
+       read multiplexer, the add and clamp and the write bus into coefficient 0
+     - +0.432 ns
+   * - worst setup path of the updater's own basis select into its multiplier, slow corner
+     - +0.231 ns
+
+Carrier bus into six delay lines
+--------------------------------
+
+The 24 pins of each lane enter level with that lane's channel, its pin registers sit at the
+channel's mouth, and its delay line faces its pair across the channel (see Floorplan, West SRAM
+column). Each lane's bits can therefore run straight east into their own channel without crossing
+the column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of ``mimetite``, run S3
+     - Value
+   * - setup slack of ``car_data`` and ``car_valid`` against the 3.4 ns budget, slow corner
+     - +2.380 ns
+   * - hold slack of the carrier pins, fast corner
+     - +0.120 ns (``car_valid``, the top's worst hold; +0.069 ns in flat timing, run F2)
+   * - tracks taken in the lane channels 0 to 4
+     - 67.6%, 73.5%, 77.7%, 76.5% and 59.1%
+   * - overflow in the lane channels 0 to 4
+     - 6, 10, 36, 5 and 0 tracks
+   * - tracks taken in the whole west region
+     - 79.0%, 1,411 tracks of overflow in 687 gcells
+   * - of that, the 110 um strip east of the SRAMs (fading multipliers and combiners)
+     - 71.3%, 1,286 tracks of overflow in 570 gcells, 802 of them on Metal2 and 465 on Metal4
+
+The lane channels stayed at or under 78% of their tracks. The crowded part of the west region is
+the strip east of the column, on the vertical layers, and the router closed it with no violation
+(run S3).
+
+Port sums and outputs in the channels
+-------------------------------------
+
+The mirrored placement turns every partition pin to the hub. The port sums come along the west arm
+of the horizontal channel, the outputs leave along its east arm to the port registers in the east
+strip, the reference streams come up the south arm of the vertical channel, and the clocks and the
+ring come down its north arm. Routing blockages keep the top's signals off the partitions, so these
+nets must stay in the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region of ``mimetite``, run S3
+     - Tracks taken
+     - Overflow
+   * - horizontal channel, west arm
+     - 81.0%
+     - 84 tracks in 72 gcells
+   * - hub, where the channels cross
+     - 96.2%
+     - 198 tracks in 81 gcells
+   * - horizontal channel, east arm
+     - 75.8%
+     - 15 tracks in 14 gcells
+   * - vertical channel, south arm
+     - 75.7%
+     - 700 tracks in 385 gcells
+   * - vertical channel, north arm
+     - 68.0%
+     - 203 tracks in 56 gcells
+   * - east strip
+     - 51.1%
+     - none
+   * - whole die
+     - 89.8% (the partitions' blocked area counts as taken)
+     - 2,644 tracks in 1,321 gcells
+
+The overflow in the hub and the arms of the vertical channel lies mostly on Metal2 and Metal4. The
+router closed every one of these regions with no violation and no open net (run S3). The outputs
+leave with +2.850 ns of setup slack against their 3.0 ns budget at the slow corner, and +0.234 ns of
+hold at the fast one.
+
+Latency bound on the long routes
+--------------------------------
+
+The latency budget fixes the register stages of each long route before layout: one pin register per
+lane at its channel's mouth, two stages from the combiners to the hub, a hub register and a port
+register on the way out, and one cycle of reserve (see Latency). The edges are those of the
+interface document, sections Carrier pipeline and References at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of ``mimetite``
+     - Edges
+     - Setup slack, slow corner, run S3
+     - Hold slack, fast corner, run S3
+   * - ``car_data`` pin to the lane's pin register
+     - ``B``
+     - +2.380 ns
+     - +0.120 ns
+   * - combiner to transport register
+     - ``B+6`` to ``B+7``
+     - +2.314 ns
+     - +0.172 ns
+   * - transport register to hub register, along the west arm
+     - ``B+7`` to ``B+8``
+     - +5.598 ns
+     - +0.195 ns
+   * - hub register to the partition's pin (timed with the partition's view)
+     - ``B+8`` to ``B+9``
+     - +4.124 ns
+     - +0.510 ns
+   * - partition's pin to hub register
+     - ``B+22`` to ``B+23``
+     - +4.636 ns
+     - +0.440 ns
+   * - hub register to port register, along the east arm
+     - ``B+23`` to ``B+24``
+     - +5.793 ns
+     - +0.171 ns
+   * - port register to the ``out_data`` pin
+     - ``B+24``
+     - +2.850 ns
+     - +0.234 ns
+   * - ``ref_data`` pin to its pin register
+     - ``F``
+     - +1.497 ns
+     - +0.174 ns
+   * - pin register to hub register, along the south arm
+     - ``F`` to ``F+1``
+     - +6.005 ns
+     - +0.166 ns
+   * - hub register to the partition's pin (timed with the partition's view)
+     - ``F+1`` to ``F+2``
+     - +4.980 ns
+     - +0.432 ns
+
+The carrier latency measured on the top testbench's sustained workload is 25 cycles against the 26
+of the requirement (run S3). Every stage along the channels has at least 4.1 ns of setup slack at
+the slow corner, so no long net needed a stage beyond the plan's, and the reserve cycle is still
+free.
+The two reference stages count against no latency bound, because the LMS latency starts at the
+partition's pin.

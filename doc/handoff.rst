@@ -1,0 +1,433 @@
+=====================
+Mimetite-IMD hand-off
+=====================
+
+Mimetite-IMD comes to the chip as one hard block, ``mimetite``, in IHP SG13G2 at 133 MHz. It holds
+nine SRAMs and four placements (``u_amp0`` to ``u_amp3``) of the amplifier-model partition
+``amp_model``. Its west edge takes the carrier bus from the carrier generator, its east edge drives
+the DAC interface, its south edge takes the reference streams from the capture interface, and its
+north edge takes the clocks, the resets, the configuration ring and the test signals. What the block
+does at its ports and registers is given in the interface document, and how it is built in the
+specification.
+
+Every figure here names the run that made it. Most come from sign-off run S3 (layout of commit
+a417700), which passed sign-off at both levels. The partition's tap line has been changed since
+(commit c883cbf), so a later layout will move some figures. The last section names the report or
+script behind each of them, so that you can refresh them from a later run.
+
+
+Outline and placement
+=====================
+
+The block is a rectangle from (0, 0) to (3,038.4, 2,032.38) um, 6.18 mm2, with its origin at the
+lower-left corner. Place it in R0. Each edge then faces the neighbour whose pins it carries, and the
+port budgets below assume that each neighbour sits against its edge. A mirrored or turned placement
+points the carrier, output or reference pins away from their neighbour.
+
+The block has wires on every layer from Metal1 to TopMetal2 across its whole area: signals on
+Metal1 to Metal5, and supply straps on Metal5, TopMetal1 and TopMetal2. Route the chip's nets around
+it.
+
+
+Pins
+====
+
+Every signal pin touches the die edge. The carrier pins enter in five groups, each level with one
+lane channel of the SRAM column behind the west edge, so lane ``l`` (``car_data[24l+23:24l]``) meets
+its own delay line. Lanes 1 and 2 share a channel, and ``car_valid`` enters with lane 3. On the east
+edge each port's ``out_data`` is followed by its ``out_valid``, level with the horizontal channel
+between the partitions. On the south edge each port's ``ref_data`` is followed by its ``ref_valid``,
+under the vertical channel. The 42 north pins sit above the vertical channel with the two clocks in
+the middle, the ring input, scan inputs, ``scan_en`` and ``rst_n`` west of them, and ``ring_rst_n``,
+``test_mode``, the scan outputs and the ring output east of them.
+
+The table is generated from the routed DEF by ``flow/pin_table.py``::
+
+    python3 flow/pin_table.py --def build/mimetite/final.def --run S3 --out doc/handoff_pins.rst
+
+.. include:: handoff_pins.rst
+
+
+Supplies
+========
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.2 V (1.08 V at the slow corner and 1.32 V at
+the fast one). The SRAMs' array supply is joined to ``VDD`` inside the block, and there are no power
+domains. The supply pins are the horizontal TopMetal2 straps of the top's grid, 8.0 um wide, with
+``VDD`` and ``VSS`` alternating 25.2 um apart (``flow/mimetite/pdn.tcl``). Every strap runs the full
+width of the die.
+
+Your supply ring must join every strap at both ends, on the west edge (x from 0 to 2 um) and on the
+east edge (x from 3,036.4 to 3,038.4 um), where each strap's pin has an end piece. The sign-off's IR
+analysis held the supply at exactly those 158 points (78 on ``VDD``, 80 on ``VSS``) and at no other
+place. The north and south edges carry no supply pin. The four ``VDD`` pieces that stop short of the
+edges lie in the strips north and south of the partitions, are joined by vias to the TopMetal1 straps
+below them, and need no connection from you.
+
+On the top testbench's sustained workload the block draws 206.7 mW at the typical corner (1.20 V,
+25 C, run S3), of which each partition takes 29.84 mW. That is 172 mA into ``VDD`` and out of
+``VSS``, or 4.4 mA per ``VDD`` strap on average. Glitch power is not included, because the activity
+comes from a simulation without cell delays.
+
+The specification allows a static drop of 3% per rail and shares it between the block's two levels:
+2.0% (24 mV) inside the partition and 1.0% (12 mV) in the top's grid, counted from the strap ends.
+The whole 3% is spent inside the block, so none of it is left to the chip. Your drop up to the strap
+ends comes on top of it, out of your own budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3%
+     - Static drop, run S3
+   * - top grid, from the strap ends to the partitions' pins and the top's cells
+     - 1.0% (12 mV)
+     - ``VDD`` 0.17% (2.07 mV), ``VSS`` 0.15% (1.83 mV)
+   * - partition, from its TopMetal1 pins to its cells
+     - 2.0% (24 mV)
+     - ``VDD`` 0.05% (0.56 mV), ``VSS`` 0.04% (0.46 mV)
+
+The current density of every strap, rail and via of both levels is within the technology LEF's DC
+limits, the worst being a Metal1 rail at 0.17 of its limit (run S3).
+
+
+Clocks
+======
+
+``clk`` is the sample clock at 7.518 ns (133.0 MHz) and ``ring_clk`` the configuration ring clock at
+40 ns (25 MHz). In mode ``shift`` both run at 40 ns. The two are asynchronous, so declare them as
+unrelated clocks in your constraints. Each port is timed against one clock only, and every path
+between the two clocks lies inside the block, where the 81 crossings of the top passed the sign-off's
+crossing check (run S3) and each partition's passed at its own level.
+
+Both clocks run from their north pins down the vertical channel to the hub, which drives the four
+partitions' clock pins and the trees of the top's own registers (see the specification, section
+Clock trees). The port budgets count from the mean clock arrival at the top's registers, which the
+table gives with the earliest and latest arrival at any of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival after the pin, run S3 (ns)
+     - Earliest and latest register (ns)
+     - Port registers from the mean, at most (ns)
+   * - ``clk``
+     - slow (1.08 V, 125 C)
+     - 2.540
+     - 2.421 to 2.629
+     - 0.066
+   * - ``clk``
+     - typical (1.20 V, 25 C)
+     - 1.617
+     - 1.538 to 1.696
+     - 0.047
+   * - ``clk``
+     - fast (1.32 V, -40 C)
+     - 1.094
+     - 1.033 to 1.157
+     - 0.041
+   * - ``ring_clk``
+     - slow
+     - 1.192
+     - 1.145 to 1.202
+     - 0.039
+   * - ``ring_clk``
+     - typical
+     - 0.750
+     - 0.727 to 0.758
+     - 0.022
+   * - ``ring_clk``
+     - fast
+     - 0.507
+     - 0.494 to 0.514
+     - 0.013
+
+So the top's ``clk`` registers lie within 0.208 ns of each other at the slow corner. The
+partition's own tree reaches its registers 1.924 ns after its clock pin on average at the slow
+corner, within 0.225 ns of each other, and the hub registers that face the partitions are balanced
+to that arrival (run S3, partition sign-off).
+
+Assume the mean arrival as the block's clock latency. Give it to your tree builder as the insertion
+delay of the ``clk`` and ``ring_clk`` pins, so that the registers of the carrier generator, the DAC
+interface and the capture interface get their edge together with the block's port registers. Where
+your tool takes one figure, use the slow corner's (2.540 ns and 1.192 ns), and check hold at the fast
+corner with that corner's figure. The sign-off drove both clock pins, like every other input, from an
+``sg13g2_buf_4``, and the clock slew at the top's registers was at most 54 ps at the typical corner
+(run S3). Drive the clock pins at least as strongly.
+
+
+Port timing
+===========
+
+Every port budget counts from the mean clock arrival above. An input budget is the time that your
+side may take after that arrival to bring the data to the pin, and an output budget the time that
+your side needs between the pin and your register. Every minimum delay is zero, so an input may
+change right after the edge, and the block holds an output for a zero hold requirement at your end.
+The sign-off drove each input from an ``sg13g2_buf_4`` and loaded each output with 20 fF.
+
+Slack is what the block's layout left beyond the budget. Build your side to the budget, not to the
+budget plus the slack, because the slack changes with every layout of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget in mode ``func``
+     - Setup slack, slow corner, run S3 (ns)
+     - Hold slack, fast corner, run S3 (ns)
+   * - ``car_data``, ``car_valid``
+     - ``clk``
+     - input 3.4 ns
+     - +2.380
+     - +0.120 (``car_valid``)
+   * - ``ref_data``, ``ref_valid``
+     - ``clk``
+     - input 4.1 ns
+     - +1.497
+     - +0.174
+   * - ``out_data``, ``out_valid``
+     - ``clk``
+     - output 3.0 ns
+     - +2.850
+     - +0.234
+   * - ``ring_in_data``, ``ring_in_valid``
+     - ``ring_clk``
+     - input 20 ns
+     - +12.648
+     - +0.189
+   * - ``ring_out_data``, ``ring_out_valid``
+     - ``ring_clk``
+     - output 20 ns
+     - +17.974
+     - +0.273
+   * - ``scan_in[7:0]``
+     - ``clk``
+     - input 3.6 ns
+     - +1.377
+     - +0.448
+   * - ``scan_out[7:0]``
+     - ``clk``
+     - output 3.6 ns
+     - +1.255
+     - +0.277
+   * - ``scan_in[8]``
+     - ``ring_clk``
+     - input 20 ns
+     - +18.172
+     - +0.367
+   * - ``scan_out[8]``
+     - ``ring_clk``
+     - output 20 ns
+     - +18.450
+     - +0.368
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous
+     - at most 7.518 ns from the pin to the reset synchronizers, no hold check
+     - +6.539
+     - none
+
+In mode ``shift`` every data, ring and scan port has a budget of 20 ns on its clock. The worst setup
+slack there is +12.648 ns (``ring_in_valid``) and the worst hold slack +0.120 ns (``car_valid``),
+and the resets reach every register's clear with +1.685 ns of recovery slack (run S3).
+
+The thinnest figure is the hold of ``car_valid``. Flat timing across both levels (run F2) gives
++0.069 ns on the same path at the fast corner, so keep the carrier generator's outputs from changing
+before the block's clock edge.
+
+
+Reset
+=====
+
+``rst_n`` resets the ``clk`` domain of the top and of every partition, and ``ring_rst_n`` the ring
+domain. Both are active low and asserted asynchronously, and each level releases them through its own
+two-flop synchronizers. Hold each of them low for at least 240 ns (six ``ring_clk`` periods) with both
+clocks running, alone or together. The release order of the two is free.
+
+The first edge at which a domain accepts a transfer is the third edge of its clock after the release.
+A carrier beat, reference sample or ring byte sampled before it is ignored, and the first carrier
+beat after it is phase 0. The partitions can leave reset one or two ``clk`` edges apart from the
+top, because the release is bounded to one ``clk`` period within each level but not between them.
+The data path does not notice this. After a ring reset every ring node forwards nothing until it has
+seen ``ring_in_valid`` low for one cycle, so hold ``ring_in_valid`` low during the reset. A ring
+command that reaches a node while that node's ``clk`` domain is in reset is refused. The interface
+document, section Resets, gives what each reset clears and what happens to a transfer in flight.
+
+
+Test
+====
+
+Scan is full, with mux-D scan flops, and every clock gate takes ``scan_en`` as its test enable.
+``test_mode`` bypasses the reset synchronizers, so that the raw resets reach every register's clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 7.518 ns, ``ring_clk`` 40 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns (25 MHz)
+
+In mode ``shift`` the tester drives the resets directly, and releases them with the clocks stopped.
+The sign-off timed these two modes only (run S3). No test patterns are generated in this repository,
+and a capture cycle with ``test_mode`` high is not a mode of its own in the constraints.
+
+There are nine chains. Each stays on one clock and ends on a flop with a reset, so every
+``scan_out`` is known after reset. Each ``clk`` chain of the top starts with two chains of one
+partition and ends with the top's own flops, and the ring chain runs through the ring chains of all
+four partitions. A lockup latch (``scan_lockup``, an ``sg13g2_dllrq_1``) follows every partition
+chain. It is open while the partition's clock is low, so clock skew between the levels cannot carry
+a bit through two flops at one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Order, from ``scan_in``
+     - Flops
+     - Lockup latches
+   * - 0, 2, 4, 6
+     - ``clk``
+     - partition chains 0 and 1 of ``u_amp0``, ``u_amp1``, ``u_amp2`` and ``u_amp3`` in turn
+       (467 flops each), then 324 top flops
+     - 1,258
+     - 2
+   * - 1, 3, 5, 7
+     - ``clk``
+     - partition chains 2 and 3 of the same partitions, then 323 (chains 1 and 7) or 324 top flops
+     - 1,257 (chains 1 and 7) or 1,258
+     - 2
+   * - 8
+     - ``ring_clk``
+     - the ring chains of ``u_amp0`` to ``u_amp3`` (157 flops each), the ring tail's 9 flops, then
+       the ring head's 157
+     - 794
+     - 4
+
+The chains are stitched by location after a first global placement (``flow/scan_stitch.tcl``), and
+the order of every flop and latch stands in the flow's chain report
+(``build/mimetite/reports/ihp-sg13g2/mimetite/base/scan_chains.rpt``, run S3). At 25 MHz a load of
+the longest chain takes 1,258 shifts, 50.3 us. Each chain has its own ports, so the nine can shift
+at once. The project's scan shift simulation passed every chain, bit for bit, on the final
+netlists of both levels (run M1).
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``, and a manifest of all
+of them:
+
+* the GDS and the LEF abstract
+* Liberty timing views at the slow, typical and fast corners
+* the netlist, once without and once with supply pins
+* SPEF parasitics of each corner
+* the constraints of modes ``func`` and ``shift``
+
+For the block you need the ``mimetite`` level.
+
+
+What the views leave out
+========================
+
+Neither level has metal fill or active fill. The block expects the chip's fill to cover its area,
+and its density has not been checked, because the sign-off's DRC left the density rules out (run
+S3). Fill that you add over the block adds capacitance that its SPEF and Liberty views do not
+contain. The setup slack at the slow corner, +0.071 ns in the partition and +0.749 ns in the top's
+own logic (run S3), is all there is to absorb it.
+
+The top's DRC and LVS took the partitions and the SRAMs as black boxes (run S3). Each partition was
+checked at its own level, and the SRAMs are the kit's. A run of your decks on the whole block is the
+first to see them together.
+
+These items stand open:
+
+* The size. The partition is 32,086 cells against its estimate of 18,000 at ``MEMORY_DEPTH`` 2, so
+  the block holds 142,227 logic cells over both levels against the planned 85,000, and the die is
+  3,038 by 2,032 um instead of 2,715 by 1,810 (run S3).
+* The partition's setup margin is thin, +0.071 ns at the slow corner inside its array (run S3).
+* Six mutants of the sign-off's draw survive at the two levels, and the mutant notes of the
+  testbench give the reason why no test reaches each of them.
+* The missing fill and the unchecked density rules above.
+* The RTL check is not a full proof. At the top 336 of 11,362 compare points (the carrier lanes'
+  multipliers) and in the partition 256 of 6,275 rest on 20,000 random cycles (run S3).
+
+
+Changes on the routed build
+===========================
+
+The flow has one scripted stage that changes a routed design, the repair after detailed routing.
+``tools/routed_repair.tcl`` is the flow's hook after detailed routing (set in ``tools/flow.mk``), so it
+runs inside the detailed route stage that ``make route-LEVEL`` rebuilds. It repairs setup, hold,
+slew, capacitance and fanout on extracted parasitics, with margins of 0.2 ns for setup and 0.1 ns
+for hold (``ROUTED_REPAIR_MARGINS`` in ``flow/common.mk``) and with the 12% of extra wire capacitance
+of the sign-off's slow corner on the nets near its target. It then routes and extracts again, and
+reports the slack. ``make final-LEVEL`` and ``make gds-LEVEL`` then write the DEF and GDS again, and
+``make views`` the partition's views for the top. The stage resizes and adds cells, and it works on
+the global route's database rather than on the signed-off one, so its result is neither a metal-only
+change nor a patch of the signed-off layout.
+
+The repository has no script for a functional ECO and none for a metal-only ECO. A functional change
+today goes through the RTL and a full rebuild of the level, followed by ``make signoff``. An ECO on
+the frozen design would leave the frozen RTL and scripts as they are, so that make still rebuilds the
+signed-off database. It would be a script of its own on that database, with any RTL or test change
+as a patch in ``eco/`` that make applies to a copy, and it would have a sign-off configuration of its
+own with the same locked limits, a ``[frozen]`` table and its own targets. None of these exists yet.
+
+The sign-off compares an ECO's result with its start through the ``[frozen]`` table (see ``signoff
+help logic`` and ``signoff help settings``). Its ``start`` names the database, DEF or netlist that
+the ECO began from, for this block a copy of the signed-off ``build/mimetite/final.def`` that a
+rebuild does not overwrite. Its ``keep`` lists what must not change. For a metal-only ECO that is
+``base_layers`` (the same cells in the same places, fill included), ``pins``, ``pin_order`` and
+``outline``, and for a functional one at least the pins, their order and the outline. Its ``layers``
+lists the layers whose wires may change, and ``except`` the instances that may differ, with a
+reason. The check reports the cells added, removed, resized and moved, and the nets rerouted. The
+present configurations freeze nothing, so run S3 reported the check as not applicable.
+
+
+Where the figures come from
+===========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures
+     - Source
+   * - outline, signal pins, supply straps
+     - ``build/mimetite/final.def``, through ``flow/pin_table.py``
+   * - strap width and spacing
+     - ``flow/mimetite/pdn.tcl``
+   * - feed points of the IR analysis
+     - ``[power]`` sources in ``signoff/mimetite.toml``, written by ``flow/power_sources.py``
+   * - power, IR drop, crossings, mean clock arrivals, clock and port skew, clock slew, setup slack
+       of each level
+     - ``build/signoff/mimetite/report.json`` and ``build/signoff/amp_model/report.json``: figures
+       ``power_mw``, ``ir_drop_pct``, ``crossings``, ``clock_arrival_CLOCK_MODE_CORNER_ns``,
+       ``clock_skew_ns``, ``clock_slew_ps``, ``setup_slack_ns``, and the items of the checks ``ir``,
+       ``clocks`` and ``power``
+   * - earliest and latest register of each clock and corner
+     - the clock sink rows of ``build/signoff/mimetite/timing/func/CORNER/sta.tsv``
+   * - port slacks
+     - the worst of the slack rows whose start or end is a port of the group, in
+       ``build/signoff/mimetite/timing/MODE/CORNER/sta.tsv`` (``setup.rpt`` and ``hold.rpt`` beside
+       it hold only the worst paths of each group)
+   * - flat hold of ``car_valid``
+     - run F2's record, ``runs/flat-timing-2.rst``
+   * - current density
+     - ``make current-density-amp_model current-density-mimetite`` (``tests/check_current_density.py``)
+   * - scan chains
+     - ``build/mimetite/reports/ihp-sg13g2/mimetite/base/scan_chains.rpt`` and the partition's report
+       beside it in ``build/amp_model``
+   * - size, mutants, RTL check
+     - ``report.json`` of both levels (``all_levels_cells``, the ``mutants`` and ``rtl`` checks)
