@@ -215,6 +215,7 @@ $(call stamp,$(1),placement): $$(PLACE_HOOKS)
 $(call stamp,$(1),clock_tree): $(call CTS_HOOKS,$(1))
 $(call stamp,$(1),global_route): $(call GLOBAL_ROUTE_HOOKS,$(1))
 $(call stamp,$(1),detailed_route): $$(DETAILED_ROUTE_HOOKS)
+$(call stamp,$(1),final): flow/ir_estimate.tcl flow/ir_strap_ends.tcl
 $(call stamp,$(1),gds): flow/merge_gds.py $$(gds_blocks_$(1))
 $(call stamp,$(1),picture): flow/picture.tcl FORCE
 	+@$$(call write_stamp,)
