@@ -80,16 +80,19 @@ set_max_delay -ignore_clock_latency 7.518 -from [get_ports {rst_n ring_rst_n}]
 # Drop the hold checks of the raw resets, which release only through the synchronizers.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# Bound ring_clk to clk paths to one sample cycle. The ring head holds a command stable before it
-# raises the request, and the clk side takes the command two synchronizer stages later.
+# Bound ring_clk to clk paths to one sample cycle. The ring head loads the held command at the edge
+# that raises the request, and the clk side takes the command two synchronizer stages later.
 set_max_delay -ignore_clock_latency 7.518 -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# Drop the hold checks of ring_clk to clk paths, which land only on synchronizers and held data.
+# Drop the hold checks of ring_clk to clk paths. They end only on the request synchronizer's first
+# stage and on the bus registers, which load the held command only while it is stable.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Bound clk to ring_clk paths to one sample cycle. The answer and the acknowledge are registered
 # in the clk domain, and the ring side takes the answer two synchronizer stages after the acknowledge.
+# The clk domain's synchronized reset crosses here too, into a two-flop synchronizer on the ring side.
 set_max_delay -ignore_clock_latency 7.518 -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# Drop the hold checks of clk to ring_clk paths, which land only on synchronizers and held data.
+# Drop the hold checks of clk to ring_clk paths. They end only on synchronizers' first stages and on
+# the result registers, which load the held answer only while it is stable.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -53,22 +53,33 @@ set_input_delay {*}$ring_arrival -min 0.0 $ring_inputs
 set_output_delay {*}$ring_arrival -max 20.0 $ring_outputs
 set_output_delay {*}$ring_arrival -min 0.0 $ring_outputs
 
+# scan port limits, toward the tester
+# The 25 MHz shift leaves 20 ns outside each port, so the kit's tables bind: they end at 2.5074 ns
+set_max_transition 2.5074 [get_ports {scan_in* scan_out* scan_en test_mode}]
+# The tester's stand-in driver, sg13g2_buf_4, may drive 1.2 pF (max_capacitance, slow corner)
+set_max_capacitance 1.2 [get_ports scan_in*]
+# The 20 fF load above is the tester's; the timer skips the load of scan_en and test_mode, constant here
+
 # Bound the raw resets as in functional mode. With test_mode high they reach every register's
-# clear pin, and the tester releases them with the clocks stopped.
+# clear pin, the clock gates' enables, the ring head's synchronizer of the clk reset and the
+# partitions' reset pins.
 set_max_delay -ignore_clock_latency 7.518 -from [get_ports {rst_n ring_rst_n}]
 
-# Drop the hold checks of the raw resets, which never change while the clocks run in this mode.
+# Drop the hold checks of the raw resets. The tester changes them only with the clocks stopped, so
+# no register sees a release near its clock edge.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Bound ring_clk to clk paths as in functional mode. The chains never cross between the clocks,
 # so only the ring head's handshake crosses, and it keeps the functional limit.
 set_max_delay -ignore_clock_latency 7.518 -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# Drop the hold checks of ring_clk to clk paths, which land only on synchronizers and held data.
+# Drop the hold checks of ring_clk to clk paths. They end only on the request synchronizer's first
+# stage and on the bus registers, which load the held command only while it is stable.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Bound clk to ring_clk paths as in functional mode, for the same handshake.
 set_max_delay -ignore_clock_latency 7.518 -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# Drop the hold checks of clk to ring_clk paths, which land only on synchronizers and held data.
+# Drop the hold checks of clk to ring_clk paths. They end only on the acknowledge synchronizer's first
+# stage and on the result registers, which load the held answer only while it is stable.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
