@@ -156,9 +156,10 @@ early-%: $(BUILD)/%/placed.def
 	signoff run signoff/$*.toml --early $< $(call views_option,$*) -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/$*.early
 
-# Whole sign-off of one level from the routed build
+# Whole sign-off of one level from the routed build; SIGNOFF_FLAGS may add --release and --record
+SIGNOFF_FLAGS ?=
 signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(call views_option,$*) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(call views_option,$*) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 # The project's own simulations
 lms-latency:
@@ -181,12 +182,17 @@ current-density-%: $(BUILD)/%/final.def
 	  $(foreach sram,$(call srams,$*),--lef $(SRAM_DIR)/lef/$(sram).lef) \
 	  $(if $(filter $*,$(TOP)),--lef $(TOP_VIEWS_DIR)/$(PARTITION).lef) $(BUILD)/signoff/$*
 
-# Release sign-off: every level from a clean build to GDS, the command, then the project's own checks
+# Release sign-off: every level from a clean build to GDS and its views, the command with the release
+# bars, recording its figures in runs/signoff.csv, then the project's own checks, flat timing, the
+# hand-off and the run's records. RELEASE_RUN names the run in the records.
+RELEASE_RUN ?= unnamed
 signoff:
-	$(MAKE) gds views pictures
-	$(MAKE) signoff-$(PARTITION)
-	$(MAKE) signoff-$(TOP)
+	$(MAKE) gds views pictures handoff-views
+	$(MAKE) signoff-$(PARTITION) SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff-$(TOP) SIGNOFF_FLAGS="--release --record"
 	$(MAKE) current-density-$(PARTITION) current-density-$(TOP) check-layout scan-shift lms-latency four-state flat-timing
+	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN)
+	$(MAKE) path-records clock-report RUN_NAME=$(RELEASE_RUN)
 
 # Stages of one level
 define level_rules
@@ -393,3 +399,4 @@ flat-timing:
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 include tests/records.mk
+include flow/handoff.mk
