@@ -98,3 +98,12 @@ reason = "scan flops are swapped in and stitched into chains after placement"
 # sustained traffic
 [power]
 workload = "test=workload,seed=1"
+
+# committed abstract and timing views, held to the hand-off's
+[[rebuilt]]
+committed = "views/amp_model/amp_model.lef"
+built = "build/handoff/amp_model/amp_model.lef"
+
+[[rebuilt]]
+committed = "views/amp_model/amp_model_*.lib"
+built = "build/handoff/amp_model/amp_model_*.lib"
