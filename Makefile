@@ -328,6 +328,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Equivalence of the placed netlists with the RTL
 include tools/equivalence.mk
+include tools/equivalence_units.mk
 
 # Partition abstract: LEF and placed-stage timing views, each corner in a run of its own
 $(call stamp,$(PARTITION),abstract): flow/abstract.tcl
