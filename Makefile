@@ -156,10 +156,23 @@ early-%: $(BUILD)/%/placed.def
 	signoff run signoff/$*.toml --early $< $(call views_option,$*) -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/$*.early
 
-# Whole sign-off of one level from the routed build; SIGNOFF_FLAGS may add --release and --record
+# Whole sign-off of one level from the routed build; SIGNOFF_FLAGS may add --release
 SIGNOFF_FLAGS ?=
 signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(call views_option,$*) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+
+# Record the main figures of the routed levels in runs/signoff.csv, in runs of their own
+# A release run compares its figures with the committed record, so record after each layout change
+# and commit the file. The top's power takes the partition's from the partition's last whole run, so
+# the partition is recorded first, in a whole run, and the top with the checks behind its figures.
+RECORD_CHECKS = bench,size,structure,placement,routing,parasitics,corners,slack,power,constrained,exceptions,sdc,clocks,electrical
+.PHONY: record
+record:
+	$(MAKE) signoff-$(PARTITION) SIGNOFF_FLAGS=--record
+	$(MAKE) record-$(TOP)
+record-%:
+	signoff run signoff/$*.toml --record --only $(RECORD_CHECKS) -j $(SIGNOFF_JOBS) $(call views_option,$*) \
+	  --out $(BUILD)/signoff/$*
 
 # The project's own simulations
 lms-latency:
@@ -183,13 +196,13 @@ current-density-%: $(BUILD)/%/final.def
 	  $(if $(filter $*,$(TOP)),--lef $(TOP_VIEWS_DIR)/$(PARTITION).lef) $(BUILD)/signoff/$*
 
 # Release sign-off: every level from a clean build to GDS and its views, the command with the release
-# bars, recording its figures in runs/signoff.csv, then the project's own checks, flat timing, the
-# hand-off and the run's records. RELEASE_RUN names the run in the records.
+# bars (its figures within 2% of the committed record), then the project's own checks, flat timing,
+# the hand-off and the run's records. RELEASE_RUN names the run in the records.
 RELEASE_RUN ?= unnamed
 signoff:
 	$(MAKE) gds views pictures handoff-views
-	$(MAKE) signoff-$(PARTITION) SIGNOFF_FLAGS="--release --record"
-	$(MAKE) signoff-$(TOP) SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff-$(PARTITION) SIGNOFF_FLAGS=--release
+	$(MAKE) signoff-$(TOP) SIGNOFF_FLAGS=--release
 	$(MAKE) current-density-$(PARTITION) current-density-$(TOP) check-layout scan-shift lms-latency four-state flat-timing
 	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN)
 	$(MAKE) path-records clock-report RUN_NAME=$(RELEASE_RUN)

@@ -66,7 +66,7 @@ launch clock. The routed repair now counts the 12% on nets near its target (comm
 .. list-table::
    :header-rows: 1
 
-   * - Build
+   * - Run, build
      - Flow, routed (ns)
      - Sign-off, slow corner, func (ns)
      - Worst path starts at
@@ -74,20 +74,22 @@ launch clock. The routed repair now counts the 12% on nets near its target (comm
      - +0.20
      - +0.071
      - ``u_tap_line.taps_slot_b``
-   * - operands registered
+   * - T1, operands registered
      - +0.23
      - +0.119
      - ``g_coefficient[1].value_sum[16]``
-   * - operands registered, repair target 0.3 ns at nominal capacitance
+   * - T2, operands registered, repair target 0.3 ns at nominal capacitance
      - +0.31
      - +0.133
      - ``g_coefficient[1].value_sum[16]``
-   * - operands registered, repair counts sign-off's capacitance
+   * - T3, operands registered, repair counts sign-off's capacitance
      - +0.34
      - +0.409
-     - see the release run
+     - ``g_coefficient[1].value_sum[16]``
 
-The third build was a trial of a higher repair target alone. It was dropped, because the repair
-judged the path by the wrong capacitance and left it untouched. Each build was run with the
-sign-off command's parasitics, corners and slack checks alone; the release run's whole sign-off and
-flat timing give the figures of record.
+Run T2 was a trial of a higher repair target alone. It was dropped, because the repair judged the
+path by the wrong capacitance and left it untouched. T1 and T2 were judged with the sign-off
+command's parasitics, corners and slack checks alone. T3 ran the whole sign-off of both levels under a
+scratch configuration name; its layout is the one committed in cca4670, and the release run M2 gives
+the figures of record. At the top, T3 read +0.707 ns of setup and +0.109 ns of
+hold.

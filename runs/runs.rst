@@ -142,3 +142,80 @@ does not reach are marked n/r.
      - 0
      - as S3 (identical DEF and GDS)
      - release-1
+   * - T1
+     - c883cbf
+     - amp_model
+     - routed; sign-off parasitics, corners and slack only
+     - +0.119 (extracted)
+     - 0.00
+     - +0.130 (fast)
+     - n/r
+     - n/r
+     - n/r
+     - closure-1
+   * - T2
+     - c883cbf, routed repair target 0.3 ns (not committed)
+     - amp_model
+     - routed; sign-off parasitics, corners and slack only
+     - +0.133 (extracted)
+     - 0.00
+     - +0.130 (fast)
+     - n/r
+     - n/r
+     - n/r
+     - closure-1
+   * - T3
+     - a6fa0d6
+     - amp_model
+     - sign-off, every group (trial configuration): all passed
+     - +0.409 (extracted)
+     - 0.00
+     - +0.129 (fast)
+     - n/r
+     - 0
+     - 443,210 um2 of cells
+     - closure-1
+   * - T3
+     - a6fa0d6
+     - mimetite
+     - sign-off, every group (trial configuration): see M2
+     - +0.707 (extracted)
+     - 0.00
+     - +0.109 (fast)
+     - n/r
+     - n/r
+     - n/r
+     - closure-1
+   * - C1
+     - a417700 layout, constraints of e6f466e
+     - both
+     - sign-off's constraint, exception, electrical and slack checks
+     - +0.071, +0.749
+     - 0.00
+     - +0.126, +0.120 (fast)
+     - n/r
+     - n/r
+     - n/r
+     - constraints-1
+   * - I1
+     - a417700 layout, hooks of abd1509
+     - both
+     - final report's IR estimate against sign-off
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ir-1
+   * - E1
+     - a417700 and cca4670 layouts
+     - both, multiplier units
+     - equivalence of each multiplier unit with its RTL: 35 of 35 equivalent on each layout
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - equivalence-units-1

@@ -81,8 +81,12 @@ the top, the partition's views) in `build/<level>/stamps/`, so a stage is redone
 reads has changed, and a fresh checkout over an existing `build/` redoes nothing.
 
 Other targets: `make place` (both levels through placement), `make route`, `make gds` and `make views`
-for the layout stages, and `make signoff`, which rebuilds every level from a clean checkout to GDS and
-runs the sign-off command and the project's own checks.
+for the layout stages, `make handoff` for the hand-off views of both levels in `build/handoff/`
+(see [doc/handoff.rst](doc/handoff.rst)), `make record`, which writes the routed levels' main figures
+into `runs/signoff.csv` (commit it after a layout change, since a release run compares with it), and
+`make signoff RELEASE_RUN=name`, which rebuilds every level from a clean checkout to GDS, runs the
+sign-off command with its release bars, the project's own checks, flat timing, the hand-off and the
+run's path and clock records (`build/records/`).
 
 ## Layout of the repository
 
