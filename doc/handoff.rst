@@ -10,10 +10,9 @@ north edge takes the clocks, the resets, the configuration ring and the test sig
 does at its ports and registers is given in the interface document, and how it is built in the
 specification.
 
-Every figure here names the run that made it. Most come from sign-off run S3 (layout of commit
-a417700), which passed sign-off at both levels. The partition's tap line has been changed since
-(commit c883cbf), so a later layout will move some figures. The last section names the report or
-script behind each of them, so that you can refresh them from a later run.
+Every figure here names the run that made it. Most come from run M2 (commit 0e6e44d), the release
+run. The last section names the report or script behind each of them, so that you can refresh them
+from a later run.
 
 
 Outline and placement
@@ -43,7 +42,7 @@ the middle, the ring input, scan inputs, ``scan_en`` and ``rst_n`` west of them,
 
 The table is generated from the routed DEF by ``flow/pin_table.py``::
 
-    python3 flow/pin_table.py --def build/mimetite/final.def --run S3 --out doc/handoff_pins.rst
+    python3 flow/pin_table.py --def build/mimetite/final.def --run M2 --out doc/handoff_pins.rst
 
 .. include:: handoff_pins.rst
 
@@ -64,8 +63,8 @@ place. The north and south edges carry no supply pin. The four ``VDD`` pieces th
 edges lie in the strips north and south of the partitions, are joined by vias to the TopMetal1 straps
 below them, and need no connection from you.
 
-On the top testbench's sustained workload the block draws 206.7 mW at the typical corner (1.20 V,
-25 C, run S3), of which each partition takes 29.84 mW. That is 172 mA into ``VDD`` and out of
+On the top testbench's sustained workload the block draws 206.8 mW at the typical corner (1.20 V,
+25 C, run M2), of which each partition takes 30.09 mW. That is 172 mA into ``VDD`` and out of
 ``VSS``, or 4.4 mA per ``VDD`` strap on average. Glitch power is not included, because the activity
 comes from a simulation without cell delays.
 
@@ -79,16 +78,16 @@ ends comes on top of it, out of your own budget.
 
    * - Level
      - Share of the 3%
-     - Static drop, run S3
+     - Static drop, run M2
    * - top grid, from the strap ends to the partitions' pins and the top's cells
      - 1.0% (12 mV)
-     - ``VDD`` 0.17% (2.07 mV), ``VSS`` 0.15% (1.83 mV)
+     - ``VDD`` 0.17% (2.05 mV), ``VSS`` 0.15% (1.81 mV)
    * - partition, from its TopMetal1 pins to its cells
      - 2.0% (24 mV)
-     - ``VDD`` 0.05% (0.56 mV), ``VSS`` 0.04% (0.46 mV)
+     - ``VDD`` 0.03% (0.35 mV), ``VSS`` 0.04% (0.47 mV)
 
 The current density of every strap, rail and via of both levels is within the technology LEF's DC
-limits, the worst being a Metal1 rail at 0.17 of its limit (run S3).
+limits, the worst being a Metal1 rail of the top at 0.13 of its limit (run M2).
 
 
 Clocks
@@ -98,7 +97,7 @@ Clocks
 40 ns (25 MHz). In mode ``shift`` both run at 40 ns. The two are asynchronous, so declare them as
 unrelated clocks in your constraints. Each port is timed against one clock only, and every path
 between the two clocks lies inside the block, where the 81 crossings of the top passed the sign-off's
-crossing check (run S3) and each partition's passed at its own level.
+crossing check (run M2) and each partition's passed at its own level.
 
 Both clocks run from their north pins down the vertical channel to the hub, which drives the four
 partitions' clock pins and the trees of the top's own registers (see the specification, section
@@ -110,52 +109,52 @@ table gives with the earliest and latest arrival at any of them.
 
    * - Clock
      - Corner
-     - Mean arrival after the pin, run S3 (ns)
+     - Mean arrival after the pin, run M2 (ns)
      - Earliest and latest register (ns)
      - Port registers from the mean, at most (ns)
    * - ``clk``
      - slow (1.08 V, 125 C)
-     - 2.540
-     - 2.421 to 2.629
-     - 0.066
+     - 2.341
+     - 2.254 to 2.487
+     - 0.085
    * - ``clk``
      - typical (1.20 V, 25 C)
-     - 1.617
-     - 1.538 to 1.696
-     - 0.047
+     - 1.486
+     - 1.423 to 1.609
+     - 0.063
    * - ``clk``
      - fast (1.32 V, -40 C)
-     - 1.094
-     - 1.033 to 1.157
-     - 0.041
+     - 1.008
+     - 0.963 to 1.111
+     - 0.044
    * - ``ring_clk``
      - slow
-     - 1.192
-     - 1.145 to 1.202
-     - 0.039
+     - 0.975
+     - 0.929 to 0.987
+     - 0.020
    * - ``ring_clk``
      - typical
-     - 0.750
-     - 0.727 to 0.758
-     - 0.022
+     - 0.630
+     - 0.600 to 0.635
+     - 0.020
    * - ``ring_clk``
      - fast
-     - 0.507
-     - 0.494 to 0.514
-     - 0.013
+     - 0.441
+     - 0.415 to 0.446
+     - 0.018
 
-So the top's ``clk`` registers lie within 0.208 ns of each other at the slow corner. The
-partition's own tree reaches its registers 1.924 ns after its clock pin on average at the slow
-corner, within 0.225 ns of each other, and the hub registers that face the partitions are balanced
-to that arrival (run S3, partition sign-off).
+So the top's ``clk`` registers lie within 0.233 ns of each other at the slow corner. The
+partition's own tree reaches its registers 1.561 ns after its clock pin on average at the slow
+corner, within 0.078 ns of each other, and the hub registers that face the partitions are balanced
+to that arrival (run M2, partition sign-off).
 
 Assume the mean arrival as the block's clock latency. Give it to your tree builder as the insertion
 delay of the ``clk`` and ``ring_clk`` pins, so that the registers of the carrier generator, the DAC
 interface and the capture interface get their edge together with the block's port registers. Where
-your tool takes one figure, use the slow corner's (2.540 ns and 1.192 ns), and check hold at the fast
+your tool takes one figure, use the slow corner's (2.341 ns and 0.975 ns), and check hold at the fast
 corner with that corner's figure. The sign-off drove both clock pins, like every other input, from an
-``sg13g2_buf_4``, and the clock slew at the top's registers was at most 54 ps at the typical corner
-(run S3). Drive the clock pins at least as strongly.
+``sg13g2_buf_4``, and the clock slew at the top's registers was at most 55 ps at the typical corner
+(run M2). Drive the clock pins at least as strongly.
 
 
 Port timing
@@ -176,66 +175,69 @@ budget plus the slack, because the slack changes with every layout of the block.
    * - Ports
      - Clock
      - Budget in mode ``func``
-     - Setup slack, slow corner, run S3 (ns)
-     - Hold slack, fast corner, run S3 (ns)
+     - Setup slack, slow corner, run M2 (ns)
+     - Hold slack, fast corner, run M2 (ns)
    * - ``car_data``, ``car_valid``
      - ``clk``
      - input 3.4 ns
-     - +2.380
-     - +0.120 (``car_valid``)
+     - +2.040
+     - +0.144
    * - ``ref_data``, ``ref_valid``
      - ``clk``
      - input 4.1 ns
-     - +1.497
-     - +0.174
+     - +1.863
+     - +0.144
    * - ``out_data``, ``out_valid``
      - ``clk``
      - output 3.0 ns
-     - +2.850
-     - +0.234
+     - +2.978
+     - +0.213
    * - ``ring_in_data``, ``ring_in_valid``
      - ``ring_clk``
      - input 20 ns
-     - +12.648
-     - +0.189
+     - +14.881
+     - +0.310
    * - ``ring_out_data``, ``ring_out_valid``
      - ``ring_clk``
      - output 20 ns
-     - +17.974
-     - +0.273
+     - +18.120
+     - +0.284
    * - ``scan_in[7:0]``
      - ``clk``
      - input 3.6 ns
-     - +1.377
-     - +0.448
+     - +1.434
+     - +0.441
    * - ``scan_out[7:0]``
      - ``clk``
      - output 3.6 ns
-     - +1.255
-     - +0.277
+     - +1.615
+     - +0.375
    * - ``scan_in[8]``
      - ``ring_clk``
      - input 20 ns
-     - +18.172
-     - +0.367
+     - +18.546
+     - +0.279
    * - ``scan_out[8]``
      - ``ring_clk``
      - output 20 ns
-     - +18.450
-     - +0.368
+     - +18.197
+     - +0.405
    * - ``rst_n``, ``ring_rst_n``
      - asynchronous
      - at most 7.518 ns from the pin to the reset synchronizers, no hold check
-     - +6.539
+     - +5.533
      - none
 
 In mode ``shift`` every data, ring and scan port has a budget of 20 ns on its clock. The worst setup
-slack there is +12.648 ns (``ring_in_valid``) and the worst hold slack +0.120 ns (``car_valid``),
-and the resets reach every register's clear with +1.685 ns of recovery slack (run S3).
+slack there is +14.881 ns (``ring_in_data[6]``) and the worst hold slack +0.144 ns
+(``car_data[13]``), and the resets reach every register's clear with +0.865 ns of recovery slack
+(run M2).
 
-The thinnest figure is the hold of ``car_valid``. Flat timing across both levels (run F2) gives
-+0.069 ns on the same path at the fast corner, so keep the carrier generator's outputs from changing
-before the block's clock edge.
+The thinnest figures are the holds of the carrier and reference inputs, +0.144 ns at the fast corner
+on ``car_data[13]`` and ``ref_data[55]``, so keep the outputs of the carrier generator and the
+capture interface from changing before the block's clock edge. Flat timing across both levels (run
+M2) gives +0.044 ns on the hold of ``car_data[13]`` into ``u_lane0.sample[13]`` at the fast corner,
+so expect flat figures to be thinner than those in the table.
 
 
 Reset
@@ -279,7 +281,7 @@ Scan is full, with mux-D scan flops, and every clock gate takes ``scan_en`` as i
      - both 40 ns (25 MHz)
 
 In mode ``shift`` the tester drives the resets directly, and releases them with the clocks stopped.
-The sign-off timed these two modes only (run S3). No test patterns are generated in this repository,
+The sign-off timed these two modes only (run M2). No test patterns are generated in this repository,
 and a capture cycle with ``test_mode`` high is not a mode of its own in the constraints.
 
 There are nine chains. Each stays on one clock and ends on a flop with a reset, so every
@@ -300,13 +302,13 @@ a bit through two flops at one edge.
    * - 0, 2, 4, 6
      - ``clk``
      - partition chains 0 and 1 of ``u_amp0``, ``u_amp1``, ``u_amp2`` and ``u_amp3`` in turn
-       (467 flops each), then 324 top flops
-     - 1,258
+       (503 flops each), then 323 (chain 0) or 324 top flops
+     - 1,329 (chain 0) or 1,330
      - 2
    * - 1, 3, 5, 7
      - ``clk``
-     - partition chains 2 and 3 of the same partitions, then 323 (chains 1 and 7) or 324 top flops
-     - 1,257 (chains 1 and 7) or 1,258
+     - partition chains 2 and 3 of the same partitions, then 323 (chain 7) or 324 top flops
+     - 1,329 (chain 7) or 1,330
      - 2
    * - 8
      - ``ring_clk``
@@ -317,10 +319,10 @@ a bit through two flops at one edge.
 
 The chains are stitched by location after a first global placement (``flow/scan_stitch.tcl``), and
 the order of every flop and latch stands in the flow's chain report
-(``build/mimetite/reports/ihp-sg13g2/mimetite/base/scan_chains.rpt``, run S3). At 25 MHz a load of
-the longest chain takes 1,258 shifts, 50.3 us. Each chain has its own ports, so the nine can shift
+(``build/mimetite/reports/ihp-sg13g2/mimetite/base/scan_chains.rpt``, run M2). At 25 MHz a load of
+the longest chain takes 1,330 shifts, 53.2 us. Each chain has its own ports, so the nine can shift
 at once. The project's scan shift simulation passed every chain, bit for bit, on the final
-netlists of both levels (run M1).
+netlists of both levels (run M2).
 
 
 Hand-off views
@@ -343,25 +345,36 @@ What the views leave out
 
 Neither level has metal fill or active fill. The block expects the chip's fill to cover its area,
 and its density has not been checked, because the sign-off's DRC left the density rules out (run
-S3). Fill that you add over the block adds capacitance that its SPEF and Liberty views do not
-contain. The setup slack at the slow corner, +0.071 ns in the partition and +0.749 ns in the top's
-own logic (run S3), is all there is to absorb it.
+M2). Fill that you add over the block adds capacitance that its SPEF and Liberty views do not
+contain. The setup slack at the slow corner, +0.409 ns in the partition and +0.707 ns in the top's
+own logic (run M2), is all there is to absorb it.
 
-The top's DRC and LVS took the partitions and the SRAMs as black boxes (run S3). Each partition was
+The top's DRC and LVS took the partitions and the SRAMs as black boxes (run M2). Each partition was
 checked at its own level, and the SRAMs are the kit's. A run of your decks on the whole block is the
 first to see them together.
 
 These items stand open:
 
-* The size. The partition is 32,086 cells against its estimate of 18,000 at ``MEMORY_DEPTH`` 2, so
-  the block holds 142,227 logic cells over both levels against the planned 85,000, and the die is
-  3,038 by 2,032 um instead of 2,715 by 1,810 (run S3).
-* The partition's setup margin is thin, +0.071 ns at the slow corner inside its array (run S3).
+* The size. The partition is 31,286 cells against its estimate of 18,000 at ``MEMORY_DEPTH`` 2, so
+  the block holds 139,435 logic cells over both levels against the planned 85,000, and the die is
+  3,038 by 2,032 um instead of 2,715 by 1,810 (run M2). Both levels meet their locked outline goals.
+* The missing fill and the unchecked density rules above.
 * Six mutants of the sign-off's draw survive at the two levels, and the mutant notes of the
   testbench give the reason why no test reaches each of them.
-* The missing fill and the unchecked density rules above.
-* The RTL check is not a full proof. At the top 336 of 11,362 compare points (the carrier lanes'
-  multipliers) and in the partition 256 of 6,275 rest on 20,000 random cycles (run S3).
+* The sign-off's RTL check is not a full proof. In the partition 263 of 6,719 compare points and at
+  the top 336 of 11,362 (the multipliers) rest on 20,000 random cycles (run M2). Run E1 proves every
+  multiplier unit equal to its RTL on its own, and cut from the placed and final netlists, except
+  the multiply-accumulate array, which is proved on its own only.
+* The top loads scan outputs 1 and 3 of ``u_amp0`` and ``u_amp2`` with 98 to 199 fF, where the
+  partition was signed off with 20 fF. The partition's views allow 0.3 pF and nothing fails.
+* ``scan_en`` is constant in both modes, so its own distribution is timed in neither. Let it settle
+  for a whole shift period before a capture.
+* The hold checks dropped on the ring crossing rest on the RTL, which loads the held command and
+  answer only while they are stable, and on the sign-off's structural crossing check. No testbench
+  assertion checks that stability.
+* There is no functional or metal-only ECO script (see below).
+* Two Metal1 rail stretches of 48 um in the partition are fed from one end (run I1). Their drop is
+  a fortieth of the partition's share.
 
 
 Changes on the routed build
@@ -393,7 +406,7 @@ rebuild does not overwrite. Its ``keep`` lists what must not change. For a metal
 ``outline``, and for a functional one at least the pins, their order and the outline. Its ``layers``
 lists the layers whose wires may change, and ``except`` the instances that may differ, with a
 reason. The check reports the cells added, removed, resized and moved, and the nets rerouted. The
-present configurations freeze nothing, so run S3 reported the check as not applicable.
+present configurations freeze nothing, so run M2 reported the check as not applicable.
 
 
 Where the figures come from
@@ -422,8 +435,8 @@ Where the figures come from
      - the worst of the slack rows whose start or end is a port of the group, in
        ``build/signoff/mimetite/timing/MODE/CORNER/sta.tsv`` (``setup.rpt`` and ``hold.rpt`` beside
        it hold only the worst paths of each group)
-   * - flat hold of ``car_valid``
-     - run F2's record, ``runs/flat-timing-2.rst``
+   * - flat hold of ``car_data[13]``
+     - ``build/flat/func_fast/hold_end.txt``, written by ``make flat-timing`` (run M2)
    * - current density
      - ``make current-density-amp_model current-density-mimetite`` (``tests/check_current_density.py``)
    * - scan chains

@@ -541,10 +541,10 @@ Minimum delays are zero, so each side fixes its own hold margin.
      - clock definitions
 
 Flat timing across both levels with extracted parasitics must show each budget in all four placed
-contexts. Run F2 (runs/flat-timing-2.rst) shows every one of the 40 rows met on the routed levels.
-The largest top share of a ``clk`` port is 2.086 ns of 3.6 (``in_data`` at ``u_amp2``), the largest
-partition share 1.387 ns of 3.688 (``ref_data`` at ``u_amp2``), and the earliest arrival at a pin is
-0.158 ns after the mean clock or later at the fast corner. Ring shares are under 3.4 ns of 10 ns
+contexts. Flat timing of release run M2 shows every one of the 40 rows met on the routed levels.
+The largest top share of a ``clk`` port is 2.383 ns of 3.6 (``in_data`` at ``u_amp3``), the largest
+partition share 1.706 ns of 3.688 (``out_data`` at ``u_amp3``), and the earliest arrival at a pin is
+0.204 ns after the mean clock or later at the fast corner. Ring shares are under 3.4 ns of 10 ns
 (partition) and 20 ns (top).
 
 Flat, the worst setup slack is +0.071 ns at the slow corner, inside a partition on the path from the
@@ -676,8 +676,7 @@ Known risks
 ===========
 
 The requirements name the known risks of the layout. Each is met by a choice of this plan, and the
-figures below show how it came out in run S3 (layout of commit a417700). The partition's tap line has
-changed since (see Amplifier model), so the partition's figures will move with its next layout.
+figures below show how it came out in run M2 (commit 0e6e44d).
 
 The global-route figures come from ``flow/region_usage.tcl``, which reads the capacity and usage
 that global routing saves in a level's database. Usage there counts the tracks taken by global
@@ -704,28 +703,28 @@ Congestion was judged at global route.
 .. list-table::
    :header-rows: 1
 
-   * - Region of ``amp_model``, run S3
+   * - Region of ``amp_model``, run M2
      - Tracks taken
      - Overflow
    * - whole partition
-     - 67.2%
-     - 20 tracks in 19 gcells
+     - 66.9%
+     - 44 tracks in 36 gcells
    * - SRAM and its pin-side keep-out
-     - 75.8%
+     - 77.2%
      - none
    * - east of the SRAM, level with it
-     - 54.8%
+     - 55.7%
      - none
    * - multiply-accumulate array
-     - 72.8%
-     - 5 tracks in 5 gcells
+     - 71.6%
+     - 3 tracks in 3 gcells
    * - tap line
-     - 77.4%
-     - 12 tracks in 11 gcells
+     - 65.2%
+     - none
 
-The router finished with no violation, and DRC was clean (run S3). The partition's worst setup path,
-+0.071 ns at the slow corner (run S3), ran from the tap line's slot select into the array's first
-partial-sum register. The change to the tap line since then removes that select.
+The router finished with no violation, and DRC was clean (run M2). The partition's worst setup path,
++0.409 ns at the slow corner (run M2), runs from one of the tap line's operand registers through a
+multiplier into the array's first partial-sum register.
 
 Coefficient fanout from the updater
 -----------------------------------
@@ -739,17 +738,17 @@ so one coefficient's wires, not all six, run between the updater and the array.
 .. list-table::
    :header-rows: 1
 
-   * - Figure of ``amp_model``, run S3
+   * - Figure of ``amp_model``, run M2
      - Value
    * - tracks taken around the coefficient registers
-     - 74.9%, 5 tracks of overflow in 5 gcells
+     - 71.7%, no overflow
    * - tracks taken around the updater
-     - 74.2%, 5 tracks of overflow in 5 gcells
+     - 72.5%, 8 tracks of overflow in 7 gcells
    * - worst setup path through the fanout, slow corner: from the updater's phase counter through the
-       read multiplexer, the add and clamp and the write bus into coefficient 0
-     - +0.432 ns
+       read multiplexer, the add and clamp and the write bus into coefficient 3
+     - +0.491 ns
    * - worst setup path of the updater's own basis select into its multiplier, slow corner
-     - +0.231 ns
+     - +0.415 ns
 
 Carrier bus into six delay lines
 --------------------------------
@@ -762,24 +761,25 @@ the column.
 .. list-table::
    :header-rows: 1
 
-   * - Figure of ``mimetite``, run S3
+   * - Figure of ``mimetite``, run M2
      - Value
    * - setup slack of ``car_data`` and ``car_valid`` against the 3.4 ns budget, slow corner
-     - +2.380 ns
+     - +2.040 ns (``car_valid``)
    * - hold slack of the carrier pins, fast corner
-     - +0.120 ns (``car_valid``, the top's worst hold; +0.069 ns in flat timing, run F2)
+     - +0.144 ns (``car_data[13]``)
    * - tracks taken in the lane channels 0 to 4
-     - 67.6%, 73.5%, 77.7%, 76.5% and 59.1%
+     - 67.8%, 75.8%, 73.7%, 73.6% and 60.7%
    * - overflow in the lane channels 0 to 4
-     - 6, 10, 36, 5 and 0 tracks
+     - 2, 25, 14, 11 and 2 tracks
    * - tracks taken in the whole west region
-     - 79.0%, 1,411 tracks of overflow in 687 gcells
+     - 78.8%, 1,767 tracks of overflow in 846 gcells
    * - of that, the 110 um strip east of the SRAMs (fading multipliers and combiners)
-     - 71.3%, 1,286 tracks of overflow in 570 gcells, 802 of them on Metal2 and 465 on Metal4
+     - 71.8%, 1,598 tracks of overflow in 691 gcells, 1,068 of them on Metal2 and 522 on Metal4
 
-The lane channels stayed at or under 78% of their tracks. The crowded part of the west region is
+The lane channels stayed at or under 76% of their tracks. The crowded part of the west region is
 the strip east of the column, on the vertical layers, and the router closed it with no violation
-(run S3).
+(run M2). The top's worst hold slack, +0.109 ns at the fast corner, lies inside the column, on the
+read address of lane 5's delay line.
 
 Port sums and outputs in the channels
 -------------------------------------
@@ -793,34 +793,34 @@ nets must stay in the channels.
 .. list-table::
    :header-rows: 1
 
-   * - Region of ``mimetite``, run S3
+   * - Region of ``mimetite``, run M2
      - Tracks taken
      - Overflow
    * - horizontal channel, west arm
-     - 81.0%
-     - 84 tracks in 72 gcells
+     - 75.0%
+     - none
    * - hub, where the channels cross
-     - 96.2%
-     - 198 tracks in 81 gcells
+     - 87.7%
+     - 22 tracks in 20 gcells
    * - horizontal channel, east arm
      - 75.8%
-     - 15 tracks in 14 gcells
+     - 12 tracks in 11 gcells
    * - vertical channel, south arm
-     - 75.7%
-     - 700 tracks in 385 gcells
+     - 76.5%
+     - 807 tracks in 513 gcells
    * - vertical channel, north arm
-     - 68.0%
-     - 203 tracks in 56 gcells
+     - 66.2%
+     - 45 tracks in 38 gcells
    * - east strip
      - 51.1%
      - none
    * - whole die
-     - 89.8% (the partitions' blocked area counts as taken)
-     - 2,644 tracks in 1,321 gcells
+     - 89.6% (the partitions' blocked area counts as taken)
+     - 2,688 tracks in 1,458 gcells
 
 The overflow in the hub and the arms of the vertical channel lies mostly on Metal2 and Metal4. The
-router closed every one of these regions with no violation and no open net (run S3). The outputs
-leave with +2.850 ns of setup slack against their 3.0 ns budget at the slow corner, and +0.234 ns of
+router closed every one of these regions with no violation and no open net (run M2). The outputs
+leave with +2.978 ns of setup slack against their 3.0 ns budget at the slow corner, and +0.213 ns of
 hold at the fast one.
 
 Latency bound on the long routes
@@ -836,51 +836,51 @@ interface document, sections Carrier pipeline and References at the top.
 
    * - Stage of ``mimetite``
      - Edges
-     - Setup slack, slow corner, run S3
-     - Hold slack, fast corner, run S3
+     - Setup slack, slow corner, run M2
+     - Hold slack, fast corner, run M2
    * - ``car_data`` pin to the lane's pin register
      - ``B``
-     - +2.380 ns
-     - +0.120 ns
+     - +2.437 ns
+     - +0.144 ns
    * - combiner to transport register
      - ``B+6`` to ``B+7``
-     - +2.314 ns
-     - +0.172 ns
+     - +2.758 ns
+     - +0.169 ns
    * - transport register to hub register, along the west arm
      - ``B+7`` to ``B+8``
-     - +5.598 ns
-     - +0.195 ns
+     - +5.372 ns
+     - +0.201 ns
    * - hub register to the partition's pin (timed with the partition's view)
      - ``B+8`` to ``B+9``
-     - +4.124 ns
-     - +0.510 ns
+     - +3.984 ns
+     - +0.531 ns
    * - partition's pin to hub register
      - ``B+22`` to ``B+23``
-     - +4.636 ns
-     - +0.440 ns
+     - +4.337 ns
+     - +0.423 ns
    * - hub register to port register, along the east arm
      - ``B+23`` to ``B+24``
-     - +5.793 ns
-     - +0.171 ns
+     - +5.594 ns
+     - +0.179 ns
    * - port register to the ``out_data`` pin
      - ``B+24``
-     - +2.850 ns
-     - +0.234 ns
+     - +2.978 ns
+     - +0.213 ns
    * - ``ref_data`` pin to its pin register
      - ``F``
-     - +1.497 ns
-     - +0.174 ns
+     - +1.863 ns
+     - +0.144 ns
    * - pin register to hub register, along the south arm
      - ``F`` to ``F+1``
-     - +6.005 ns
-     - +0.166 ns
+     - +5.630 ns
+     - +0.137 ns
    * - hub register to the partition's pin (timed with the partition's view)
      - ``F+1`` to ``F+2``
-     - +4.980 ns
-     - +0.432 ns
+     - +4.698 ns
+     - +0.457 ns
 
 The carrier latency measured on the top testbench's sustained workload is 25 cycles against the 26
-of the requirement (run S3). Every stage along the channels has at least 4.1 ns of setup slack at
+of the requirement (run M2). Every stage along the channels has at least 3.9 ns of setup slack at
 the slow corner, so no long net needed a stage beyond the plan's, and the reserve cycle is still
 free.
 The two reference stages count against no latency bound, because the LMS latency starts at the

@@ -178,12 +178,12 @@ does not reach are marked n/r.
    * - T3
      - a6fa0d6
      - mimetite
-     - sign-off, every group (trial configuration): see M2
+     - sign-off, every group (trial configuration): all passed but record and levels, which the scratch name failed
      - +0.707 (extracted)
      - 0.00
      - +0.109 (fast)
      - n/r
-     - n/r
+     - 0
      - n/r
      - closure-1
    * - C1
@@ -219,3 +219,14 @@ does not reach are marked n/r.
      - n/r
      - n/r
      - equivalence-units-1
+   * - M2
+     - 0e6e44d
+     - both
+     - make signoff from a clean checkout: SIGNOFF PASS with the release bars at both levels, own checks, flat timing, hand-off and records passed
+     - +0.409 (partition), +0.707 (top), +0.408 (flat)
+     - 0.00
+     - +0.129, +0.109, +0.044 (fast)
+     - n/r
+     - 0
+     - 443,205 um2 (partition), 385,150 um2 (top) of cells
+     - release-2, paths-M2, clocks-M2

@@ -14,28 +14,52 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 cycle rules in [doc/interface.rst](doc/interface.rst), and the review table in
 [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/runs.rst).
 
-## Status
+## Release 1.0
 
-Both levels are signed off. `signoff run` gave **SIGNOFF PASS** for `amp_model` and for `mimetite`,
-every group in modes `func` and `shift` at every corner, DRC and LVS included (run S3, commit
-a417700, records in [runs/signoff-2.rst](runs/signoff-2.rst)). Flat timing across both levels meets
-setup and hold in both modes at the slow, typical and fast corners, and every partition port budget
-holds in all four placements (run F2). `make signoff` rebuilt both levels from a clean checkout of
-commit 7c48d36 and passed end to end, with the same DEF and GDS as run S3 (run M1,
-[runs/release-1.rst](runs/release-1.rst)). The RTL is frozen at commit 0f394f6 (see the design
-review document, section RTL freeze). What is open:
+Release 1.0 is commit 0e6e44d. Run M2 checked it: `make signoff` in a fresh clone with an empty
+`build/` rebuilt both levels from the RTL to GDS and ran `signoff run` with its release bars on
+`amp_model` and then on `mimetite`. Both gave **SIGNOFF PASS**, every group in modes `func` and
+`shift` at every corner, DRC and LVS included, with the committed LEF and Liberty views equal to the
+rebuilt ones and every figure within 2% of the committed record. The same run passed the project's
+own checks (current density, top layout, scan shift on the final netlists, LMS latency, four-state
+reset), flat timing across both levels at three corners with every partition port budget met in all
+four placements, the clock report, and the hand-off views with their read-back (record in
+[runs/release-2.rst](runs/release-2.rst), views described in [doc/handoff.rst](doc/handoff.rst)).
+The RTL was frozen at commit 0f394f6; the one change since, in the partition's tap line, is listed in
+the design review document, section RTL freeze.
 
-- the size: the partition is 32,086 cells against its estimate of 18,000 at `MEMORY_DEPTH` 2 (depth 3
-  gives 42,364), so the design holds 142,227 logic cells over both levels (sign-off's
-  `all_levels_cells`, run S3) against the planned 85,000, and the die is 3,038 by 2,032 um instead
-  of 2,715 by 1,810 (see runs/placement-1.rst);
-- the partition's setup margin is thin: +0.071 ns at the slow corner, inside the partition's array;
+What is closed since run S3: the partition's setup margin (+0.071 ns to +0.409 ns at the slow corner,
+run M2) at its cause, the operand select in front of the multipliers; the flow's IR estimate, which
+now agrees with sign-off's (run I1); bounds on every scan port in mode `shift` and a reason for every
+exception (run C1); proofs of the multiplier units one by one (run E1); rebuilds by content; the path
+and clock records; and the hand-off views and notes.
+
+What is open:
+
+- the size: the partition is 31,286 cells against its estimate of 18,000 at `MEMORY_DEPTH` 2, so
+  the design holds 139,435 logic cells over both levels (sign-off's `all_levels_cells`, run M2)
+  against the planned 85,000, and the die is 3,038 by 2,032 um instead of 2,715 by 1,810. Both
+  levels meet the locked outline goals (909,060 and 6,175,183 um2);
+- sign-off's DRC left the density rules out (its note: density was not checked), and neither level
+  has metal or active fill. The block expects chip-level fill;
 - six mutants of the sign-off's draw survive at the two levels; tb/mutants.rst gives the reason why
   no test reaches each of them;
-- sign-off's DRC left the density rules out (its note: density was not checked), and neither level
-  has metal or active fill yet;
-- the RTL check is not a full proof: 336 of 11,362 compare points at the top (the carrier lanes'
-  multipliers) and 256 of 6,275 in the partition rest on 20,000 random cycles.
+- sign-off's RTL check still rests 263 of 6,719 compare points in the partition and 336 of 11,362 at
+  the top on 20,000 random cycles. Run E1 proves each multiplier unit equal to its RTL, alone and cut
+  from the placed and final netlists, except the multiply-accumulate array, which is proved alone
+  only. This stands beside sign-off's result and changes none of it;
+- the top loads the scan outputs 1 and 3 of `u_amp0` and `u_amp2` with 98 to 199 fF, where the
+  partition was signed off with 20 fF. The partition's views allow 0.3 pF, nothing fails, and flat
+  timing sees the real loads, but the top's layout should place those cells at the pins;
+- `scan_en` is constant in both modes, so its own distribution is timed in neither. A capture mode,
+  or a tester rule for the settling of `scan_en`, is not specified;
+- the hold checks dropped on the ring crossing rest on the RTL (the held command and answer load only
+  while stable) and on sign-off's structural crossing check. No testbench assertion checks that
+  stability;
+- the repository has no functional or metal-only ECO script. The routed repair runs inside the flow
+  (see the hand-off notes, section on changing the routed build);
+- two Metal1 rail stretches of 48 um in the partition are fed from one end (run I1). Their drop is a
+  fortieth of the partition's share, and closing them would move the partition's supply pins.
 
 ## Targets and results
 
@@ -43,22 +67,23 @@ Figures name their run; runs/runs.rst gives each run's commit and record.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| throughput, at most 2 cycles per port sample (66.5 MS/s) | 2.0 cycles (66.5 MS/s), worst port | S3 (top bench `workload`), a417700 |
-| carrier input to port output, at most 26 cycles plus 2d | 25 cycles, worst carrier | S3 (top bench `workload`), a417700 |
-| reference to last coefficient, at most 11 cycles at depth 2 | 11 (14 at depth 3, bound 14) | tests/lms_latency, c0deff1 |
-| setup at the slow corner, 0.23 ns uncertainty, 5% derates | partition +0.071 ns, top +0.749 ns, flat +0.071 ns | S3, F2, a417700 |
-| hold at the fast corner | partition +0.126 ns, top +0.120 ns, flat +0.069 ns | S3, F2, a417700 |
-| partition port budgets in all four placed contexts | all 40 rows met | F2, a417700 |
-| partition utilization 56% | 54% after the scan swap, 56% placed | P1, 622fa5f |
-| channels between partitions at most 80 um | 79.68 and 79.80 um | P1 |
-| top outline about 3:2 | 1.495 | S3, tests/check_top_layout.tcl |
-| partition static IR drop within its 2.0% share | 0.05% (0.56 mV) | S3 |
-| top static IR drop within its 1.0% share, fed at the TopMetal2 strap ends | 0.17% (2.07 mV) | S3 |
-| no DC current-density violation | worst segment at 0.17 of its limit (Metal1), both levels | S3, tests/check_current_density.py |
-| clk down the vertical channel to the four partition pins at equal insertion | 0.47 ns at the hub driver, one net to all four pins | F2, a417700 |
-| sign-off of both levels | SIGNOFF PASS, DRC and LVS clean | S3, a417700 |
-| mutants caught (bars 85% of 30, 70% of 20 in control) | partition 28/30 and 20/20, top 29/30 and 17/20 | S3 |
-| line and branch coverage, 90% | 100% and 100% at both levels | S3 |
+| throughput, at most 2 cycles per port sample (66.5 MS/s) | 2.0 cycles (66.5 MS/s), worst port | M2 (top bench `workload`), 0e6e44d |
+| carrier input to port output, at most 26 cycles plus 2d | 25 cycles, worst carrier | M2 (top bench `workload`), 0e6e44d |
+| reference to last coefficient, at most 11 cycles at depth 2 | 11 (14 at depth 3, bound 14) | M2 (tests/lms_latency), 0e6e44d |
+| setup at the slow corner, 0.23 ns uncertainty, 5% derates | partition +0.409 ns, top +0.707 ns, flat +0.408 ns | M2, 0e6e44d |
+| hold at the fast corner | partition +0.129 ns, top +0.109 ns, flat +0.044 ns | M2, 0e6e44d |
+| partition port budgets in all four placed contexts | all 40 rows met | M2 (flat timing), 0e6e44d |
+| partition utilization 56% | 54% after the scan swap, 56% placed; 56.7% routed (cells and SRAM over the core) | P1, 622fa5f; M2 |
+| channels between partitions at most 80 um | 79.68 and 79.80 um | P1, 622fa5f |
+| top outline about 3:2 | 1.495 | M2 (tests/check_top_layout.tcl), 0e6e44d |
+| partition static IR drop within its 2.0% share | 0.04% (0.47 mV) | M2, 0e6e44d |
+| top static IR drop within its 1.0% share, fed at the TopMetal2 strap ends | 0.17% (2.05 mV) | M2, 0e6e44d |
+| no DC current-density violation | worst segment at 0.13 of its limit (Metal1), both levels | M2 (tests/check_current_density.py), 0e6e44d |
+| equal clock insertion at the four partition pins | within 0.001 ns (`clk`) and 0.005 ns (`ring_clk`), 0.48 ns at the slow corner | M2 (clock report), 0e6e44d |
+| SRAM clock pins at most 0.5 ns before their capture registers | 0.18 to 0.41 ns at the slow corner | M2 (clock report), 0e6e44d |
+| sign-off of both levels | SIGNOFF PASS with the release bars, DRC and LVS clean | M2, 0e6e44d |
+| mutants caught (bars 85% of 30, 70% of 20 in control) | partition 28/30 and 20/20, top 29/30 and 17/20 | M2, 0e6e44d |
+| line and branch coverage, 90% | 100% and 100% at both levels | M2, 0e6e44d |
 
 ## Building and testing
 
