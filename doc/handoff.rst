@@ -365,8 +365,10 @@ These items stand open:
   the top 336 of 11,362 (the multipliers) rest on 20,000 random cycles (run M2). Run E1 proves every
   multiplier unit equal to its RTL on its own, and cut from the placed and final netlists, except
   the multiply-accumulate array, which is proved on its own only.
-* The top loads scan outputs 1 and 3 of ``u_amp0`` and ``u_amp2`` with 98 to 199 fF, where the
-  partition was signed off with 20 fF. The partition's views allow 0.3 pF and nothing fails.
+* The partition is laid out and signed off with 20 fF on every output, while the top loads 147 of
+  the 156 output pins of the four placements with more, up to 198 fF (run M2). The top's sign-off
+  times the partitions at the real loads through their Liberty views, and flat timing met every
+  port budget with them.
 * ``scan_en`` is constant in both modes, so its own distribution is timed in neither. Let it settle
   for a whole shift period before a capture.
 * The hold checks dropped on the ring crossing rest on the RTL, which loads the held command and

@@ -48,9 +48,13 @@ What is open:
   the top on 20,000 random cycles. Run E1 proves each multiplier unit equal to its RTL, alone and cut
   from the placed and final netlists, except the multiply-accumulate array, which is proved alone
   only. This stands beside sign-off's result and changes none of it;
-- the top loads the scan outputs 1 and 3 of `u_amp0` and `u_amp2` with 98 to 199 fF, where the
-  partition was signed off with 20 fF. The partition's views allow 0.3 pF, nothing fails, and flat
-  timing sees the real loads, but the top's layout should place those cells at the pins;
+- the partition is laid out and signed off with 20 fF on every output, but the top's wires to the
+  hub registers and lockup latches load most of them with more: 147 of the 156 output pins of the
+  four placements carry over 20 fF, up to 198 fF on `u_amp3/scan_out[4]` and 194 fF on
+  `u_amp3/out_data[4]` (run M2, slow corner). The top times the partitions through their Liberty
+  views at the real loads, and flat timing met every port budget with them, but the partition's own
+  sign-off does not see these loads. Its constraints and its sign-off configuration should carry
+  the top's loads;
 - `scan_en` is constant in both modes, so its own distribution is timed in neither. A capture mode,
   or a tester rule for the settling of `scan_en`, is not specified;
 - the hold checks dropped on the ring crossing rest on the RTL (the held command and answer load only
