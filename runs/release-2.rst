@@ -91,7 +91,8 @@ The worst flat hold path is the carrier input register ``u_lane0.sample[13]`` at
 extraction of both levels and the real clock arrivals of both. Why it reads 0.10 ns less on this path
 than the top's sign-off was not examined; run F2 showed a gap of 0.05 ns on the same kind of path. The five worst paths of every level, mode and
 corner, and of flat timing, are in the path record of this run, and the clock figures in its clock
-report.
+report. The hand-off manifest of the run, which ``make handoff`` wrote with the size and checksum of
+every view of both levels, is kept beside this record as ``handoff-manifest-M2.txt``.
 
 What failed first
 =================
