@@ -30,16 +30,17 @@ the design review document, section RTL freeze.
 
 What is closed since run S3: the partition's setup margin (+0.071 ns to +0.409 ns at the slow corner,
 run M2) at its cause, the operand select in front of the multipliers; the flow's IR estimate, which
-now agrees with sign-off's (run I1); bounds on every scan port in mode `shift` and a reason for every
-exception (run C1); proofs of the multiplier units one by one (run E1); rebuilds by content; the path
-and clock records; and the hand-off views and notes.
+now agrees with sign-off's within a factor of 1.5 that its inputs explain (run I1); bounds on every
+scan port in mode `shift` and a reason for every exception (run C1); proofs of the multiplier units
+one by one (run E1); rebuilds by content; the path and clock records; and the hand-off views and
+notes.
 
 What is open:
 
 - the size: the partition is 31,286 cells against its estimate of 18,000 at `MEMORY_DEPTH` 2, so
   the design holds 139,435 logic cells over both levels (sign-off's `all_levels_cells`, run M2)
   against the planned 85,000, and the die is 3,038 by 2,032 um instead of 2,715 by 1,810. Both
-  levels meet the locked outline goals (909,060 and 6,175,183 um2);
+  levels meet the specification's die-area goals (909,060 and 6,175,183 um2);
 - sign-off's DRC left the density rules out (its note: density was not checked), and neither level
   has metal or active fill. The block expects chip-level fill;
 - six mutants of the sign-off's draw survive at the two levels; tb/mutants.rst gives the reason why
