@@ -127,7 +127,7 @@ check: $(foreach level,$(LEVELS),check-$(level))
 # held to the floorplan and scan targets. It builds in a folder of its own, so that it leaves the
 # routed levels alone.
 CI_BUILD = $(BUILD)/ci
-CI_STEPS = function-amp_model function-mimetite lms-latency four-state \
+CI_STEPS = function-amp_model function-mimetite ring-crossing lms-latency four-state \
 	check scan-shift equivalence-amp_model early-amp_model early-mimetite
 ci:
 	@passed=0; failed=0; \
@@ -175,6 +175,11 @@ record-%:
 	  --out $(BUILD)/signoff/$*
 
 # The project's own simulations
+# The ring crossing's stability properties are bound into the benches of both levels here, since
+# sign-off's bench may not reach inside the design.
+.PHONY: ring-crossing
+ring-crossing:
+	BUILD=$(BUILD) bash tb/ring_crossing_checks.sh
 lms-latency:
 	bash tests/run_lms_latency.sh
 four-state:

@@ -371,9 +371,6 @@ These items stand open:
   port budget with them.
 * ``scan_en`` is constant in both modes, so its own distribution is timed in neither. Let it settle
   for a whole shift period before a capture.
-* The hold checks dropped on the ring crossing rest on the RTL, which loads the held command and
-  answer only while they are stable, and on the sign-off's structural crossing check. No testbench
-  assertion checks that stability.
 * There is no functional or metal-only ECO script (see below).
 * Two Metal1 rail stretches of 48 um in the partition are fed from one end (run I1). Their drop is
   a fortieth of the partition's share.

@@ -310,3 +310,18 @@ the chip's own figures (pads, board) are unknown and were not modelled. The load
 registers was argued, not proved. Flat timing was not run again; it reads the top's ``shift.sdc``, so
 its next run will list these limits in its electrical report. The bad-input runs used a copy of the
 project outside the repository, and the listing of crossing paths used the slow corner alone.
+
+Evidence added after the review
+===============================
+
+The hold checks dropped on the ring crossing at both levels now have testbench properties behind
+them. ``tb/ring_crossing_checks.sv`` binds four properties to every ring node: the held command does
+not load from the edge after the request rises until the acknowledge is seen low again
+(``command_held``), the bus registers take a command that has been one value for two ``clk`` edges
+before and one after (``command_settled``), and the same for the answer on the other side
+(``answer_held``, ``answer_settled``). ``make ring-crossing`` runs every bench run of both levels with
+them, in Verilator and in the project's simulator, and is a step of ``make ci``. Each property failed
+on a one-line RTL fault in a scratch copy, and two of those faults (a missing synchronizer on either
+side) passed the bench without them. Sign-off's own bench cannot carry the properties, because its
+design check refuses a bench that binds inside the design.
+

@@ -63,7 +63,7 @@ reason = "four-phase request and acknowledge of a ring command, taken by u_ring_
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.u_request.held_write", "u_ring_node.u_request.held_address", "u_ring_node.u_request.held_data"]
-reason = "ring command held stable from before the request rises until the acknowledge falls, and taken when u_ring_node.u_bridge.u_request_sync shows the request"
+reason = "ring command loaded on the ring edge that raises the request and held until the acknowledge falls (checked by tb/ring_crossing_checks.sv), and taken when u_ring_node.u_bridge.u_request_sync shows the request"
 
 [[crossing]]
 scheme = "qualified"

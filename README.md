@@ -26,7 +26,8 @@ reset), flat timing across both levels at three corners with every partition por
 four placements, the clock report, and the hand-off views with their read-back (record in
 [runs/release-2.rst](runs/release-2.rst), views described in [doc/handoff.rst](doc/handoff.rst)).
 The RTL was frozen at commit 0f394f6; the one change since, in the partition's tap line, is listed in
-the design review document, section RTL freeze.
+the design review document, section RTL freeze. The commits after 0e6e44d add records, documents and
+the ring crossing's testbench properties, and change no RTL, constraint, flow setting or layout.
 
 What is closed since run S3: the partition's setup margin (+0.071 ns to +0.409 ns at the slow corner,
 run M2) at its cause, the operand select in front of the multipliers; the flow's IR estimate, which
@@ -58,9 +59,6 @@ What is open:
   the top's loads;
 - `scan_en` is constant in both modes, so its own distribution is timed in neither. A capture mode,
   or a tester rule for the settling of `scan_en`, is not specified;
-- the hold checks dropped on the ring crossing rest on the RTL (the held command and answer load only
-  while stable) and on sign-off's structural crossing check. No testbench assertion checks that
-  stability;
 - the repository has no functional or metal-only ECO script. The routed repair runs inside the flow
   (see the hand-off notes, section on changing the routed build);
 - two Metal1 rail stretches of 48 um in the partition are fed from one end (run I1). Their drop is a
@@ -101,10 +99,11 @@ The test command, which continuous integration runs through `.ci/run`, is:
 
     make ci
 
-It runs the benches, coverage and mutants of both levels through `signoff`, the project's own
-simulations (LMS latency, four-state reset, scan shift), synthesis and placement of both levels with the
-floorplan and scan check, the equivalence proof of the placed partition netlist against the RTL, and
-`signoff run --early` on both placed levels.
+It runs the benches, coverage and mutants of both levels through `signoff`, the benches again with
+the ring crossing's stability properties bound to every ring node (`tb/ring_crossing_checks.sv`),
+the project's own simulations (LMS latency, four-state reset, scan shift), synthesis and placement
+of both levels with the floorplan and scan check, the equivalence proof of the placed partition
+netlist against the RTL, and `signoff run --early` on both placed levels.
 
 Each stage depends on a stamp of its inputs' content (sources, constraints, hooks, settings and, for
 the top, the partition's views) in `build/<level>/stamps/`, so a stage is redone exactly when what it
