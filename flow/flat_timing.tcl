@@ -195,12 +195,79 @@ foreach instance $partitions {
 report_parasitic_annotation -report_unannotated > $session/annotation.txt
 puts "Parasitics read: $top_spef, $partition_spef"
 
+# List the clock arrivals at one level's rising-edge registers, midway between early and late
+# The top's registers are those outside every partition. Macros and clock gates are left out, as each
+# level's own constraints leave them out. Linked from Liberty alone, an SRAM shows as a memory, not as
+# a macro.
+proc clock_sinks { instance clock } {
+  set sinks {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if { $instance eq "" } {
+      if { [lindex [split $name /] 0] in $::partitions } continue
+    } elseif { ![string match $instance/* $name] } {
+      continue
+    }
+    set cell [get_property $pin instance]
+    if { [get_property $cell is_macro] || [get_property $cell is_memory]
+         || [get_property $cell is_clock_gate] } continue
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    dict set sinks $pin [expr { ($late + $early) / 2 }]
+  }
+  if { [dict size $sinks] == 0 } {
+    error "no register of [expr { $instance eq {} ? {the top} : $instance }] on $clock"
+  }
+  return $sinks
+}
+
+# Find the mean clock arrival at one level's registers, the top's for an empty instance
+proc mean_arrival { instance clock } {
+  set sinks [clock_sinks $instance $clock]
+  return [expr { [tcl::mathop::+ {*}[dict values $sinks]] / [dict size $sinks] }]
+}
+
+# Pick the top's register nearest its mean clock arrival, as a reference for port delays
+proc top_reference { clock } {
+  set_propagated_clock [all_clocks]
+  set mean [mean_arrival "" $clock]
+  set ranked {}
+  dict for { pin arrival } [clock_sinks "" $clock] {
+    lappend ranked [list [expr { abs($arrival - $mean) }] [get_full_name $pin] $pin]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset name pin
+  dict set ::port_references $clock $name
+  puts [format "Port delays on %s count from %s, mean clock arrival %.4f ns" $clock $name $mean]
+  return [list -clock $clock -reference_pin $pin]
+}
+
+# Swap the constraints' reference helper for the top's own, once they have sourced it
+# The helper takes the register nearest the mean of every register that it sees. Flat, it also sees the
+# partitions' registers and the SRAMs, and picks an SRAM clock pin 0.10 ns (fast) to 0.25 ns (slow)
+# ahead of the register that the top's sign-off uses, which moves every port delay of the top as far.
+proc take_top_reference { command code result operation } {
+  if { [file tail [lindex $command end]] eq "sdc.tcl" && [info commands ::at_mean_arrival] ne "" } {
+    proc ::at_mean_arrival { clock } { top_reference $clock }
+  }
+}
+
 # Read the top's constraints for the mode, with the tree built
 set ::clock_tree_built 1
+set port_references {}
+trace add execution source leave take_top_reference
 read_sdc $::env(FLAT_SDC)
+trace remove execution source leave take_top_reference
 set_propagated_clock [all_clocks]
 puts "Constraints read: $::env(FLAT_SDC)"
 set loaded [expr { ([clock milliseconds] - $started) / 1000.0 }]
+
+# Stop where the constraints asked the helper and the top's references were not taken
+set source [open $::env(FLAT_SDC)]
+set asked [string match *at_mean_arrival* [read $source]]
+close $source
+if { $asked && [dict size $port_references] == 0 } {
+  error "$::env(FLAT_SDC) took its port references from the helper, not from the top's registers"
+}
 
 # Summarize setup and hold
 set summary [open $session/summary.txt w]
@@ -223,26 +290,6 @@ report_checks -path_delay max -group_path_count 5 -format full_clock -fields { s
 report_checks -path_delay min -group_path_count 5 -format full_clock -fields { slew capacitance } \
   -digits 3 > $session/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $session/electrical.txt
-
-# Find the mean clock arrival at one partition's rising-edge registers, midway between early and late
-# Macros and clock gates are left out, as the partition's own constraints leave them out.
-proc mean_arrival { instance clock } {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if { ![string match $instance/* [get_full_name $pin]] } continue
-    set cell [get_property $pin instance]
-    if { [get_property $cell is_macro] || [get_property $cell is_clock_gate] } continue
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    set sum [expr { $sum + ($late + $early) / 2 }]
-    incr count
-  }
-  if { $count == 0 } {
-    error "no register of $instance on $clock"
-  }
-  return [expr { $sum / $count }]
-}
 
 # Read a SPEF file for later look-ups of single nets
 proc load_parasitics { key path } {

@@ -230,3 +230,14 @@ does not reach are marked n/r.
      - 0
      - 443,205 um2 (partition), 385,150 um2 (top) of cells
      - release-2, paths-M2, clocks-M2
+   * - F3
+     - 863489a (layout of run M2)
+     - both, flat
+     - flat timing with the top's port delays counted from the top's own registers, as in its sign-off
+     - +0.408 (flat)
+     - 0.00
+     - +0.109 (flat, fast)
+     - n/r
+     - n/r
+     - n/r
+     - flat-hold-1
