@@ -8,6 +8,11 @@
 # pins must agree within 0.05 ns, at early and at late arrival.
 set pin_tolerance 0.05
 
+# The top's registers that launch into or capture from the partitions are balanced to the partitions'
+# registers. Their mean arrivals must agree within the hold uncertainty, since each partition's port
+# budgets count from its own mean arrival and take a minimum delay of zero.
+set level_tolerance 0.05
+
 # SRAM clock pins may arrive up to 0.5 ns before the registers that capture their read data
 set sram_lead_limit 0.5
 
@@ -162,6 +167,52 @@ if { [catch {
         }
         dict set register_means $clock $instance [insertion $clock $instance [dict get $groups $instance]]
       }
+    }
+  }
+
+  # Judge the offset between the top's boundary registers and the partitions' registers
+  # The boundary registers are the top's flops that launch into a partition input or capture from a
+  # partition output, through buffers alone or any logic.
+  if { $level eq "flat" } {
+    puts "Offset between the levels, in ns: mean arrival of the top's boundary registers less that of the partitions' registers"
+    foreach clock $clocks {
+      set top_pins [dict create]
+      foreach item [dict get $registers $clock] {
+        set owner [get_full_name [get_property [lindex $item 0] instance]]
+        if { [lindex [split $owner /] 0] ni $partitions } {
+          dict set top_pins $owner $item
+        }
+      }
+      set boundary [dict create]
+      foreach instance $partitions {
+        foreach pin [get_pins $instance/*] {
+          set direction [get_property $pin direction]
+          if { $direction eq "input" } {
+            set found [get_fanin -to $pin -startpoints_only -flat]
+          } elseif { $direction eq "output" } {
+            set found [get_fanout -from $pin -endpoints_only -flat]
+          } else {
+            continue
+          }
+          foreach point $found {
+            set owner [get_full_name [get_property $point instance]]
+            if { [dict exists $top_pins $owner] } {
+              dict set boundary $owner [dict get $top_pins $owner]
+            }
+          }
+        }
+      }
+      if { ![dict size $boundary] } {
+        error "no top register on $clock talks to a partition"
+      }
+      lassign [insertion $clock boundary [dict values $boundary]] boundary_early boundary_late
+      set means [dict values [dict get $register_means $clock]]
+      set partition_early [expr { [tcl::mathop::+ {*}[lmap pair $means { lindex $pair 0 }]] / [llength $means] }]
+      set partition_late [expr { [tcl::mathop::+ {*}[lmap pair $means { lindex $pair 1 }]] / [llength $means] }]
+      set offset [expr { ($boundary_early + $boundary_late - $partition_early - $partition_late) / 2.0 }]
+      judge [expr { abs($offset) <= $level_tolerance }] \
+        [format "%s: the top's %d boundary registers arrive %+.3f ns after the partitions' registers, within %.3f ns" \
+          $clock [dict size $boundary] $offset $level_tolerance]
     }
   }
 
