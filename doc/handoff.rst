@@ -324,18 +324,100 @@ the longest chain takes 1,330 shifts, 53.2 us. Each chain has its own ports, so 
 at once. The project's scan shift simulation passed every chain, bit for bit, on the final
 netlists of both levels (run M2).
 
+Scan enable
+-----------
+
+``scan_en`` drives the ``SCE`` pin of 11,432 scan flops and 109 clock gates over both levels, the
+partitions' through their own ``scan_en`` pins. It is constant in both modes, so the sign-off does
+not time it. ``flow/scan_enable_arrival.tcl`` times it instead, flat across both levels with the
+hand-off's netlists, parasitics and resolved constraints of mode ``shift``, with the case analysis
+on ``scan_en`` lifted and the same ``sg13g2_buf_4`` driving it. The table gives its figures from
+run M2. Times count from a change of ``scan_en`` at its pin and from the ``clk`` or ``ring_clk``
+edge at the clock pin that captures each flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - latest arrival at a scan flop or clock gate (``u_lane0``)
+     - 10.388
+     - 3.754
+   * - latest arrival inside a partition (``u_amp1``), and at its ``scan_en`` pin
+     - 8.728, 4.379
+     - 3.261, 1.616
+   * - change at the pin before the capture edge, at least (clock gate ``u_lane0.u_low_gate``)
+     - 9.449
+     - 3.407
+   * - hold slack if ``scan_en`` changes at a clock edge at the pin (``u_north``)
+     - -1.435
+     - -0.690
+   * - latest arrival after the shift edge, changed within the shift window
+     - 32.844
+     - 24.812
+   * - setup slack against the next shift edge, changed within the shift window
+     - +8.095
+     - +15.535
+   * - hold slack, changed within the shift window
+     - +0.788
+     - +0.267
+
+The shift window is the one that the constraints of mode ``shift`` give every scan input: from the
+mean clock arrival of section Clocks to 20 ns after it. The tester rule follows from the table:
+
+* Change ``scan_en`` within the shift window of a shift cycle, as you change ``scan_in``. It has
+  then settled at every scan flop and clock gate 32.844 ns after that cycle's edge, so one shift
+  cycle of 40 ns between the change and the capture edge is enough, and the capture pulse may
+  follow in the next cycle. The same holds for the change back to 1 after the capture.
+* Never change ``scan_en`` at a clock edge. Changed less than 1.435 ns after a ``clk`` edge at the
+  pin, it can reach the nearest flops within their hold time of that edge.
+* For a capture pulse at the functional period, ``scan_en`` must be at its new value at its pin
+  9.449 ns before the capture edge and must not change earlier than 1.435 ns after the preceding
+  ``clk`` edge. At least two ``clk`` periods of 7.518 ns must then pass between the edge after
+  which it changes and the capture edge.
+
+The ``scan_en`` tree of the top is the slow part. Its deepest branch, to the registers and clock
+gates of carrier lane 0, takes 10.388 ns at the slow corner, while every partition's own tree adds
+at most 4.4 ns after its pin.
+
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``, and a manifest of all
-of them:
+of them. ``CORNER`` is ``slow``, ``typ`` or ``fast``.
 
-* the GDS and the LEF abstract
-* Liberty timing views at the slow, typical and fast corners
-* the netlist, once without and once with supply pins
-* SPEF parasitics of each corner
-* the constraints of modes ``func`` and ``shift``
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``, ``LEVEL.lef``
+     - the GDS and the LEF abstract
+   * - ``LEVEL_CORNER.lib``
+     - Liberty timing view of mode ``func``
+   * - ``LEVEL_shift_CORNER.lib``
+     - Liberty timing view of mode ``shift``
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - the netlist, without and with supply pins
+   * - ``LEVEL_CORNER.spef``
+     - SPEF parasitics
+   * - ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
+     - the constraints of each mode, resolved for the corner
+
+Each timing view is written in a session that loads its own corner alone, from the constraints of
+its mode without driving cells. A view of mode ``shift`` differs from the ``func`` one where
+``scan_en`` and ``test_mode`` are high. With ``test_mode`` high the resets reach every register's
+clear, so ``rst_n`` has recovery arcs on ``ring_clk`` as well as on ``clk``. Use the ``shift`` views
+to time the scan ports and the resets in mode ``shift``.
+
+The constraints count each port budget from the register nearest the mean clock arrival at the
+routed level, and that register differs between corners. Each corner's file names its own register
+as ``-reference_pin``, with the mean arrival in a comment above it, so read each file with the
+parasitics and Liberty views of its own corner. ``make handoff`` reads each timing view back against
+its abstract, its netlist and its mode's constraints (``tests/liberty_readback.tcl``), and runs the
+``scan_en`` timing of section Scan enable on the hand-off's own files.
 
 For the block you need the ``mimetite`` level.
 
@@ -369,8 +451,8 @@ These items stand open:
   the 156 output pins of the four placements with more, up to 198 fF (run M2). The top's sign-off
   times the partitions at the real loads through their Liberty views, and flat timing met every
   port budget with them.
-* ``scan_en`` is constant in both modes, so its own distribution is timed in neither. Let it settle
-  for a whole shift period before a capture.
+* The sign-off does not time ``scan_en``, which is constant in both modes. Only the project's own
+  run in section Scan enable does, and the tester rule there rests on it.
 * There is no functional or metal-only ECO script (see below).
 * Two Metal1 rail stretches of 48 um in the partition are fed from one end (run I1). Their drop is
   a fortieth of the partition's share.
@@ -443,3 +525,6 @@ Where the figures come from
        beside it in ``build/amp_model``
    * - size, mutants, RTL check
      - ``report.json`` of both levels (``all_levels_cells``, the ``mutants`` and ``rtl`` checks)
+   * - ``scan_en`` arrivals and slacks
+     - ``build/handoff.work/scan_enable_slow.txt`` and ``scan_enable_fast.txt``, written by
+       ``flow/scan_enable_arrival.tcl`` through ``make handoff``

@@ -6,9 +6,14 @@ set out $::env(HANDOFF_LEVEL_DIR)
 set mode $::env(HANDOFF_MODE)
 file mkdir $out
 
-# Read the cells of every corner and the routed level
+# Read the cells of this corner alone and the routed level
+# With every corner loaded, one reference register had to serve all of them, and it sat up to 3 ps
+# off the mean arrival of a corner.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
+
+# Name the corner only now, since the script that reads the cells unsets a variable of that name
+set corner $::env(CORNERS)
 
 # Write the netlists, with and without supply pins
 # Fill cells have no signal pin and no timing view, so both netlists leave them out. Antenna diodes
@@ -28,10 +33,8 @@ if { [info exists ::env(HANDOFF_NETLISTS)] } {
   puts "Netlists written: $out/$design.v, $out/$design.pg.v"
 }
 
-# Read the hand-off's parasitics of every corner
-foreach { corner spef } $::env(HANDOFF_SPEFS) {
-  read_spef -corner $corner $spef
-}
+# Read the hand-off's parasitics of this corner
+read_spef $::env(HANDOFF_SPEF)
 
 # Read the mode's constraints as sign-off does, once the tree is built
 set sdc $::env(HANDOFF_SDC)
@@ -41,13 +44,12 @@ read_sdc $sdc
 # Resolve the port budgets' clock references
 # The constraints count each port budget from the register nearest the mean clock arrival, which a
 # procedure of the sign-off command finds. A chip team has no such procedure, so each call is
-# replaced by the reference pin that it gives on this layout, and the clocks are propagated. With
-# every corner loaded, the pin is the register nearest the mean at all of them, since one file
-# serves every corner.
+# replaced by the reference pin that it gives on this layout at this corner, and the clocks are
+# propagated. Each corner therefore has a file of its own.
 set source [open $sdc]
 set lines [split [string trimright [read $source]] "\n"]
 close $source
-set resolved [list "# $design constraints of mode $mode, resolved on the routed layout by flow/handoff.tcl"]
+set resolved [list "# $design constraints of mode $mode at the $corner corner, resolved on the routed layout by flow/handoff.tcl"]
 set references 0
 foreach line $lines {
   if { [regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line] } {
@@ -58,8 +60,15 @@ foreach line $lines {
     if { [llength $words] != 4 || [lindex $words 2] ne "-reference_pin" } {
       utl::error FLW 940 "at_mean_arrival $clock gave no reference pin: $words"
     }
-    set pin [get_full_name [lindex $words 3]]
-    lappend resolved "${head}\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
+    set pin [lindex $words 3]
+    set name [get_full_name $pin]
+    set mean [mean_clock_arrival $clock]
+    set arrival [expr { ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2 }]
+    set offset [expr { round(($arrival - $mean) * 1e4) / 10.0 }]
+    set note [format "mean arrival %.3f ns at the %s corner, reference register %+.1f ps from it" $mean $corner $offset]
+    lappend resolved "# $clock: $note"
+    lappend resolved "${head}\[list -clock $clock -reference_pin \[get_pins {$name}\]\]"
+    puts "Reference of $clock: $name, $note"
     incr references
     continue
   }
@@ -74,7 +83,8 @@ foreach line $resolved {
   }
 }
 lappend resolved "" "# propagate the clocks through the routed trees" "set_propagated_clock \[all_clocks\]"
-set target [open $out/${design}_$mode.sdc w]
+set file $out/${design}_${mode}_$corner.sdc
+set target [open $file w]
 puts $target [join $resolved "\n"]
 close $target
-puts "Constraints written: $out/${design}_$mode.sdc, $references clock references resolved"
+puts "Constraints written: $file, $references clock references resolved"

@@ -6,6 +6,13 @@ set design $::env(DESIGN_NAME)
 set out $::env(VIEWS_DIR)
 file mkdir $out
 
+# Name a view of mode shift by its mode as well, and keep the plain names for mode func
+set view_mode [expr { [info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "func" }]
+set view_name ${design}_$view_corner
+if { $view_mode ne "func" } {
+  set view_name ${design}_${view_mode}_$view_corner
+}
+
 # Read the cells of this corner alone and the routed partition
 # With several corners loaded, a view would take the slow corner's clock-to-output.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -42,12 +49,12 @@ set_propagated_clock [all_clocks]
 # Write the timing view
 # The model includes the source latency, which the top's own tree gives.
 set_clock_latency -source 0 [all_clocks]
-report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/views_latency_$view_corner.rpt
-write_timing_model -scene $view_corner -library_name ${design}_$view_corner $out/${design}_$view_corner.lib
-puts "Timing view written: $out/${design}_$view_corner.lib"
+report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/views_latency_${view_mode}_$view_corner.rpt
+write_timing_model -scene $view_corner -library_name $view_name $out/$view_name.lib
+puts "Timing view written: $out/$view_name.lib"
 
 # Write the abstract once
-if { $view_corner eq "slow" } {
+if { $view_corner eq "slow" && $view_mode eq "func" } {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
   puts "Abstract written: $out/$design.lef"
 }

@@ -1,7 +1,13 @@
 # Liberty model read back against its own ports
 
-# Expected role of each port, first match first: a clock, a reset bounded to a clock, a constant of
-# the mode, or data timed to a clock. Brackets are escaped, since the patterns are glob patterns.
+# Expected role of each port, first match first: a clock, a reset bounded to one of its clocks, a
+# constant of the mode, or data timed to a clock. Brackets are escaped, since the patterns are glob
+# patterns. The entries of a mode come ahead of those of the level.
+set mode_roles {
+  shift {
+    rst_n           reset   { clk ring_clk }
+  }
+}
 set roles {
   mimetite {
     clk             clock   {}
@@ -55,7 +61,7 @@ proc check { condition message } {
 }
 
 # Stop on a missing input, since a check that cannot run fails
-foreach name { READBACK_CELL READBACK_LIB READBACK_LEF READBACK_NETLIST READBACK_SDC READBACK_WORK } {
+foreach name { READBACK_CELL READBACK_MODE READBACK_CORNER READBACK_LIB READBACK_LEF READBACK_NETLIST READBACK_SDC READBACK_WORK } {
   if { ![info exists ::env($name)] } {
     puts "FAIL: $name is not set"
     exit 1
@@ -72,9 +78,20 @@ if { ![dict exists $roles $cell] } {
   puts "FAIL: no port roles for $cell"
   exit 1
 }
+set mode $::env(READBACK_MODE)
+set corner $::env(READBACK_CORNER)
+set voltages { slow 1.08 typ 1.2 fast 1.32 }
+if { ![dict exists $voltages $corner] } {
+  puts "FAIL: no supply voltage for the corner $corner"
+  exit 1
+}
+set port_roles [dict get $roles $cell]
+if { [dict exists $mode_roles $mode] } {
+  set port_roles [concat [dict get $mode_roles $mode] $port_roles]
+}
 set work $::env(READBACK_WORK)
 file mkdir $work
-puts "Reading back $::env(READBACK_LIB) as $cell"
+puts "Reading back $::env(READBACK_LIB) as $cell in mode $mode at the $corner corner"
 
 # Read a whole file
 proc slurp { path } {
@@ -143,6 +160,15 @@ foreach line [split [slurp $::env(READBACK_LEF)] "\n"] {
 set obstructions [lsort -unique $obstructions]
 set pin_layers [lsort -unique $pin_layers]
 puts "Abstract: [dict size $lef_pins] signal pins, supplies [dict keys $supplies], obstructions on $obstructions"
+
+# Check the library's name and supply, which tell its mode and corner
+set library_text [slurp $::env(READBACK_LIB)]
+set wanted_name [expr { $mode eq "func" ? "${cell}_$corner" : "${cell}_${mode}_$corner" }]
+set library_name [expr { [regexp -line {^\s*library\s*\(\s*"?([^\s")]+)"?\s*\)} $library_text -> found] ? $found : "none" }]
+check { $library_name eq $wanted_name } "the library is named $wanted_name (found $library_name)"
+set nominal [expr { [regexp -line {^\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $library_text -> found] ? $found : "none" }]
+check { $nominal ne "none" && abs($nominal - [dict get $voltages $corner]) < 1e-6 } "the nominal supply is the $corner corner's [dict get $voltages $corner] V (found $nominal)"
+unset library_text
 
 # Read the model alone
 read_liberty $::env(READBACK_LIB)
@@ -253,7 +279,7 @@ set slacks {}
 set faults {}
 dict for { port direction } $netlist_ports {
   set role ""
-  foreach { pattern kind clock } [dict get $roles $cell] {
+  foreach { pattern kind clocks } $port_roles {
     if { [string match $pattern $port] } {
       set role $kind
       break
@@ -266,9 +292,9 @@ dict for { port direction } $netlist_ports {
   if { ![dict exists $lib_pins $port] } {
     continue
   }
-  set group [list [regsub {\[\d+\]$} $port {}] $clock]
+  set group [list [regsub {\[\d+\]$} $port {}] $clocks]
   if { ![dict exists $groups $group] } {
-    dict set groups $group [list $role $clock $direction 0]
+    dict set groups $group [list $role $clocks $direction 0]
     dict set faults $group {}
   }
   dict set groups $group [lreplace [dict get $groups $group] 3 3 [expr { [lindex [dict get $groups $group] 3] + 1 }]]
@@ -294,7 +320,7 @@ dict for { port direction } $netlist_ports {
     if { [dict exists $path slack] } {
       set found [expr { [dict exists $path $end] ? [dict get $path $end] : "no clock" }]
     }
-    if { $found ne $clock } {
+    if { $found ni $clocks } {
       dict lappend faults $group "$port $side: $found"
       continue
     }
@@ -309,7 +335,8 @@ dict for { port direction } $netlist_ports {
 # Judge each group of ports, and tabulate the worst slacks
 set rows {}
 dict for { group entry } $groups {
-  lassign $entry role clock direction count
+  lassign $entry role clocks direction count
+  set clock [join $clocks " or "]
   set name [lindex $group 0]
   set worst {}
   foreach side { max min } {
@@ -325,9 +352,9 @@ dict for { group entry } $groups {
   lappend rows [list $name $role $clock $count {*}$worst]
 }
 puts ""
-puts [format "%-16s %-7s %-9s %5s %12s %12s" Port Role Clock Bits "Setup (ns)" "Hold (ns)"]
+puts [format "%-16s %-7s %-15s %5s %12s %12s" Port Role Clock Bits "Setup (ns)" "Hold (ns)"]
 foreach row $rows {
-  puts [format "%-16s %-7s %-9s %5d %12s %12s" {*}$row]
+  puts [format "%-16s %-7s %-15s %5d %12s %12s" {*}$row]
 }
 puts ""
 set timed [llength [concat {*}[dict values $slacks]]]
