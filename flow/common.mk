@@ -40,10 +40,11 @@ export MACRO_PLACE_HALO = 0 0
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Scan chains are stitched by location once global placement has placed the cells; SCAN_STITCH_TCL
-# names the script
+# Scan chains are stitched by location once global placement has placed the cells, and the spare
+# cells go in after them; SCAN_STITCH_TCL names the stitch script
 export SCAN_STITCH_TCL ?= $(wildcard $(FLOW_DIR)scan_stitch.tcl)
-export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH_TCL)
+export SPARE_CELLS_TCL ?= $(FLOW_DIR)spare_cells.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)global_place_hooks.tcl
 
 # Clock tree: the kit's fanout limit of 8 binds the leaves too, and the root buffers stand at most
 # 160 um apart

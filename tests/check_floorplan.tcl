@@ -150,12 +150,15 @@ foreach macro $macros {
 
 puts "Scan"
 set plain_flops 0
+set spare_flops 0
 set scan_flops 0
 set scan_cells {}
 set gates 0
 foreach inst $cells {
   set master_name [[$inst getMaster] getName]
-  if { [string match sg13g2_sdf* $master_name] } {
+  if { [string match spare_* [$inst getName]] } {
+    incr spare_flops [string match sg13g2_df* $master_name]
+  } elseif { [string match sg13g2_sdf* $master_name] } {
     incr scan_flops
     lappend scan_cells $inst
   } elseif { [string match sg13g2_df* $master_name] } {
@@ -164,7 +167,8 @@ foreach inst $cells {
     incr gates
   }
 }
-check [expr { $scan_flops > 0 && $plain_flops == 0 }] "every flop is a scan flop ($scan_flops scan, $plain_flops plain)"
+check [expr { $scan_flops > 0 && $plain_flops == 0 }] \
+  "every flop but the spares is a scan flop ($scan_flops scan, $plain_flops plain, $spare_flops spare)"
 check [expr { $gates > 0 }] "clock gates with a test enable are in place ($gates)"
 
 # Trace each scan enable back through buffers and inverter pairs to the scan_en port
