@@ -259,20 +259,31 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops: [llength $flops_clk] on clk, [llength $flops_ring_clk] on ring_clk"
 
-# Follow a net back through buffers to the pin that drives it
+# Follow a net back through buffers and pairs of inverters to the pin that drives it
+# Timing-driven placement buffers long scan wires with either.
 proc scan_source { net } {
+  set inversions 0
   while { $net ne "NULL" } {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } {
-      return [list "" $net]
+      break
     }
     set inst [$driver getInst]
-    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_inv_* $master] } {
+      incr inversions
+    } elseif { ![string match sg13g2_buf_* $master] } {
+      if { $inversions % 2 } {
+        utl::error FLW 916 "[$net getName] is driven through an odd number of inverters."
+      }
       return [list $driver $net]
     }
     set net [[$inst findITerm A] getNet]
   }
-  return [list "" "NULL"]
+  if { $inversions % 2 } {
+    utl::error FLW 916 "A scan net is driven from a port through an odd number of inverters."
+  }
+  return [list "" $net]
 }
 
 # Find where each chain starts

@@ -35,9 +35,11 @@ export SRAM_COLUMN_INSET = 40
 export SRAM_HALO = 20
 export SRAM_PIN_KEEP_OUT = 20
 
-# Top signals stay on Metal2 to Metal5, in the channels and the top's own area
+# Top signals use Metal2 to TopMetal1, in the channels and the top's own area
+# TopMetal1 adds a third vertical layer between the supply straps, for the reference streams through
+# the hub and the routes in the strip east of the SRAMs. The partitions block it over themselves.
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export MAX_ROUTING_LAYER = TopMetal1
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -47,6 +49,12 @@ export PLACE_DENSITY = 0.60
 # The root buffers stand up to 600 um apart: at 160 um the tree below a tap became a long chain of
 # single buffers, and the top's registers arrived 1.6 ns after the partitions'.
 export PRE_CTS_TCL = $(FLOW_DIR)mimetite/clock_trunk.tcl
+
+# Buffers behind the hub, which bring the partitions' registers and the top's to one mean arrival
+export PARTITION_CLOCK_DELAY_CLK ?= sg13g2_buf_4 sg13g2_buf_2
+export PARTITION_CLOCK_DELAY_RING_CLK ?=
+export TAP_CLOCK_DELAY_CLK ?=
+export TAP_CLOCK_DELAY_RING_CLK ?= sg13g2_buf_4
 export CTS_BUF_DISTANCE = 600
 export CTS_ARGS += -clk_nets {clk_tap ring_clk_tap}
 

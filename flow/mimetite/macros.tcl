@@ -48,3 +48,9 @@ foreach place $sram_places {
     [expr { round($right * $dbu) }] [expr { round(min($top, $core_top) * $dbu) }]
 }
 puts [format "SRAM keep-out: %.1f um halo, %.1f um on the pin side" $halo $pin_keep_out]
+
+# Place the boundary registers and pin buffers
+source $::env(FLOW_DIR)mimetite/boundary_registers.tcl
+
+# Hold each lane's multipliers in its lane channel
+source $::env(FLOW_DIR)mimetite/lane_multipliers.tcl

@@ -17,7 +17,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 37.8 -offset 9.45
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 25.2 -offset 10.0
+# Each TopMetal1 strap takes a via stack down to every Metal1 rail, which closes the vertical tracks
+# of Metal2 and Metal4 beneath it. At a pitch of 25.2 um those stacks took a third of the vertical
+# tracks in the channels and the strip east of the SRAMs, and global routing overflowed there.
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.4 -offset 10.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 50.4 -offset 21.86 -extend_to_boundary
 add_pdn_connect -grid core -layers { Metal1 TopMetal1 }
 add_pdn_connect -grid core -layers { Metal5 TopMetal1 }
