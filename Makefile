@@ -68,7 +68,7 @@ SCAN_STITCH ?= $(wildcard flow/scan_stitch.tcl)
 
 # Hooks that each stage reads
 FLOORPLAN_HOOKS = flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl
-PLACE_HOOKS = $(SCAN_STITCH)
+PLACE_HOOKS = $(SCAN_STITCH) flow/global_place_hooks.tcl flow/spare_cells.tcl
 CTS_HOOKS = flow/post_cts.tcl flow/sram_clocks.tcl $(wildcard flow/$(1)/clock_trunk.tcl)
 GLOBAL_ROUTE_HOOKS = flow/fastroute.tcl flow/global_route_check.tcl $(wildcard flow/$(1)/antenna_cells.tcl)
 DETAILED_ROUTE_HOOKS = flow/fill_cells.tcl tools/routed_repair.tcl
@@ -105,7 +105,7 @@ FORCE:
 
 .PHONY: signoff check-layout lms-latency four-state scan-shift flat-timing
 .PHONY: all synth floorplan place cts grt route final gds abstract views pictures timing check ci clean \
-	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) \
+	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) congestion-$(level) \
 	  route-$(level) final-$(level) gds-$(level) picture-$(level) timing-$(level) check-$(level))
 all: gds views pictures
 
@@ -231,9 +231,10 @@ picture-$(1): $(BUILD)/$(1)/layout.png
 # A dry run can't know that content yet, so it stops at the stage that writes it.
 $(BUILD)/$(1)/stamps/%.sum: $(call flow_settings,$(1)) FORCE
 	+@$$(call write_stamp,$$(call flow_command,$(1)))
-$(call stamp,$(1),synthesis): $$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl tools/flow.mk flow/$(1)/config.mk FORCE
+$(call stamp,$(1),synthesis): $$(RTL_$(1)) $$(SDC_$(1)) $$(wildcard constraints/$(1)/context.sdc) tools/synth.tcl tools/flow.mk flow/$(1)/config.mk FORCE
 	+@$$(call write_stamp,$$(call synth_settings,$(1)))
 $(call stamp,$(1),floorplan): $(call synth_dir,$(1))/$(1).v $(call synth_dir,$(1))/$(1).sdc $$(layout_views_$(1)) \
+	$$(wildcard constraints/$(1)/context.sdc) \
 	$$(FLOORPLAN_HOOKS) $$(filter-out %/antenna_cells.tcl %/clock_trunk.tcl,$$(wildcard flow/$(1)/*.tcl))
 $(call stamp,$(1),placement): $$(PLACE_HOOKS)
 $(call stamp,$(1),clock_tree): $(call CTS_HOOKS,$(1))
@@ -334,6 +335,15 @@ $(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/final.def $(call stamp,$(1),picture)
 	  $$(if $$(filter $(1),$$(TOP)),$$(TOP_VIEWS_DIR)/$$(PARTITION).lef)" \
 	$$(PICTURE_TOOL) flow/picture.tcl
 
+# Global-route congestion map and picture
+$(BUILD)/$(1)/congestion.png: $(call results_dir,$(1))/5_1_grt.odb flow/congestion_map.tcl flow/congestion_picture.py
+	CONGESTION_DB=$$< CONGESTION_MAP=$(BUILD)/$(1)/congestion.csv \
+	MIN_ROUTING_LAYER=$$$$(sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/$(1)/config.mk) \
+	MAX_ROUTING_LAYER=$$$$(sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/$(1)/config.mk) \
+	  $$(LAYOUT_TOOL) -exit -no_init flow/congestion_map.tcl
+	python3 flow/congestion_picture.py $(BUILD)/$(1)/congestion.csv $$@
+congestion-$(1): $(BUILD)/$(1)/congestion.png
+
 # Hold the placed design and the flow settings to the floorplan and scan targets
 check-$(1): $(call results_dir,$(1))/3_place.odb
 	LEVEL=$(1) CHECK_DB=$$(abspath $$<) $$(LAYOUT_TOOL) -exit -no_init tests/check_floorplan.tcl
@@ -414,6 +424,38 @@ flat-timing:
 	  $(LAYOUT_TOOL) -exit -no_init -threads 8 flow/flat_timing.tcl || exit 1; \
 	done; done
 	FLAT_STEP=table FLAT_DIR=$(FLAT_DIR) $(LAYOUT_TOOL) -exit -no_init flow/flat_timing.tcl
+
+# Partition port context: the loads and driving cells that the routed top gives the partition's ports,
+# written into its constraints and sign-off entries. The top is read as sign-off extracted it, with the
+# partition's view and netlist that it was built with.
+.PHONY: partition-context
+CONTEXT_RUN ?= $(RELEASE_RUN)
+CONTEXT_TOP_DIR ?= $(BUILD)/signoff/$(TOP)
+CONTEXT_VIEW ?= $(TOP_VIEWS_DIR)/$(PARTITION)_slow.lib
+CONTEXT_PARTITION_NETLIST ?= $(call results_dir,$(PARTITION))/6_final.v
+CONTEXT_TABLE ?= $(BUILD)/context/$(PARTITION).csv
+CONTEXT_MARGIN_PCT = 10
+CONTEXT_SDC_OUT ?= constraints/$(PARTITION)/context.sdc
+CONTEXT_TOML_OUT ?= signoff/$(PARTITION).context.toml
+partition-context:
+	mkdir -p $(dir $(CONTEXT_TABLE))
+	CONTEXT_TOP=$(TOP) CONTEXT_PARTITION=$(PARTITION) CONTEXT_INSTANCES="$(FLAT_PARTITIONS)" \
+	CONTEXT_LIBS="$(flat_libs_slow)" CONTEXT_VIEW=$(CONTEXT_VIEW) \
+	CONTEXT_PARTITION_NETLIST=$(CONTEXT_PARTITION_NETLIST) \
+	CONTEXT_NETLIST=$(CONTEXT_TOP_DIR)/layout/final.v CONTEXT_SPEF=$(CONTEXT_TOP_DIR)/parasitics/$(flat_spef_slow).spef \
+	CONTEXT_SDC=$(SDC_$(TOP)) CONTEXT_RUN=$(CONTEXT_RUN) CONTEXT_MARGIN_PCT=$(CONTEXT_MARGIN_PCT) \
+	CONTEXT_TABLE=$(CONTEXT_TABLE) CONTEXT_PREVIOUS=constraints/$(PARTITION)/context.sdc \
+	CONTEXT_SDC_OUT=$(CONTEXT_SDC_OUT) CONTEXT_TOML_OUT=$(CONTEXT_TOML_OUT) \
+	  $(LAYOUT_TOOL) -exit -no_init flow/partition_context.tcl
+
+# Check that the committed context covers the routed top: measured again, no entry may get worse
+.PHONY: partition-context-check
+partition-context-check:
+	$(MAKE) --no-print-directory partition-context CONTEXT_SDC_OUT=$(BUILD)/context/context.sdc \
+	  CONTEXT_TOML_OUT=$(BUILD)/context/context.toml
+	diff <(grep -v '^#' constraints/$(PARTITION)/context.sdc | sed 's/ *;#.*//') <(grep -v '^#' $(BUILD)/context/context.sdc | sed 's/ *;#.*//') && \
+	diff <(grep -v '^#' signoff/$(PARTITION).context.toml) <(grep -v '^#' $(BUILD)/context/context.toml) && \
+	echo "partition context: the committed context covers the routed top"
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -16,6 +16,8 @@ puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_ce
 close $target
 
 # Time the placed partition at one corner
+# The port context that the constraints source leaves its driving cells out under SDC_NO_DRIVERS.
+set ::env(SDC_NO_DRIVERS) 1
 load_design 3_place.odb 3_place_abstract.sdc
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]

@@ -49,6 +49,19 @@ read_sdc $sdc
 set source [open $sdc]
 set lines [split [string trimright [read $source]] "\n"]
 close $source
+
+# Copy in the files that the constraints source from the checkout, so that the result stands alone
+set expanded {}
+foreach line $lines {
+  if { [regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> fragment] } {
+    set source [open $fragment]
+    lappend expanded "# from $fragment" {*}[split [string trimright [read $source]] "\n"]
+    close $source
+  } else {
+    lappend expanded $line
+  }
+}
+set lines $expanded
 set resolved [list "# $design constraints of mode $mode at the $corner corner, resolved on the routed layout by flow/handoff.tcl"]
 set references 0
 foreach line $lines {

@@ -1,5 +1,5 @@
 # Amplifier-model partition: sign-off of the implementation
-include = "signoff/amp_model.limits.toml"
+include = ["signoff/amp_model.limits.toml", "signoff/amp_model.context.toml"]
 design = "designs/amp_model.json"
 
 [files]
@@ -48,7 +48,7 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
-# the top's buffers drive and load every port
+# default drive and load; signoff/amp_model.context.toml gives each port its own from the routed top
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"

@@ -19,14 +19,10 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold test_mode low: the reset synchronizers drive the resets and their bypass is idle
 set_case_analysis 0 [get_ports test_mode]
 
-# port loads
-set_load 0.020 [all_outputs]
-
-# Drive every input, the clocks too, from a neighbour's buffer. Timing views are written with
-# SDC_NO_DRIVERS set, since the top counts its own drivers.
-if {![info exists ::env(SDC_NO_DRIVERS)]} {
-    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-}
+# Port loads and driving cells of the placed partitions, generated from the routed top
+# The path counts from the checkout, where every tool runs, since synthesis copies this file into the
+# build folder. The fragment leaves the driving cells out under SDC_NO_DRIVERS, for the timing views.
+source constraints/amp_model/context.sdc
 
 # clock arrivals at the port registers
 source /opt/signoff/sdc.tcl

@@ -19,14 +19,10 @@ set_case_analysis 1 [get_ports scan_en]
 # Hold test_mode high: the raw resets bypass their synchronizers, as the tester drives them
 set_case_analysis 1 [get_ports test_mode]
 
-# port loads
-set_load 0.020 [all_outputs]
-
-# Drive every input, the clocks too, from a neighbour's buffer. Timing views are written with
-# SDC_NO_DRIVERS set, since the top counts its own drivers.
-if {![info exists ::env(SDC_NO_DRIVERS)]} {
-    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-}
+# Port loads and driving cells of the placed partitions, generated from the routed top
+# The path counts from the checkout, where every tool runs, since synthesis copies this file into the
+# build folder. The fragment leaves the driving cells out under SDC_NO_DRIVERS, for the timing views.
+source constraints/amp_model/context.sdc
 
 # clock arrivals at the port registers
 source /opt/signoff/sdc.tcl
@@ -52,7 +48,7 @@ set_output_delay {*}$ring_arrival -min 0.0 $ring_outputs
 # scan port limits
 # The top's lockup latch (sg13g2_dllrq_1) has D setup and hold tables up to 2.5074 ns, slow corner
 set_max_transition 2.5074 [get_ports scan_out*]
-# The 20 fF load above covers that latch's D pin: 2.11 fF at the slow corner, 2.43 fF at the fast one
+# The port loads, 20 fF at least, cover that latch's D pin: 2.11 fF at the slow corner, 2.43 fF at the fast one
 # The latch's Q gives edges of 1.88 ns at most (0.3 pF, slow corner), inside the kit's 2.5074 ns
 set_max_transition 2.5074 [get_ports scan_in*]
 # Half the 0.3 pF that the latch's Q may drive (slow corner), leaving the other half to the top's wire
