@@ -687,6 +687,40 @@ if { [llength $loads_inverted] > 0 } {
 }
 puts "Scan enable tree: [llength $loads] loads, $levels levels below the port buffer, [llength $stages] old buffers removed"
 
+# Buffer each scan input at its port
+# The flow buffers the ports before global placement, when a chain that starts at a port is not yet
+# connected, so every port would otherwise meet a flop directly.
+set port_buffer [$db findMaster sg13g2_buf_2]
+set port_buffers 0
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set loads [$net getITerms]
+  if { ![llength $loads] || [llength [lsearch -all -inline -not -glob \
+        [lmap iterm $loads { [[$iterm getInst] getMaster] getName }] sg13g2_buf_*]] == 0 } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer scan_in_${chain}_buffer]
+  set buffered [odb::dbNet_create $block scan_in_${chain}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  lassign [scan_port_point $scan_in] x y
+  set core [$block getCoreArea]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$port_buffer getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$port_buffer getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "Scan inputs buffered at their ports: $port_buffers"
+
 # Connect the supplies of the new cells
 global_connect
 
