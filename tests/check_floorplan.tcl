@@ -85,8 +85,11 @@ set illegal [catch { check_placement -verbose } result]
 check [expr { !$illegal }] "check_placement finds no illegal or overlapping instance"
 
 puts "Routing layers"
-check [expr { $settings(MIN_ROUTING_LAYER) eq "Metal2" && $settings(MAX_ROUTING_LAYER) eq "Metal5" }] \
-  "signals are routed on Metal2 to Metal5 ($settings(MIN_ROUTING_LAYER) to $settings(MAX_ROUTING_LAYER))"
+# The partition's signals stay on Metal2 to Metal5, below its TopMetal1 supply pins. The top also
+# routes on TopMetal1 between its straps, outside the partitions.
+set top_layer [expr { $level eq "amp_model" ? "Metal5" : "TopMetal1" }]
+check [expr { $settings(MIN_ROUTING_LAYER) eq "Metal2" && $settings(MAX_ROUTING_LAYER) eq $top_layer }] \
+  "signals are routed on Metal2 to $top_layer ($settings(MIN_ROUTING_LAYER) to $settings(MAX_ROUTING_LAYER))"
 set pin_layers {}
 set supply_layers {}
 foreach bterm [$block getBTerms] {
