@@ -24,8 +24,8 @@ port budgets below assume that each neighbour sits against its edge. A mirrored 
 points the carrier, output or reference pins away from their neighbour.
 
 The block has wires on every layer from Metal1 to TopMetal2 across its whole area: signals on
-Metal1 to Metal5, and supply straps on Metal5, TopMetal1 and TopMetal2. Route the chip's nets around
-it.
+Metal1 to TopMetal1, and supply straps on Metal5, TopMetal1 and TopMetal2. Route the chip's nets
+around it.
 
 
 Pins
@@ -164,7 +164,8 @@ Every port budget counts from the mean clock arrival above. An input budget is t
 side may take after that arrival to bring the data to the pin, and an output budget the time that
 your side needs between the pin and your register. Every minimum delay is zero, so an input may
 change right after the edge, and the block holds an output for a zero hold requirement at your end.
-The sign-off drove each input from an ``sg13g2_buf_4`` and loaded each output with 20 fF.
+The sign-off drove each input from an ``sg13g2_buf_4`` and loaded each output with 20 fF. The
+partition inside is signed off with the loads and drivers that the top gives its ports.
 
 Slack is what the block's layout left beyond the budget. Build your side to the budget, not to the
 budget plus the slack, because the slack changes with every layout of the block.
@@ -447,13 +448,11 @@ These items stand open:
   the top 336 of 11,362 (the multipliers) rest on 20,000 random cycles (run M2). Run E1 proves every
   multiplier unit equal to its RTL on its own, and cut from the placed and final netlists, except
   the multiply-accumulate array, which is proved on its own only.
-* The partition is laid out and signed off with 20 fF on every output, while the top loads 147 of
-  the 156 output pins of the four placements with more, up to 198 fF (run M2). The top's sign-off
-  times the partitions at the real loads through their Liberty views, and flat timing met every
-  port budget with them.
+* The top's global route reaches detailed routing with 252 tracks of overflow, next to the hub and
+  in the east strip (runs L1 and M3). Detailed routing ends without a violation.
 * The sign-off does not time ``scan_en``, which is constant in both modes. Only the project's own
   run in section Scan enable does, and the tester rule there rests on it.
-* There is no functional or metal-only ECO script (see below).
+* There is no functional or metal-only ECO script, though both levels hold spare cells (see below).
 * Two Metal1 rail stretches of 48 um in the partition are fed from one end (run I1). Their drop is
   a fortieth of the partition's share.
 
@@ -471,6 +470,123 @@ reports the slack. ``make final-LEVEL`` and ``make gds-LEVEL`` then write the DE
 ``make views`` the partition's views for the top. The stage resizes and adds cells, and it works on
 the global route's database rather than on the signed-off one, so its result is neither a metal-only
 change nor a patch of the signed-off layout.
+
+Both levels hold spare cells for metal-only fixes, in clusters of ten with every input tied low and
+every output open: two flops (``sg13g2_dfrbp_1``), a mux (``sg13g2_mux2_2``), five gates, an
+inverter (``sg13g2_inv_4``) and a buffer (``sg13g2_buf_4``), with three ``sg13g2_tielo`` cells. Cells
+are named ``spare_REGION_CLUSTER_INDEX_KIND``, and ``spare_cells.rpt`` in each level's reports folder
+gives the site of every cluster. The counts below are from run M3 (commit 48b51c7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Clusters
+     - Flops
+     - Muxes
+     - Gates
+     - Inverters
+     - Buffers
+     - Spares
+   * - partition
+     - multiply-accumulate array
+     - 25
+     - 50
+     - 25
+     - 125
+     - 25
+     - 25
+     - 250
+   * - partition
+     - LMS updater
+     - 13
+     - 26
+     - 13
+     - 65
+     - 13
+     - 13
+     - 130
+   * - partition
+     - tap line
+     - 12
+     - 24
+     - 12
+     - 60
+     - 12
+     - 12
+     - 120
+   * - partition
+     - total, 1.50% of 33,249 placed cells
+     - 50
+     - 100
+     - 50
+     - 250
+     - 50
+     - 50
+     - 500
+   * - top
+     - strip east of the SRAM column
+     - 13
+     - 26
+     - 13
+     - 65
+     - 13
+     - 13
+     - 130
+   * - top
+     - horizontal channel beside the hub
+     - 9
+     - 18
+     - 9
+     - 45
+     - 9
+     - 9
+     - 90
+   * - top
+     - output registers
+     - 4
+     - 8
+     - 4
+     - 20
+     - 4
+     - 4
+     - 40
+   * - top
+     - reference registers
+     - 4
+     - 8
+     - 4
+     - 20
+     - 4
+     - 4
+     - 40
+   * - top
+     - ring head and tail
+     - 4
+     - 8
+     - 4
+     - 20
+     - 4
+     - 4
+     - 40
+   * - top
+     - total, 1.54% of 22,062 placed cells
+     - 34
+     - 68
+     - 34
+     - 170
+     - 34
+     - 34
+     - 340
+
+Each placement of the partition brings its own 500, so the block holds 2,340 spare cells.
+
+To use a spare, disconnect every input from its tie net (a tie cell serves up to eight inputs) and
+connect the spare into the new logic. A spare flop needs a clock: leaf buffers already drive up to
+eight sinks, so take the cluster's buffer as a new leaf where the nearest leaf is full. To keep the
+design full scan, put the cluster's mux in front of the flop's data pin with ``scan_en`` on its select,
+and splice it into a chain of the same clock.
 
 The repository has no script for a functional ECO and none for a metal-only ECO. A functional change
 today goes through the RTL and a full rebuild of the level, followed by ``make signoff``. An ECO on

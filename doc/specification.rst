@@ -409,10 +409,13 @@ Channels and hub
 
 Top signals stay in the channels and the top's own area and never cross a partition, which routing
 blockages over the partitions enforce. The blockages stop 2 um inside each partition edge, where the
-top reaches the pins. The horizontal channel holds 190 tracks on each horizontal layer (Metal3 and
-Metal5 at 0.42 um pitch) and the vertical channel 166 on each vertical layer (Metal2 and Metal4 at
-0.48 um). The busiest arm carries 100 signals, under a third of the tracks on two layers, so Metal5
-keeps room for the top's straps.
+top reaches the pins. The top routes on Metal2 to TopMetal1. The horizontal channel holds 190 tracks
+on each horizontal layer (Metal3 and Metal5 at 0.42 um pitch) and the vertical channel 166 on each of
+Metal2 and Metal4 (0.48 um) and 35 on TopMetal1 (2.28 um), less the supply straps. The busiest arm
+carries 100 signals, under a third of the tracks, but next to the hub the vertical channel also holds
+the pins on the facing edges of all four partitions, about 50 on each edge within 93 um of the
+crossing, and the routes that pass them. Global routing finds its only remaining overflow there
+(see Known risks).
 
 .. list-table::
    :header-rows: 1
@@ -442,6 +445,39 @@ keeps room for the top's straps.
 The hub registers (``in_*`` drivers, ``ref_*`` drivers and ``out_*`` capture) are 300 scan flops of
 63.5 um2 (``sg13g2_sdfrbpq_1``), 19,050 um2 in all. At 60% density they need 31,750 um2, so they fill
 the crossing of the channels and about 80 um of each arm next to it.
+
+Cells at the boundaries
+-----------------------
+
+The floorplan places some cells beside the pins that they serve and holds them there through global
+placement, which then places their logic around them (``flow/mimetite/boundary_registers.tcl``).
+The global placement hook releases them for legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Placed
+     - Reason
+   * - an ``sg13g2_buf_4`` on every partition output (156 in all)
+     - 14 um off the partition pin, dont_touch
+     - each partition output drives a stub of about 10 fF, and the buffer drives the wire across the
+       channel to the hub register, lockup latch or next partition
+   * - registers that drive an output port
+     - 16 um inside the die edge, beside the pin
+     - the port's output delay is spent on a short wire
+   * - the registers of each lane's fading multipliers
+     - in a grid of eight columns 40 um apart in the east half of the lane channel that the lane's
+       SRAM faces (``flow/mimetite/lane_multipliers.tcl``)
+     - left to the placer, the multipliers of lanes 0, 1, 3 and 5 went to the strip east of the SRAM
+       column, which carries every vertical route between the lane channels
+
+The hub registers that drive the partition inputs are left to the placer. Held at the pins, those of
+the vertical channel filled it next to the crossing, where the reference streams pass the pins of both
+partitions, and its global route overflowed by about 500 tracks more. Those of the horizontal channel
+sat so close to their clock gates that their clock arrived early, and ``in_data`` reached the
+partitions up to 0.067 ns before the partitions' mean clock arrival at the fast corner, where the
+port budgets allow no less than zero.
 
 
 Partition port budgets
@@ -475,6 +511,27 @@ no hold check, and that bound does not keep the releases of the levels in one cy
 interface document, section First active edge).
 
 Minimum delays are zero, so each side fixes its own hold margin.
+
+The partition is laid out and signed off with the loads and drivers that the routed top gives its
+ports. ``make partition-context`` reads the top's netlist and sign-off's slow-corner parasitics, and
+writes ``constraints/amp_model/context.sdc``, which both modes' constraints source, and the matching
+sign-off entries in ``signoff/amp_model.context.toml``.
+
+* An output's load is the capacitance outside the partition on its net, the worst of the four
+  placements, with 10% added and rounded up to 5 fF, and never below the specification's 20 fF.
+  Since every output drives a buffer beside its pin, every measured load is under 20 fF.
+* An input is driven by the top's own cell of the placement with the slowest edge at the pin, with
+  the capacitance outside the partition as its load (same margin). Cells stronger than drive 8,
+  such as the clock hub's ``sg13g2_inv_16``, are named at drive 8, which sign-off takes at most. Every
+  bit of a bus takes the entry of its slowest bit, since hold repair at the top moves its delay cells
+  from one bit to another between builds.
+* Each new measurement keeps the previous entry of a port where that was worse, so that the context
+  covers every top that it was measured on. ``make partition-context-check`` measures the routed top
+  again and fails if any entry would get worse.
+
+A driving cell's own delay counts after the input delay, so the partition is also charged the delay of
+the top's driver, which flat timing counts in the top's share. Timing views are written without the
+driving cells, since the top times its own drivers.
 
 .. list-table::
    :header-rows: 1
@@ -562,7 +619,11 @@ The partition has Metal1 rails along its rows, horizontal Metal5 straps, which a
 Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and vertical TopMetal1 straps, which are its
 supply pins. The top runs horizontal TopMetal2 straps over the whole die and joins them to the
 partitions' TopMetal1 pins by vias alone. Outside the partitions it adds TopMetal1, Metal5 and Metal1
-rails, and Metal5 straps over the top SRAMs cross their Metal4 supply pins. The top is fed at both
+rails, and Metal5 straps over the top SRAMs cross their Metal4 supply pins. The top's TopMetal1
+straps are 4 um wide, one pair every 50.4 um. Each strap takes a via stack down to every Metal1 rail,
+and the stacks close the Metal2 and Metal4 tracks beneath it. At the first pitch of 25.2 um they took
+about a third of the vertical tracks in the channels and in the strip east of the SRAMs, where global
+routing overflowed. The top is fed at both
 ends of each TopMetal2 strap, on the west and east edges, where the chip's supply ring joins it,
 and the IR analysis uses those feed points alone. The current density of every strap, rail and via
 is held to the technology LEF's DC limits by the project's own check (tests/check_current_density.py),
@@ -578,9 +639,28 @@ The trunk is a chain of five ``sg13g2_inv_16`` about 250 um apart. At the hub on
 the four partition clock pins alone, on arms of equal length, and a second one drives the tap from
 which the tree of the top's own registers is built. Clock gates are placed at the centre of their
 registers, and the trees behind them are built before the tap's tree, which then balances them with
-the other registers. The hub registers on the partition
-ports are balanced to the mean arrival at the partitions' boundary registers, which the partition's
-timing views give. SRAM clock pins may arrive up to 0.5 ns before their capture registers, which
+the other registers.
+
+The top's registers that launch into or capture from the partitions must arrive with the
+partitions' own registers, within the 0.05 ns of hold uncertainty, since each partition's port
+budgets count from its own mean arrival and take a minimum delay of zero. The partitions' tree adds
+about 1.54 ns behind their clock pin at the slow corner, and the top's tree behind the tap more, so
+in run M2 the partitions' registers were clocked 0.35 ns before the top's. Buffers at the hub
+(``PARTITION_CLOCK_DELAY_CLK`` and ``TAP_CLOCK_DELAY_RING_CLK`` in the top's settings) are meant to
+close the gap:
+an ``sg13g2_buf_4`` and an ``sg13g2_buf_2`` ahead of the inverter that drives the four partition
+``clk`` pins, and an ``sg13g2_buf_4`` ahead of the top's ``ring_clk`` tap. The offset was balanced
+rather than stated as a clock latency in the partition's constraints, because the partition is one
+design for four placements and its budgets split one register-to-register path evenly, and because
+the delay costs four buffers at the hub. The hold that it costs on paths from the top into the
+partitions is repaired by the top's flow: on a layout of run L1, 28 of the 280 partition input pins
+of the four placements were driven by a hold delay cell, against none in run M2. The clock report
+measures the offset in flat timing and fails it beyond 0.05 ns. The buffers were sized on a layout
+of run L1, where the offset came to +0.040 ns (``clk``) and -0.100 ns (``ring_clk``) before the
+``ring_clk`` buffer; on the layout of run M3, whose hub registers are placed differently, it is
+-0.479 ns and -0.147 ns at the slow corner, and the check fails (see Known risks).
+
+SRAM clock pins may arrive up to 0.5 ns before their capture registers, which
 gives the SRAM read paths that much more time. The cells' fanout limit of 8 binds the tree, so leaf
 clusters hold at most 8 sinks. ``ring_clk`` follows the same route, with a trunk of ``sg13g2_inv_8`` and a small
 separate tree for the ring nodes, the tail and the ring sides of the crossings.
@@ -633,6 +713,58 @@ so that skew between the levels' clocks cannot carry a bit through two flops at 
 chain drives ``scan_out``, and the top's own flops are stitched in between that latch and the port
 after placement. The partitions' scan pins are therefore the same in the synthesized and the final
 netlist, and equivalence checking compares them.
+
+
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a later fix can be made in the metal
+layers alone. ``flow/spare_cells.tcl`` places them in the global placement hook, right after the scan
+chains are stitched, and detailed placement legalizes them with the other cells. Each level gets
+spares for 1.5% of its placed cells, fill, taps and blocks aside, rounded up to whole clusters of ten.
+
+Every cluster holds two flops (``sg13g2_dfrbp_1``), a mux (``sg13g2_mux2_2``), five gates
+(``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``), an
+inverter (``sg13g2_inv_4``) and a buffer (``sg13g2_buf_4``). Every input is tied low through
+``sg13g2_tielo``, three tie cells to a cluster because the kit's fanout limit of 8 holds for tie cells
+too, and every output is open. A spare flop therefore sits in reset with its clock and data low, and
+the clock tree step leaves it out. The combinational spares are dont_touch, so that repair neither
+sizes nor removes them. The flops are not, because the tree step stops at a dont_touch flop.
+
+The spare flops are plain flops. A spare with a tied clock cannot shift, so it could not stand on a
+chain, and a scan flop on no chain would break the chain count of the scan shift test. A fix that uses
+a spare flop puts the cluster's mux in front of its data pin as its scan mux and splices it into a
+chain of its clock.
+
+The clusters are shared among regions that the script finds by query: in the partition the
+multiply-accumulate array (``u_mac_array``, share 2), the LMS updater and the tap line (share 1 each);
+at the top the strip east of the SRAM column (3), the horizontal channel within two channel widths of
+the hub (2), and the output, reference and ring registers (1 each). Within a region the fullest bins
+of its cells get the clusters. The script stops if a region is too small for its clusters or if fewer
+spares than the target stand placed, and writes each cluster's site to ``spare_cells.rpt``. The
+hand-off notes list the counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Treatment of the spares
+   * - scan shift simulation
+     - The spares are on no chain, and the test counts scan flops only.
+   * - floorplan and scan check
+     - Flops named ``spare_*`` are counted apart, and every other flop must be a scan flop.
+   * - four-state reset simulation
+     - It runs on the RTL, which has no spares.
+   * - equivalence of the placed netlists
+     - The spares feed no register and no port, so the comparison leaves them out.
+   * - sign-off ``equiv``, ``rtl``, ``structure``, ``crossings``, ``clocks``
+     - Registers that feed nothing are not compared, open outputs and tied inputs are not unread or
+       undriven nets, and a flop whose clock cannot switch is no register of any clock domain. No
+       sign-off entry is needed.
+   * - sign-off ``electrical``
+     - Each tie cell drives at most eight inputs.
+   * - sign-off ``placement``, ``routing``, ``lvs``, ``drc``
+     - The spares and their tie cells are placed, routed, extracted and compared like other cells.
 
 
 Memory depth

@@ -241,3 +241,25 @@ does not reach are marked n/r.
      - n/r
      - n/r
      - flat-hold-1
+   * - L1
+     - 863489a to 48b51c7
+     - mimetite, then both
+     - floorplan to final database, about 60 layouts of the top judged at global route: buffers at the partition outputs, TopMetal1 pitch, lane multipliers, the clock buffers at the hub, and the partition context passes
+     - n/r
+     - n/r
+     - n/r
+     - 2,688 to 252 (top)
+     - 0
+     - n/r
+     - closure-2
+   * - M3
+     - 48b51c7
+     - both
+     - make signoff from a clean checkout of the Release 1.1 candidate: SIGNOFF PASS with the release bars at both levels; stopped at flat timing on 6 missed budget rows
+     - +0.302 (partition), +1.099 (top), +0.302 (flat)
+     - 0.00
+     - +0.138, +0.124, +0.104 (fast)
+     - 252 (top), 8 (partition)
+     - 0
+     - 452,063 um2 (partition), 398,163 um2 (top) of cells
+     - release-3, paths-M3, clocks-M3

@@ -14,6 +14,83 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 cycle rules in [doc/interface.rst](doc/interface.rst), and the review table in
 [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/runs.rst).
 
+## Release 1.1 (not made)
+
+Commit 48b51c7 is the candidate for Release 1.1, built from one `make` of committed files. Run M3 checked it: `make
+signoff` in a fresh clone with an empty `build/` rebuilt both levels from the RTL to GDS, ran
+`signoff run --release` on `amp_model` and then on `mimetite`, and ran the project's own checks,
+flat timing in both modes at three corners, the hand-off and the path and clock records
+(record in [runs/release-3.rst](runs/release-3.rst)). The RTL is the one of Release 1.0.
+Both levels gave **SIGNOFF PASS** with the release bars, DRC and LVS included, and the project's
+own checks before flat timing passed. Flat timing met setup and hold at every corner in both modes,
+but missed 6 of the 40 port budget rows: `in_data` of all four placements and `ref_valid` of two
+reach the partition up to 0.112 ns before the partition's mean clock arrival at the fast corner,
+where the budgets allow no less than zero. `make signoff` stopped there, so Release 1.1 is not made
+and Release 1.0 stays the current release. The clock report, run on M3's build afterwards, fails
+the new offset check: the top's boundary registers arrive 0.479 ns (`clk`) and 0.147 ns
+(`ring_clk`) before the partitions' registers at the slow corner.
+
+What changed since 1.0:
+
+- The partition is laid out and signed off with the loads and drivers that the routed top gives
+  its ports (`make partition-context`, specification section Partition port budgets). Every
+  partition output drives a buffer held beside its pin, so the top loads each output with under
+  17 fF instead of up to 198 fF, and outputs keep the specification's 20 fF.
+- A buffer pair between the hub and the partition clock pins, and one before the top's `ring_clk`
+  tap, were meant to bring the top's boundary registers to the partitions' mean clock arrival. The
+  clock report now judges that offset, and fails it on M3 (below).
+- Flat timing counts the top's port delays from the top's own registers, as the top's sign-off
+  does. The flat hold gap on the carrier inputs was flat timing's error (run F3).
+- The top's TopMetal1 strap pitch is 50.4 um instead of 25.2, TopMetal1 carries signals, and each
+  lane's multipliers are held in their lane channel. The top's global route overflow fell from
+  2,688 to 252 tracks (run L1, [runs/closure-2.rst](runs/closure-2.rst)).
+- Spare cells for metal-only changes: 500 in each partition and 340 at the top, 1.5% of each
+  level's cells, listed in the hand-off notes.
+- The hand-off has Liberty views of mode `shift`, constraints resolved per mode and corner, and a
+  tester rule for `scan_en` from a timing run of its arrival.
+
+| figure | Release 1.0 (M2) | Release 1.1 (M3) |
+|---|---|---|
+| partition setup / hold (ns) | +0.409 / +0.129 | +0.302 / +0.138 |
+| top setup / hold (ns) | +0.707 / +0.109 | +1.099 / +0.124 |
+| flat setup (slow) / hold (fast) (ns) | +0.408 / +0.044 (+0.109 as run F3 recounts it) | +0.302 / +0.104 |
+| top boundary registers after the partitions' registers, `clk` / `ring_clk` (slow, ns) | +0.371 / -0.170 | -0.479 / -0.147 |
+| top global route overflow (tracks) | 2,688 | 252 |
+| largest load on a partition output (slow) | 198 fF | 16.8 fF (20 fF in the constraints) |
+| spare cells (partition, top) | none | 500, 340 |
+| power (sign-off, `func`) | 206.8 mW | 206.8 mW |
+| cell area (partition, top) | 443,205, 385,150 um2 | 452,063, 398,163 um2 |
+
+What stays open:
+
+- the top's global route still overflows by 252 tracks, 169 of them in the vertical channel next
+  to the hub, where the pins of all four partitions face it, and 78 in the east strip beside the
+  output registers. Detailed routing ends without a violation (run L1);
+- flat timing of M3 misses 6 port budget rows on the earliest arrival (`in_data`, `ref_valid`, up to
+  -0.112 ns at the fast corner). The hub registers that drive them sit behind clock gates whose
+  trees are built unbalanced, and they were clocked early. Fix: balance those trees with the tap's
+  tree, or give the partition a negative minimum input delay on these ports (runs/release-3.rst);
+- the clock offset between the levels is not balanced on M3 (-0.479 ns on `clk`, -0.147 ns on
+  `ring_clk`, slow corner), though the hub buffers balanced it within 0.04 ns on a layout of run L1
+  whose hub registers were placed differently. The buffers were sized on that layout;
+- the partition's context was generated over eleven layouts of run L1, each keeping the worse entry;
+  the top of the last of them still measured worse on ten inputs (`ring_in_*`, `rst_n`,
+  `test_mode`, at most 0.22 ns of edge), so `make partition-context-check` fails on it, and it was
+  not run on M3;
+- the size: 31,310 cells in the partition against its estimate of 18,000, so both levels hold
+  about 140,000 logic cells against the planned 85,000. Both levels meet the die-area goals;
+- sign-off's DRC left the density rules out, and neither level has fill;
+- the surviving mutants listed in tb/mutants.rst;
+- sign-off's RTL check rests some compare points on random cycles (run E1 proves the multiplier
+  units);
+- `scan_en` is timed only by the project's own run, and its latest arrival takes more than one
+  `clk` period (hand-off notes, section Scan enable);
+- a four-state simulation of the partition's netlist (not one of the project's tests) shows
+  `scan_out` unknown after reset, on the netlists of both M2 and M3. The project's four-state test
+  runs on the RTL;
+- there is still no functional or metal-only ECO script, though the spare cells are in place;
+- two Metal1 rail stretches of 48 um in the partition are fed from one end (run I1).
+
 ## Release 1.0
 
 Release 1.0 is commit 0e6e44d. Run M2 checked it: `make signoff` in a fresh clone with an empty
@@ -36,33 +113,7 @@ scan port in mode `shift` and a reason for every exception (run C1); proofs of t
 one by one (run E1); rebuilds by content; the path and clock records; and the hand-off views and
 notes.
 
-What is open:
-
-- the size: the partition is 31,286 cells against its estimate of 18,000 at `MEMORY_DEPTH` 2, so
-  the design holds 139,435 logic cells over both levels (sign-off's `all_levels_cells`, run M2)
-  against the planned 85,000, and the die is 3,038 by 2,032 um instead of 2,715 by 1,810. Both
-  levels meet the specification's die-area goals (909,060 and 6,175,183 um2);
-- sign-off's DRC left the density rules out (its note: density was not checked), and neither level
-  has metal or active fill. The block expects chip-level fill;
-- six mutants of the sign-off's draw survive at the two levels; tb/mutants.rst gives the reason why
-  no test reaches each of them;
-- sign-off's RTL check still rests 263 of 6,719 compare points in the partition and 336 of 11,362 at
-  the top on 20,000 random cycles. Run E1 proves each multiplier unit equal to its RTL, alone and cut
-  from the placed and final netlists, except the multiply-accumulate array, which is proved alone
-  only. This stands beside sign-off's result and changes none of it;
-- the partition is laid out and signed off with 20 fF on every output, but the top's wires to the
-  hub registers and lockup latches load most of them with more: 147 of the 156 output pins of the
-  four placements carry over 20 fF, up to 198 fF on `u_amp3/scan_out[4]` and 194 fF on
-  `u_amp3/out_data[4]` (run M2, slow corner). The top times the partitions through their Liberty
-  views at the real loads, and flat timing met every port budget with them, but the partition's own
-  sign-off does not see these loads. Its constraints and its sign-off configuration should carry
-  the top's loads;
-- `scan_en` is constant in both modes, so its own distribution is timed in neither. A capture mode,
-  or a tester rule for the settling of `scan_en`, is not specified;
-- the repository has no functional or metal-only ECO script. The routed repair runs inside the flow
-  (see the hand-off notes, section on changing the routed build);
-- two Metal1 rail stretches of 48 um in the partition are fed from one end (run I1). Their drop is a
-  fortieth of the partition's share, and closing them would move the partition's supply pins.
+Release 1.0 stays reproducible from its commit.
 
 ## Targets and results
 
