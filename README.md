@@ -164,7 +164,10 @@ Other targets: `make place` (both levels through placement), `make route`, `make
 for the layout stages, `make handoff` for the hand-off views of both levels in `build/handoff/`
 (see [doc/handoff.rst](doc/handoff.rst)), `make record`, which writes the routed levels' main figures
 into `runs/signoff.csv` (commit it after a layout change, since a release run compares with it), and
-`make signoff RELEASE_RUN=name`, which rebuilds every level from a clean checkout to GDS, runs the
+`make partition-context`, which writes the partition's port loads and drivers from the routed top
+(`make partition-context-check` tests that the committed ones still cover it), `make
+congestion-LEVEL`, which draws the global route's congestion, and `make signoff RELEASE_RUN=name`,
+which rebuilds every level from a clean checkout to GDS, runs the
 sign-off command with its release bars, the project's own checks, flat timing, the hand-off and the
 run's path and clock records (`build/records/`).
 
