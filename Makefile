@@ -71,7 +71,7 @@ FLOORPLAN_HOOKS = flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl
 PLACE_HOOKS = $(SCAN_STITCH) flow/global_place_hooks.tcl flow/spare_cells.tcl
 CTS_HOOKS = flow/post_cts.tcl flow/sram_clocks.tcl $(wildcard flow/$(1)/clock_trunk.tcl)
 GLOBAL_ROUTE_HOOKS = flow/fastroute.tcl flow/global_route_check.tcl $(wildcard flow/$(1)/antenna_cells.tcl)
-DETAILED_ROUTE_HOOKS = flow/fill_cells.tcl tools/routed_repair.tcl
+DETAILED_ROUTE_HOOKS = flow/fill_cells.tcl tools/routed_repair.tcl flow/extraction_resistances.tcl
 
 # Settings that synthesis takes besides its sources
 synth_settings = NUM_CORES=8 SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_DONT_USE="$(DONT_USE)" \
@@ -240,7 +240,7 @@ $(call stamp,$(1),placement): $$(PLACE_HOOKS)
 $(call stamp,$(1),clock_tree): $(call CTS_HOOKS,$(1))
 $(call stamp,$(1),global_route): $(call GLOBAL_ROUTE_HOOKS,$(1))
 $(call stamp,$(1),detailed_route): $$(DETAILED_ROUTE_HOOKS)
-$(call stamp,$(1),final): flow/ir_estimate.tcl flow/ir_strap_ends.tcl
+$(call stamp,$(1),final): flow/pre_final_report.tcl flow/extraction_resistances.tcl flow/ir_estimate.tcl flow/ir_strap_ends.tcl
 $(call stamp,$(1),gds): flow/merge_gds.py $$(gds_blocks_$(1))
 $(call stamp,$(1),picture): flow/picture.tcl FORCE
 	+@$$(call write_stamp,)

@@ -8,9 +8,9 @@ set_power_activity -global -activity 0.25
 
 # Take the grid's resistances from the technology LEF
 # The database keeps the platform's wire settings in its layers, fits for signal wires that give Metal1
-# ten times the kit's sheet resistance and every via a tenth of the kit's. Extraction reads the
-# database's values, so they are replaced in the corners alone, which only the IR estimate reads.
-# set_layer_rc takes the Liberty's kilohms.
+# ten times the kit's sheet resistance and every via a tenth of the kit's. Extraction takes the cut
+# layers' values from the LEF again (flow/extraction_resistances.tcl), and the IR estimate takes every
+# layer's here, in the corners, which only it reads. set_layer_rc takes the Liberty's kilohms.
 set channel [open $::env(TECH_LEF)]
 set lef [read $channel]
 close $channel

@@ -31,4 +31,4 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.70
 
 # Final report: IR estimate with the workload's activity and the kit's resistances
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)ir_estimate.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)pre_final_report.tcl

@@ -63,7 +63,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)mimetite/antenna_cells.tcl
 
 # Final report: IR estimate with the workload's activity, the kit's resistances and each partition at
 # the 29.84 mW of its own workload (run S3), fed at the ends of the TopMetal2 straps
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)ir_estimate.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)pre_final_report.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)ir_strap_ends.tcl
 export IR_PARTITION_POWER = 0.02984
 export IR_FEED_LAYER = TopMetal2
