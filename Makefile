@@ -31,11 +31,13 @@ srams = $(shell sed -n 's/^export SRAMS = //p' flow/$(1)/config.mk)
 synth_dir = $(BUILD)/$(1)/synth
 results_dir = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 ABSTRACT_DIR = $(BUILD)/$(PARTITION)/abstract
-ABSTRACT = $(ABSTRACT_DIR)/$(PARTITION).lef $(addprefix $(ABSTRACT_DIR)/$(PARTITION),_slow.lib _typ.lib _fast.lib)
+ABSTRACT = $(ABSTRACT_DIR)/$(PARTITION).lef $(addprefix $(ABSTRACT_DIR)/$(PARTITION),_slow.lib _typ.lib _fast.lib) \
+	$(addprefix $(ABSTRACT_DIR)/$(PARTITION),_slow_insertion.txt _typ_insertion.txt _fast_insertion.txt)
 
 # Hand-off views of the routed partition, which the top is built with
 VIEWS_DIR = $(BUILD)/$(PARTITION)/views
-VIEWS = $(addprefix $(VIEWS_DIR)/$(PARTITION),.lef .gds _slow.lib _typ.lib _fast.lib)
+VIEWS = $(addprefix $(VIEWS_DIR)/$(PARTITION),.lef .gds _slow.lib _typ.lib _fast.lib) \
+	$(addprefix $(VIEWS_DIR)/$(PARTITION),_slow_insertion.txt _typ_insertion.txt _fast_insertion.txt)
 
 # The top takes the partition's routed views. Early work may point it at the placed abstract instead
 # (PARTITION_VIEWS=abstract), which has no GDS, so the top then ends at its final DEF.
@@ -69,7 +71,7 @@ SCAN_STITCH ?= $(wildcard flow/scan_stitch.tcl)
 # Hooks that each stage reads
 FLOORPLAN_HOOKS = flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl
 PLACE_HOOKS = $(SCAN_STITCH) flow/global_place_hooks.tcl flow/spare_cells.tcl
-CTS_HOOKS = flow/post_cts.tcl flow/sram_clocks.tcl $(wildcard flow/$(1)/clock_trunk.tcl)
+CTS_HOOKS = flow/post_cts.tcl flow/sram_clocks.tcl $(wildcard flow/$(1)/clock_trunk.tcl flow/$(1)/clock_balance.tcl)
 GLOBAL_ROUTE_HOOKS = flow/fastroute.tcl flow/global_route_check.tcl $(wildcard flow/$(1)/antenna_cells.tcl)
 DETAILED_ROUTE_HOOKS = flow/fill_cells.tcl tools/routed_repair.tcl flow/extraction_resistances.tcl
 
@@ -235,7 +237,7 @@ $(call stamp,$(1),synthesis): $$(RTL_$(1)) $$(SDC_$(1)) $$(wildcard constraints/
 	+@$$(call write_stamp,$$(call synth_settings,$(1)))
 $(call stamp,$(1),floorplan): $(call synth_dir,$(1))/$(1).v $(call synth_dir,$(1))/$(1).sdc $$(layout_views_$(1)) \
 	$$(wildcard constraints/$(1)/context.sdc) \
-	$$(FLOORPLAN_HOOKS) $$(filter-out %/antenna_cells.tcl %/clock_trunk.tcl,$$(wildcard flow/$(1)/*.tcl))
+	$$(FLOORPLAN_HOOKS) $$(filter-out %/antenna_cells.tcl %/clock_trunk.tcl %/clock_balance.tcl,$$(wildcard flow/$(1)/*.tcl))
 $(call stamp,$(1),placement): $$(PLACE_HOOKS)
 $(call stamp,$(1),clock_tree): $(call CTS_HOOKS,$(1))
 $(call stamp,$(1),global_route): $(call GLOBAL_ROUTE_HOOKS,$(1))
@@ -359,7 +361,7 @@ include tools/equivalence.mk
 include tools/equivalence_units.mk
 
 # Partition abstract: LEF and placed-stage timing views, each corner in a run of its own
-$(call stamp,$(PARTITION),abstract): flow/abstract.tcl
+$(call stamp,$(PARTITION),abstract): flow/abstract.tcl flow/clock_insertion.tcl
 $(ABSTRACT) &: $(call results_dir,$(PARTITION))/3_place.odb $(call stamp,$(PARTITION),abstract)
 	@echo "== abstract of $(PARTITION)"
 	mkdir -p $(ABSTRACT_DIR)
@@ -373,7 +375,7 @@ $(ABSTRACT) &: $(call results_dir,$(PARTITION))/3_place.odb $(call stamp,$(PARTI
 
 # Partition hand-off: the routed LEF abstract, its GDS, and a timing view of each corner, each corner
 # in a session of its own and from constraints without driving cells
-$(call stamp,$(PARTITION),views): flow/views.tcl
+$(call stamp,$(PARTITION),views): flow/views.tcl flow/clock_insertion.tcl
 $(VIEWS) &: $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(PARTITION)/final.gds $(call stamp,$(PARTITION),views)
 	@echo "== views of $(PARTITION)"
 	rm -f $(VIEWS)

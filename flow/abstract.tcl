@@ -24,6 +24,10 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name ${design}_$corner $out/${design}_$corner.lib
 puts "Timing view written: $out/${design}_$corner.lib"
 
+# Write the clock insertion table, which the top balances with: zero, since the clocks are ideal here
+source $::env(FLOW_DIR)clock_insertion.tcl
+write_insertion_table $out/${design}_${corner}_insertion.txt $corner
+
 # Write the outline, pins and blocked layers once
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef

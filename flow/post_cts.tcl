@@ -7,6 +7,12 @@ source $::env(FLOW_DIR)sram_clocks.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
+# Balance the clock between the levels, at the top
+if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
+  estimate_parasitics -placement
+  source $::env(CLOCK_BALANCE_TCL)
+}
+
 # Time both modes at once
 # The scan enable and the test mode are left free, so that repair also sees the hold paths of the
 # scan chains and the raw resets that test_mode passes to every register's clear pin. Sign-off

@@ -53,6 +53,12 @@ report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/views_laten
 write_timing_model -scene $view_corner -library_name $view_name $out/$view_name.lib
 puts "Timing view written: $out/$view_name.lib"
 
+# Write the clock insertion against the transition at the clock pins, which the top balances with
+if { $view_mode eq "func" } {
+  source $::env(FLOW_DIR)clock_insertion.tcl
+  write_insertion_table $out/${design}_${view_corner}_insertion.txt $view_corner
+}
+
 # Write the abstract once
 if { $view_corner eq "slow" && $view_mode eq "func" } {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef

@@ -40,37 +40,6 @@ proc add_inverter { name master input x y } {
   return $output
 }
 
-# Add a chain of buffers from a net, stacked away from a point, and return the net at its end
-proc add_delay { name masters input x y direction } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set net $input
-  set stage 0
-  foreach master $masters {
-    set cell [[ord::get_db] findMaster $master]
-    set inst [odb::dbInst_create $block $cell ${name}_${stage}_driver]
-    set output [odb::dbNet_create $block ${name}_$stage]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $output
-    set stage_y [expr { $y + $direction * 4.0 * $stage }]
-    $inst setLocation [expr { round($x * $dbu - [$cell getWidth] / 2.0) }] \
-      [expr { round($stage_y * $dbu - [$cell getHeight] / 2.0) }]
-    $inst setPlacementStatus PLACED
-    lappend ::trunk_cells $inst
-    set net $output
-    incr stage
-  }
-  return $net
-}
-
-# Delay buffers behind the hub, by clock
-# The partitions' registers sit behind the partitions' own trees, and the top's registers behind
-# the tree that the tap feeds. The buffers bring both to one mean arrival (see the clocking section of
-# the specification).
-set ::partition_delay [dict create clk $::env(PARTITION_CLOCK_DELAY_CLK) ring_clk $::env(PARTITION_CLOCK_DELAY_RING_CLK)]
-set ::tap_delay [dict create clk $::env(TAP_CLOCK_DELAY_CLK) ring_clk $::env(TAP_CLOCK_DELAY_RING_CLK)]
-
 # Build one clock's trunk from its pin down the vertical channel to the hub
 # The hub is the centre of the four partition clock pins. One driver there feeds those pins alone,
 # so that they share one net of equal arms, and a second one drives the tap, from which the tree
@@ -108,11 +77,12 @@ proc build_trunk { port master top spacing offset } {
     set net [add_inverter ${port}_trunk_$stage $master $net $x [expr { $top - $stage * $step }]]
   }
 
-  # Split the hub into the partition net and the tap, each behind its own delay buffers
-  set partition_input [add_delay ${port}_partition_delay [dict get $::partition_delay $port] $net $x [expr { $hub_y + 6.0 }] 1]
-  set tap_input [add_delay ${port}_tap_delay [dict get $::tap_delay $port] $net $x [expr { $hub_y - 6.0 }] -1]
-  set partition_net [add_inverter ${port}_partitions $master $partition_input $x [expr { $hub_y + 3.0 }]]
-  set tap [add_inverter ${port}_tap $master $tap_input $x [expr { $hub_y - 3.0 }]]
+  # Split the hub into the partition net and the tap
+  # After the tree is built, flow/mimetite/clock_balance.tcl puts buffers in front of the driver of the
+  # branch that arrives early, so that the top's registers that talk to the partitions and the
+  # partitions' registers meet at one mean arrival.
+  set partition_net [add_inverter ${port}_partitions $master $net $x [expr { $hub_y + 3.0 }]]
+  set tap [add_inverter ${port}_tap $master $net $x [expr { $hub_y - 3.0 }]]
   foreach iterm $loads {
     $iterm disconnect
     if { $iterm in $partition_pins } {

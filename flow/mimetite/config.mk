@@ -50,11 +50,16 @@ export PLACE_DENSITY = 0.60
 # single buffers, and the top's registers arrived 1.6 ns after the partitions'.
 export PRE_CTS_TCL = $(FLOW_DIR)mimetite/clock_trunk.tcl
 
-# Buffers behind the hub, which bring the partitions' registers and the top's to one mean arrival
-export PARTITION_CLOCK_DELAY_CLK ?= sg13g2_buf_4 sg13g2_buf_2
-export PARTITION_CLOCK_DELAY_RING_CLK ?=
-export TAP_CLOCK_DELAY_CLK ?=
-export TAP_CLOCK_DELAY_RING_CLK ?= sg13g2_buf_4
+# After the tree: buffers behind the hub that bring the partitions' registers and the top's
+# registers that talk to them to one mean arrival
+export CLOCK_BALANCE_TCL = $(FLOW_DIR)mimetite/clock_balance.tcl
+# Allowance of each clock, in ns at the slow and the fast corner: how much later the routed tree
+# reaches the top's boundary registers, against the partitions' registers, than the estimate after
+# the tree. In the layouts of runs N1 and N2 (runs/clock-balance-1.rst) the routed clk tree came
+# 0.062 and 0.082 ns later at the slow corner and 0.026 and 0.033 ns later at the fast one, most of it
+# on the hub's registers that capture the partition outputs. ring_clk's tree came from 0.035 ns
+# earlier to 0.020 ns later in runs N1 to N4, and takes none.
+export CLOCK_BALANCE_ALLOWANCE = clk 0.07 0.03 ring_clk 0 0
 export CTS_BUF_DISTANCE = 600
 export CTS_ARGS += -clk_nets {clk_tap ring_clk_tap}
 
