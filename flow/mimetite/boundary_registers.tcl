@@ -1,8 +1,9 @@
 # Boundary registers and pin buffers
 
 # Each partition output gets a buffer beside its pin, so that the pin drives a short stub and the
-# buffer the wire across the channel, and a register that drives an output port is placed beside that
-# pin. Both are held there through global placement, which then places their logic around them, and
+# buffer the wire across the channel, each data, ring, reset and test input a buffer that drives it
+# through a short stub, and a register that drives an output port is placed beside that
+# pin. All are held there through global placement, which then places their logic around them, and
 # the global placement hook releases them for legalization. The hub registers that drive the
 # partition inputs are left to the placer: held at the pins, their gated clocks arrived early, and
 # their data reached the partitions before the partitions' mean clock arrival, which the port budgets
@@ -103,6 +104,44 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Buffer the partition data, ring, reset and test mode inputs at their pins
+# The partition is laid out with the load and transition that the top gives each input pin (section
+# Partition port budgets of the specification). Driven straight from the hub's registers or from
+# high-fanout nets, those followed every move of the top's placement; from a buffer beside the pin
+# they are those of one short stub. The clock pins have the trunk, the scan inputs stay on the
+# chains that the scan stitch follows through the partitions, and scan_en on the tree that it builds.
+set input_buffers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $::env(PARTITION) } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]
+         || $pin in { clk ring_clk scan_en } || [string match scan_in* $pin] } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [beside {*}[iterm_centre $iterm] $box [expr { round($partition_offset * $dbu) }]] x y
+    set name "[$inst getName]_$pin"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set buffer [odb::dbInst_create $block $buffer_master pin_buffer_$name]
+    set stub [odb::dbNet_create $block pin_stub_$name]
+    $iterm disconnect
+    $iterm connect $stub
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $stub
+    hold_at $buffer $x $y
+    lappend pin_buffers [$buffer getName]
+    incr input_buffers
+  }
+}
+
 # Keep the pin buffers through timing repair, which would take out those that timing does not need
 set_dont_touch [get_cells $pin_buffers]
 
@@ -121,7 +160,8 @@ foreach bterm [$block getBTerms] {
   hold_at $register {*}[beside {*}[bterm_centre $bterm] $die [expr { -round($port_offset * $dbu) }]]
   incr port_registers
 }
-puts "Held beside their pins: $buffers buffers at partition outputs, $port_registers registers at output ports"
-if { $buffers == 0 || $port_registers == 0 } {
-  utl::error FLW 965 "Found no partition output or no register at the output ports."
+puts "Held beside their pins: $buffers buffers at partition outputs, $input_buffers at partition inputs,\
+  $port_registers registers at output ports"
+if { $buffers == 0 || $input_buffers == 0 || $port_registers == 0 } {
+  utl::error FLW 965 "Found no partition output, no partition input or no register at the output ports."
 }
