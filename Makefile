@@ -203,14 +203,16 @@ current-density-%: $(BUILD)/%/final.def
 	  $(if $(filter $*,$(TOP)),--lef $(TOP_VIEWS_DIR)/$(PARTITION).lef) $(BUILD)/signoff/$*
 
 # Release sign-off: every level from a clean build to GDS and its views, the command with the release
-# bars (its figures within 2% of the committed record), then the project's own checks, flat timing,
+# bars (its figures within 2% of the committed record), then the project's own checks (the partition's
+# context among them), flat timing,
 # the hand-off and the run's records. RELEASE_RUN names the run in the records.
 RELEASE_RUN ?= unnamed
 signoff:
 	$(MAKE) gds views pictures handoff-views
 	$(MAKE) signoff-$(PARTITION) SIGNOFF_FLAGS=--release
 	$(MAKE) signoff-$(TOP) SIGNOFF_FLAGS=--release
-	$(MAKE) current-density-$(PARTITION) current-density-$(TOP) check-layout scan-shift lms-latency four-state flat-timing
+	$(MAKE) current-density-$(PARTITION) current-density-$(TOP) check-layout partition-context-check scan-shift lms-latency \
+	  four-state flat-timing
 	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN)
 	$(MAKE) path-records clock-report RUN_NAME=$(RELEASE_RUN)
 

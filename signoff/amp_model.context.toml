@@ -1,4 +1,4 @@
-# Partition port context for sign-off, written by flow/partition_context.tcl (make partition-context) from run L1: build/signoff/mimetite/layout/final.v with build/signoff/mimetite/parasitics/slow_1p08V_125C.spef
+# Partition port context for sign-off, written by flow/partition_context.tcl (make partition-context) from run N3: build/flat/so_mimetite/layout/final.v with build/flat/so_mimetite/parasitics/slow_1p08V_125C.spef
 # Do not edit: the loads and driving cells match constraints/amp_model/context.sdc.
 
 [[timing.port]]

@@ -1,5 +1,5 @@
-# Partition port context, written by flow/partition_context.tcl (make partition-context) from run L1: build/signoff/mimetite/layout/final.v with build/signoff/mimetite/parasitics/slow_1p08V_125C.spef
-# Parasitics of 16:26:01 Wednesday December 23, 2026, partition view build/amp_model/views/amp_model_slow.lib.
+# Partition port context, written by flow/partition_context.tcl (make partition-context) from run N3: build/flat/so_mimetite/layout/final.v with build/flat/so_mimetite/parasitics/slow_1p08V_125C.spef
+# Parasitics of 19:42:10 Wednesday December 23, 2026, partition view build/amp_model/views/amp_model_slow.lib.
 # Do not edit: run make partition-context on the new routed top.
 
 # Each load is the capacitance outside the partition on the pin's net, the worst of
@@ -8,45 +8,45 @@
 # top still adds on these nets, and the rounding keeps a new measurement from changing every line.
 
 # Output loads, none below the specification's 20 fF, with the measured load and its placement
-set_load 0.020 [get_ports {out_data[0]}] ;# 11.3 fF at u_amp0
-set_load 0.020 [get_ports {out_data[1]}] ;# 11.0 fF at u_amp1
-set_load 0.020 [get_ports {out_data[2]}] ;# 9.5 fF at u_amp0, kept
-set_load 0.020 [get_ports {out_data[3]}] ;# 11.6 fF at u_amp3
-set_load 0.020 [get_ports {out_data[4]}] ;# 9.9 fF at u_amp3
-set_load 0.020 [get_ports {out_data[5]}] ;# 12.3 fF at u_amp1
-set_load 0.020 [get_ports {out_data[6]}] ;# 10.3 fF at u_amp0, kept
-set_load 0.020 [get_ports {out_data[7]}] ;# 13.8 fF at u_amp0, kept
-set_load 0.020 [get_ports {out_data[8]}] ;# 14.2 fF at u_amp0
-set_load 0.020 [get_ports {out_data[9]}] ;# 12.2 fF at u_amp3
-set_load 0.020 [get_ports {out_data[10]}] ;# 13.5 fF at u_amp0, kept
-set_load 0.020 [get_ports {out_data[11]}] ;# 13.7 fF at u_amp0, kept
-set_load 0.020 [get_ports {out_data[12]}] ;# 13.6 fF at u_amp0, kept
-set_load 0.020 [get_ports {out_data[13]}] ;# 12.7 fF at u_amp3
-set_load 0.020 [get_ports {out_data[14]}] ;# 13.8 fF at u_amp2
-set_load 0.020 [get_ports {out_data[15]}] ;# 15.3 fF at u_amp0, kept
-set_load 0.020 [get_ports {out_data[16]}] ;# 12.6 fF at u_amp3
-set_load 0.020 [get_ports {out_data[17]}] ;# 15.4 fF at u_amp0
-set_load 0.020 [get_ports {out_data[18]}] ;# 12.1 fF at u_amp0
-set_load 0.020 [get_ports {out_data[19]}] ;# 14.2 fF at u_amp3, kept
-set_load 0.020 [get_ports {out_data[20]}] ;# 16.2 fF at u_amp1, kept
-set_load 0.020 [get_ports {out_data[21]}] ;# 14.9 fF at u_amp3, kept
-set_load 0.020 [get_ports {out_data[22]}] ;# 11.0 fF at u_amp2
-set_load 0.020 [get_ports {out_data[23]}] ;# 10.6 fF at u_amp3
-set_load 0.020 [get_ports {out_valid}] ;# 15.5 fF at u_amp0, kept
-set_load 0.020 [get_ports {ring_out_data[0]}] ;# 11.1 fF at u_amp3
-set_load 0.020 [get_ports {ring_out_data[1]}] ;# 9.2 fF at u_amp3, kept
-set_load 0.020 [get_ports {ring_out_data[2]}] ;# 8.4 fF at u_amp3
-set_load 0.020 [get_ports {ring_out_data[3]}] ;# 10.0 fF at u_amp1, kept
-set_load 0.020 [get_ports {ring_out_data[4]}] ;# 9.1 fF at u_amp3
-set_load 0.020 [get_ports {ring_out_data[5]}] ;# 8.5 fF at u_amp1
-set_load 0.020 [get_ports {ring_out_data[6]}] ;# 8.9 fF at u_amp1
-set_load 0.020 [get_ports {ring_out_data[7]}] ;# 9.7 fF at u_amp1
-set_load 0.020 [get_ports {ring_out_valid}] ;# 10.5 fF at u_amp1
-set_load 0.020 [get_ports {scan_out[0]}] ;# 9.5 fF at u_amp3
-set_load 0.020 [get_ports {scan_out[1]}] ;# 8.3 fF at u_amp0
-set_load 0.020 [get_ports {scan_out[2]}] ;# 10.0 fF at u_amp3
-set_load 0.020 [get_ports {scan_out[3]}] ;# 10.0 fF at u_amp3
-set_load 0.020 [get_ports {scan_out[4]}] ;# 11.3 fF at u_amp1
+set_load 0.020 [get_ports {out_data[0]}] ;# 11.3 fF at u_amp0, kept
+set_load 0.020 [get_ports {out_data[1]}] ;# 12.8 fF at u_amp1
+set_load 0.020 [get_ports {out_data[2]}] ;# 12.0 fF at u_amp0
+set_load 0.020 [get_ports {out_data[3]}] ;# 11.6 fF at u_amp3, kept
+set_load 0.020 [get_ports {out_data[4]}] ;# 12.5 fF at u_amp2
+set_load 0.020 [get_ports {out_data[5]}] ;# 12.3 fF at u_amp1, kept
+set_load 0.020 [get_ports {out_data[6]}] ;# 9.7 fF at u_amp0
+set_load 0.020 [get_ports {out_data[7]}] ;# 10.2 fF at u_amp0
+set_load 0.020 [get_ports {out_data[8]}] ;# 14.2 fF at u_amp0, kept
+set_load 0.020 [get_ports {out_data[9]}] ;# 12.9 fF at u_amp1
+set_load 0.020 [get_ports {out_data[10]}] ;# 12.2 fF at u_amp0
+set_load 0.020 [get_ports {out_data[11]}] ;# 14.2 fF at u_amp0
+set_load 0.020 [get_ports {out_data[12]}] ;# 11.1 fF at u_amp1
+set_load 0.020 [get_ports {out_data[13]}] ;# 12.8 fF at u_amp0
+set_load 0.020 [get_ports {out_data[14]}] ;# 13.8 fF at u_amp2, kept
+set_load 0.020 [get_ports {out_data[15]}] ;# 10.0 fF at u_amp0
+set_load 0.020 [get_ports {out_data[16]}] ;# 12.6 fF at u_amp3, kept
+set_load 0.020 [get_ports {out_data[17]}] ;# 15.4 fF at u_amp0, kept
+set_load 0.020 [get_ports {out_data[18]}] ;# 12.1 fF at u_amp0, kept
+set_load 0.020 [get_ports {out_data[19]}] ;# 11.6 fF at u_amp0
+set_load 0.020 [get_ports {out_data[20]}] ;# 10.8 fF at u_amp2
+set_load 0.020 [get_ports {out_data[21]}] ;# 10.2 fF at u_amp2
+set_load 0.020 [get_ports {out_data[22]}] ;# 12.3 fF at u_amp0
+set_load 0.020 [get_ports {out_data[23]}] ;# 11.7 fF at u_amp1
+set_load 0.020 [get_ports {out_valid}] ;# 8.7 fF at u_amp0
+set_load 0.020 [get_ports {ring_out_data[0]}] ;# 11.1 fF at u_amp3, kept
+set_load 0.020 [get_ports {ring_out_data[1]}] ;# 7.1 fF at u_amp0
+set_load 0.020 [get_ports {ring_out_data[2]}] ;# 8.4 fF at u_amp3, kept
+set_load 0.020 [get_ports {ring_out_data[3]}] ;# 7.8 fF at u_amp3
+set_load 0.020 [get_ports {ring_out_data[4]}] ;# 9.1 fF at u_amp3, kept
+set_load 0.020 [get_ports {ring_out_data[5]}] ;# 10.1 fF at u_amp1
+set_load 0.020 [get_ports {ring_out_data[6]}] ;# 9.9 fF at u_amp1
+set_load 0.020 [get_ports {ring_out_data[7]}] ;# 9.8 fF at u_amp1
+set_load 0.020 [get_ports {ring_out_valid}] ;# 10.5 fF at u_amp1, kept
+set_load 0.020 [get_ports {scan_out[0]}] ;# 9.5 fF at u_amp3, kept
+set_load 0.020 [get_ports {scan_out[1]}] ;# 10.4 fF at u_amp1
+set_load 0.020 [get_ports {scan_out[2]}] ;# 10.0 fF at u_amp3, kept
+set_load 0.020 [get_ports {scan_out[3]}] ;# 10.7 fF at u_amp1
+set_load 0.020 [get_ports {scan_out[4]}] ;# 11.3 fF at u_amp1, kept
 
 # Drive each input, the clocks too, as the top does in the placement with the slowest edge: its cell,
 # and the wire and pins of the top and other placements on the net as a load. The edge at the pin then
@@ -54,8 +54,8 @@ set_load 0.020 [get_ports {scan_out[4]}] ;# 11.3 fF at u_amp1
 # of the port budget. Each line shows the edge that the top gives and its placement. Timing views are
 # written with SDC_NO_DRIVERS set, since the top counts its own drivers.
 if {![info exists ::env(SDC_NO_DRIVERS)]} {
-    set_driving_cell -lib_cell sg13g2_inv_8 -pin Y -from_pin A [get_ports {clk}] ;# 0.119 ns at u_amp3, from sg13g2_inv_16, kept
-    set_load 0.185 [get_ports {clk}] ;# 166.6 fF
+    set_driving_cell -lib_cell sg13g2_inv_8 -pin Y -from_pin A [get_ports {clk}] ;# 0.123 ns at u_amp3
+    set_load 0.130 [get_ports {clk}] ;# 117.5 fF
     set_driving_cell -lib_cell sg13g2_sdfrbpq_1 -pin Q -from_pin CLK [get_ports {in_data[0]}] ;# 1.062 ns at u_amp2, as in_data[14], kept
     set_load 0.015 [get_ports {in_data[0]}] ;# 12.5 fF
     set_driving_cell -lib_cell sg13g2_sdfrbpq_1 -pin Q -from_pin CLK [get_ports {in_data[1]}] ;# 1.062 ns at u_amp2, as in_data[14], kept, as in_data[0]
@@ -104,7 +104,7 @@ if {![info exists ::env(SDC_NO_DRIVERS)]} {
     set_load 0.015 [get_ports {in_data[22]}] ;# 12.5 fF
     set_driving_cell -lib_cell sg13g2_sdfrbpq_1 -pin Q -from_pin CLK [get_ports {in_data[23]}] ;# 1.062 ns at u_amp2, as in_data[14], kept, as in_data[0]
     set_load 0.015 [get_ports {in_data[23]}] ;# 12.5 fF
-    set_driving_cell -lib_cell sg13g2_sdfrbpq_1 -pin Q -from_pin CLK [get_ports {in_valid}] ;# 0.738 ns at u_amp0
+    set_driving_cell -lib_cell sg13g2_sdfrbpq_1 -pin Q -from_pin CLK [get_ports {in_valid}] ;# 0.738 ns at u_amp0, kept
     set_load 0.020 [get_ports {in_valid}] ;# 15.0 fF
     set_driving_cell -lib_cell sg13g2_sdfrbpq_1 -pin Q -from_pin CLK [get_ports {ref_data[0]}] ;# 0.886 ns at u_amp2, as ref_data[20], kept
     set_load 0.150 [get_ports {ref_data[0]}] ;# 133.8 fF
