@@ -463,6 +463,13 @@ The global placement hook releases them for legalization.
      - 14 um off the partition pin, dont_touch
      - each partition output drives a stub of about 10 fF, and the buffer drives the wire across the
        channel to the hub register, lockup latch or next partition
+   * - an ``sg13g2_buf_4`` on every partition data, ring, reset and ``test_mode`` input (248 in all)
+     - 14 um off the partition pin, dont_touch
+     - the pin sees one short stub from one buffer in every build of the top, so the load and
+       transition that the partition is laid out with (section Partition port budgets) hold; driven
+       straight from hub registers or high-fanout nets, they moved with each placement of the top.
+       The clock pins have the trunk, the scan inputs stay on the chains that the scan stitch follows
+       through the partitions, and ``scan_en`` on the tree that the stitch builds
    * - registers that drive an output port
      - 16 um inside the die edge, beside the pin
      - the port's output delay is spent on a short wire
@@ -472,7 +479,8 @@ The global placement hook releases them for legalization.
      - left to the placer, the multipliers of lanes 0, 1, 3 and 5 went to the strip east of the SRAM
        column, which carries every vertical route between the lane channels
 
-The hub registers that drive the partition inputs are left to the placer. Held at the pins, those of
+The hub registers that drive the partition inputs are left to the placer, with the input buffer
+between them and the pin. Held at the pins, those of
 the vertical channel filled it next to the crossing, where the reference streams pass the pins of both
 partitions, and its global route overflowed by about 500 tracks more. Those of the horizontal channel
 sat so close to their clock gates that their clock arrived early, and ``in_data`` reached the
@@ -527,7 +535,11 @@ sign-off entries in ``signoff/amp_model.context.toml``.
   from one bit to another between builds.
 * Each new measurement keeps the previous entry of a port where that was worse, so that the context
   covers every top that it was measured on. ``make partition-context-check`` measures the routed top
-  again and fails if any entry would get worse.
+  again and fails if any entry would get worse. Release sign-off runs it on the release layout.
+* Since run N4 every data, ring, reset and ``test_mode`` input is driven by a buffer beside its pin
+  (section Cells at the boundaries). The entries of the earlier tops, which drove ``in_data`` and
+  ``ref_data`` straight from the hub registers with edges of up to 1.06 ns at the pin, are kept, so
+  the partition is laid out against the slower of the two.
 
 A driving cell's own delay counts after the input delay, so the partition is also charged the delay of
 the top's driver, which flat timing counts in the top's share. Timing views are written without the
@@ -641,24 +653,36 @@ which the tree of the top's own registers is built. Clock gates are placed at th
 registers, and the trees behind them are built before the tap's tree, which then balances them with
 the other registers.
 
-The top's registers that launch into or capture from the partitions must arrive with the
-partitions' own registers, within the 0.05 ns of hold uncertainty, since each partition's port
-budgets count from its own mean arrival and take a minimum delay of zero. The partitions' tree adds
-about 1.54 ns behind their clock pin at the slow corner, and the top's tree behind the tap more, so
-in run M2 the partitions' registers were clocked 0.35 ns before the top's. Buffers at the hub
-(``PARTITION_CLOCK_DELAY_CLK`` and ``TAP_CLOCK_DELAY_RING_CLK`` in the top's settings) are meant to
-close the gap:
-an ``sg13g2_buf_4`` and an ``sg13g2_buf_2`` ahead of the inverter that drives the four partition
-``clk`` pins, and an ``sg13g2_buf_4`` ahead of the top's ``ring_clk`` tap. The offset was balanced
-rather than stated as a clock latency in the partition's constraints, because the partition is one
-design for four placements and its budgets split one register-to-register path evenly, and because
-the delay costs four buffers at the hub. The hold that it costs on paths from the top into the
-partitions is repaired by the top's flow: on a layout of run L1, 28 of the 280 partition input pins
-of the four placements were driven by a hold delay cell, against none in run M2. The clock report
-measures the offset in flat timing and fails it beyond 0.05 ns. The buffers were sized on a layout
-of run L1, where the offset came to +0.040 ns (``clk``) and -0.100 ns (``ring_clk``) before the
-``ring_clk`` buffer; on the layout of run M3, whose hub registers are placed differently, it is
--0.479 ns and -0.147 ns at the slow corner, and the check fails (see Known risks).
+The top's registers that launch into or capture from the partitions (the boundary registers) must
+arrive with the partitions' own registers, within the 0.05 ns of hold uncertainty, since each
+partition's port budgets count from its own mean arrival and take a minimum delay of zero. The
+partitions' tree adds about 1.57 ns behind their clock pin at the slow corner, and the top's tree
+behind the tap about as much, but the two depend on every layout: fixed buffers at the hub, sized on
+a layout of run L1, left the boundary registers 0.479 ns early on the layout of run M3.
+
+The offset is therefore balanced in each build, after the top's tree is built and before its timing
+repair (``flow/mimetite/clock_balance.tcl``). The step measures the mean arrival of the boundary
+registers and that of the partitions' registers: the arrival at the partition clock pins plus the
+partitions' own insertion at the transition there, which the partition's views give as a table
+against that transition (``flow/clock_insertion.tcl``, written with each timing view). It then puts
+buffers in front of the inverter that drives the partition clock pins or of the one that drives the
+top's tap, and sizes those buffers and the two inverters, while that brings the offsets expected at
+the slow and the fast corner closer to zero. The estimate there takes each corner's wire
+capacitance as sign-off's extraction does (12% more at the slow corner, 12% less at the fast one).
+The routed ``clk`` tree still reached the boundary registers 0.06 to 0.08 ns later at the slow
+corner than that estimate, and 0.03 ns later at the fast one (runs N1 and N2,
+``runs/clock-balance-1.rst``), so the step allows for that on ``clk`` (``CLOCK_BALANCE_ALLOWANCE`` in
+the top's settings); ``ring_clk`` takes no allowance. The allowance is a figure of these layouts. The clock report measures the offset in flat timing and fails it beyond 0.05 ns. On
+run N4 it is -0.006 ns (``clk``) and -0.028 ns (``ring_clk``) at the slow corner, and -0.038 and
+-0.030 ns at the fast one.
+
+The offset was balanced rather than stated as a clock latency in the partition's constraints,
+because the partition is one design for four placements, its budgets split one register-to-register
+path evenly and are one set of numbers for every corner, while the offset scales with the corner,
+and because balancing costs a few buffers at the hub. The hold that balancing costs on paths from the
+top into the partitions is repaired by the top's flow: on the layout of run N4 no partition input is
+driven by a hold delay cell behind its pin buffer (against 28 of 280 inputs on a layout of run L1),
+and the top's tree step inserted 518 hold buffers in all, against 567 on run M3.
 
 SRAM clock pins may arrive up to 0.5 ns before their capture registers, which
 gives the SRAM read paths that much more time. The cells' fanout limit of 8 binds the tree, so leaf

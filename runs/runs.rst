@@ -262,4 +262,26 @@ does not reach are marked n/r.
      - 252 (top), 8 (partition)
      - 0
      - 452,063 um2 (partition), 398,163 um2 (top) of cells
-     - release-3, paths-M3, clocks-M3
+     - release-3 (the path and clock records did not run)
+   * - N1-N3
+     - 6e84820 (working tree before it)
+     - both, flat
+     - make gds views, flat timing and the clock report on builds that balance the clock between the levels after the top's tree, with the extraction's cut resistances and buffers at the partition inputs
+     - +0.303 (flat)
+     - 0.00
+     - +0.091 to +0.099 (flat, fast)
+     - n/r
+     - n/r
+     - n/r
+     - clock-balance-1
+   * - N4
+     - 6e84820
+     - both, flat
+     - make gds views, flat timing, clock report, partition context check; then sign-off of both levels with --record
+     - +0.281 (partition, flat)
+     - 0.00
+     - +0.130 (partition), +0.107 (flat, fast)
+     - 167 (top), 2 (partition)
+     - 0
+     - 455,928 um2 (partition) of cells
+     - clock-balance-1
