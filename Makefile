@@ -384,7 +384,7 @@ $(VIEWS) &: $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(PARTITION)/final.gds $(ca
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow typ fast; do \
 	  $(LAYOUT_$(PARTITION)) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) SDC_NO_DRIVERS=1 || exit 1; \
+	    CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) SDC_NO_DRIVERS=1 VIEWS_INSERTION_TABLE=1 || exit 1; \
 	done
 	cp $(BUILD)/$(PARTITION)/final.gds $(VIEWS_DIR)/$(PARTITION).gds
 	for view in $(VIEWS); do test -s $$view || { echo "missing view: $$view"; exit 1; }; done

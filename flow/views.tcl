@@ -54,7 +54,8 @@ write_timing_model -scene $view_corner -library_name $view_name $out/$view_name.
 puts "Timing view written: $out/$view_name.lib"
 
 # Write the clock insertion against the transition at the clock pins, which the top balances with
-if { $view_mode eq "func" } {
+# Only the partition's views, which the top is built with, carry it (VIEWS_INSERTION_TABLE).
+if { $view_mode eq "func" && [info exists ::env(VIEWS_INSERTION_TABLE)] } {
   source $::env(FLOW_DIR)clock_insertion.tcl
   write_insertion_table $out/${design}_${view_corner}_insertion.txt $view_corner
 }
