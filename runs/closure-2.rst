@@ -82,7 +82,10 @@ one layout of the partition to the next, and none of the changes tried at the hu
    * - ``runs/congestion-M2.png``
      - M2, before
    * - ``runs/congestion-M3.png``
-     - M3, the Release 1.1 candidate
+     - M3, the first Release 1.1 candidate
+   * - ``runs/congestion-N4.png``
+     - N4, the layout of Release 1.1 (runs M4 and M5 rebuilt it byte for byte): 167 tracks, with
+       buffers at the partition inputs and the clock balanced between the levels; the partition 2
 
 Red gcells overflow, and the shade of the others grows with their usage over Metal2 to Metal5 (M2)
 or Metal2 to TopMetal1 (M3). The TopMetal1 supply pitch costs IR drop: the flow's estimate of the

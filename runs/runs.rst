@@ -278,10 +278,32 @@ does not reach are marked n/r.
      - 6e84820
      - both, flat
      - make gds views, flat timing, clock report, partition context check; then sign-off of both levels with --record
-     - +0.281 (partition, flat)
+     - +0.281 (partition), +0.874 (top), +0.281 (flat)
      - 0.00
-     - +0.130 (partition), +0.107 (flat, fast)
+     - +0.130, +0.113, +0.107 (fast)
      - 167 (top), 2 (partition)
      - 0
-     - 455,928 um2 (partition) of cells
+     - 455,928 um2 (partition), 395,937 um2 (top) of cells
      - clock-balance-1
+   * - M4
+     - 48d4943
+     - both
+     - make signoff from a clean checkout: SIGNOFF PASS with the release bars at both levels, own checks, context check and flat timing passed; stopped at the hand-off manifest
+     - +0.281 (partition), +0.874 (top), +0.281 (flat)
+     - 0.00
+     - +0.130, +0.113, +0.107 (fast)
+     - 167 (top), 2 (partition)
+     - 0
+     - 455,928 um2 (partition), 395,937 um2 (top) of cells
+     - release-4
+   * - M5
+     - 7c90f86
+     - both
+     - make signoff from a clean checkout of Release 1.1: SIGNOFF PASS with the release bars at both levels, own checks, context check, flat timing, hand-off, path records and clock report passed
+     - +0.281 (partition), +0.874 (top), +0.281 (flat)
+     - 0.00
+     - +0.130, +0.113, +0.107 (fast)
+     - 167 (top), 2 (partition)
+     - 0
+     - 455,928 um2 (partition), 395,937 um2 (top) of cells
+     - release-4, paths-M5, handoff-manifest-M5

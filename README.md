@@ -14,72 +14,72 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 cycle rules in [doc/interface.rst](doc/interface.rst), and the review table in
 [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/runs.rst).
 
-## Release 1.1 (not made)
+## Release 1.1
 
-Commit 48b51c7 is the candidate for Release 1.1, built from one `make` of committed files. Run M3 checked it: `make
+Release 1.1 is commit 7c90f86, built from one `make` of committed files. Run M5 checked it: `make
 signoff` in a fresh clone with an empty `build/` rebuilt both levels from the RTL to GDS, ran
-`signoff run --release` on `amp_model` and then on `mimetite`, and ran the project's own checks,
-flat timing in both modes at three corners, the hand-off and the path and clock records
-(record in [runs/release-3.rst](runs/release-3.rst)). The RTL is the one of Release 1.0.
-Both levels gave **SIGNOFF PASS** with the release bars, DRC and LVS included, and the project's
-own checks before flat timing passed. Flat timing met setup and hold at every corner in both modes,
-but missed 6 of the 40 port budget rows: `in_data` of all four placements and `ref_valid` of two
-reach the partition up to 0.112 ns before the partition's mean clock arrival at the fast corner,
-where the budgets allow no less than zero. `make signoff` stopped there, so Release 1.1 is not made
-and Release 1.0 stays the current release. The clock report, run on M3's build afterwards, fails
-the new offset check: the top's boundary registers arrive 0.479 ns (`clk`) and 0.147 ns
-(`ring_clk`) before the partitions' registers at the slow corner.
+`signoff run --release` on `amp_model` and then on `mimetite`, the project's own checks (the
+partition's context among them), flat timing in both modes at three corners, the hand-off and the
+path and clock records (record in [runs/release-4.rst](runs/release-4.rst)). The RTL is the one of
+Release 1.0. Both levels gave **SIGNOFF PASS** with the release bars, DRC and LVS included; flat
+timing met setup, hold and all 40 port budget rows; the clock report passed, with the levels'
+offset within 0.05 ns at both corners on both clocks. The layouts are those of run N4, built locally
+from the same files: both final DEFs are byte for byte the same. Run M4, on the commit before,
+passed as far as the hand-off, whose manifest stopped on insertion tables that the top's views had
+written; commit 7c90f86 changes only that.
 
 What changed since 1.0:
 
+- The clock between the levels is balanced in each build of the top. After the top's tree, a step
+  measures the mean arrival of the top's registers that talk to the partitions and of the
+  partitions' registers, and puts and sizes buffers at the hub until the offset expected after
+  routing is smallest (specification section Clock trees, [runs/clock-balance-1.rst](runs/clock-balance-1.rst)).
+  The partition's views carry its clock insertion against the transition at its clock pins for it.
+  The fixed hub buffers of the candidate of run M3, sized on one layout, are gone.
+- The flow extracts with the technology LEF's cut resistances, as sign-off does; the platform's
+  settings had left every via at a ten-thousandth of them in the flow's own parasitics.
 - The partition is laid out and signed off with the loads and drivers that the routed top gives
-  its ports (`make partition-context`, specification section Partition port budgets). Every
-  partition output drives a buffer held beside its pin, so the top loads each output with under
-  17 fF instead of up to 198 fF, and outputs keep the specification's 20 fF.
-- A buffer pair between the hub and the partition clock pins, and one before the top's `ring_clk`
-  tap, were meant to bring the top's boundary registers to the partitions' mean clock arrival. The
-  clock report now judges that offset, and fails it on M3 (below).
+  its ports (`make partition-context`, specification section Partition port budgets), and release
+  sign-off checks that they still cover the routed top. Every partition output drives a buffer held
+  beside its pin, and every data, ring, reset and `test_mode` input is driven by one, so the top
+  loads each output with under 14 fF instead of up to 198 fF and each input sees one short stub.
 - Flat timing counts the top's port delays from the top's own registers, as the top's sign-off
   does. The flat hold gap on the carrier inputs was flat timing's error (run F3).
 - The top's TopMetal1 strap pitch is 50.4 um instead of 25.2, TopMetal1 carries signals, and each
   lane's multipliers are held in their lane channel. The top's global route overflow fell from
-  2,688 to 252 tracks (run L1, [runs/closure-2.rst](runs/closure-2.rst)).
+  2,688 to 167 tracks (runs L1 and N4, [runs/closure-2.rst](runs/closure-2.rst)).
 - Spare cells for metal-only changes: 500 in each partition and 340 at the top, 1.5% of each
   level's cells, listed in the hand-off notes.
 - The hand-off has Liberty views of mode `shift`, constraints resolved per mode and corner, and a
   tester rule for `scan_en` from a timing run of its arrival.
 
-| figure | Release 1.0 (M2) | Release 1.1 (M3) |
+| figure | Release 1.0 (M2) | Release 1.1 (M5) |
 |---|---|---|
-| partition setup / hold (ns) | +0.409 / +0.129 | +0.302 / +0.138 |
-| top setup / hold (ns) | +0.707 / +0.109 | +1.099 / +0.124 |
-| flat setup (slow) / hold (fast) (ns) | +0.408 / +0.044 (+0.109 as run F3 recounts it) | +0.302 / +0.104 |
-| top boundary registers after the partitions' registers, `clk` / `ring_clk` (slow, ns) | +0.371 / -0.170 | -0.479 / -0.147 |
-| top global route overflow (tracks) | 2,688 | 252 |
-| largest load on a partition output (slow) | 198 fF | 16.8 fF (20 fF in the constraints) |
+| partition setup / hold (ns) | +0.409 / +0.129 | +0.281 / +0.130 |
+| top setup / hold (ns) | +0.707 / +0.109 | +0.874 / +0.113 |
+| flat setup (slow) / hold (fast) (ns) | +0.408 / +0.044 (+0.109 as run F3 recounts it) | +0.281 / +0.107 |
+| port budget rows met, earliest arrival at a partition input (fast, ns) | 40 of 40 | 40 of 40, +0.091 |
+| top boundary registers after the partitions' registers, `clk` / `ring_clk` (slow, ns) | +0.371 / -0.170 | -0.006 / -0.028 |
+| the same at the fast corner (ns) | not measured | -0.038 / -0.030 |
+| top global route overflow (tracks) | 2,688 | 167 |
+| largest load on a partition output (slow) | 198 fF | 13.7 fF (20 fF in the constraints) |
 | spare cells (partition, top) | none | 500, 340 |
 | power (sign-off, `func`) | 206.8 mW | 206.8 mW |
-| cell area (partition, top) | 443,205, 385,150 um2 | 452,063, 398,163 um2 |
+| cell area (partition, top) | 443,205, 385,150 um2 | 455,928, 395,937 um2 |
 
 What stays open:
 
-- the top's global route still overflows by 252 tracks, 169 of them in the vertical channel next
-  to the hub, where the pins of all four partitions face it, and 78 in the east strip beside the
-  output registers. Detailed routing ends without a violation (run L1);
-- flat timing of M3 misses 6 port budget rows on the earliest arrival (`in_data`, `ref_valid`, up to
-  -0.112 ns at the fast corner). The hub registers that drive them sit behind clock gates whose
-  trees are built unbalanced, and they were clocked early. Fix: balance those trees with the tap's
-  tree, or give the partition a negative minimum input delay on these ports (runs/release-3.rst);
-- the clock offset between the levels is not balanced on M3 (-0.479 ns on `clk`, -0.147 ns on
-  `ring_clk`, slow corner), though the hub buffers balanced it within 0.04 ns on a layout of run L1
-  whose hub registers were placed differently. The buffers were sized on that layout;
-- the partition's context was generated over eleven layouts of run L1, each keeping the worse entry;
-  the top of the last of them still measured worse on ten inputs (`ring_in_*`, `rst_n`,
-  `test_mode`, at most 0.22 ns of edge), so `make partition-context-check` fails on it, and it was
-  not run on M3;
+- the top's global route still overflows by 167 tracks before detailed routing, which the plan
+  does not allow: most of it on Metal2 and Metal4 in the south arm of the vertical channel next to
+  the crossing, where the reference streams come up past the pins of both lower partitions, and at
+  the channel's west mouth beside the SRAM column. Detailed routing ends without a violation;
+- the clock balance takes an allowance of 0.07 ns (slow) and 0.03 ns (fast) on `clk`, for how much
+  later the routed tree arrives than the estimate after the tree in runs N1 to N4. A top placed
+  differently may need another; the clock report would then fail;
 - the size: 31,310 cells in the partition against its estimate of 18,000, so both levels hold
   about 140,000 logic cells against the planned 85,000. Both levels meet the die-area goals;
-- sign-off's DRC left the density rules out, and neither level has fill;
+- sign-off's DRC left the density rules out, and neither level has fill. A release run of the top
+  leaves out the kit's extra rules too, as the sign-off command does above 10,000 cells;
 - the surviving mutants listed in tb/mutants.rst;
 - sign-off's RTL check rests some compare points on random cycles (run E1 proves the multiplier
   units);
@@ -121,23 +121,25 @@ Figures name their run; runs/runs.rst gives each run's commit and record.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| throughput, at most 2 cycles per port sample (66.5 MS/s) | 2.0 cycles (66.5 MS/s), worst port | M2 (top bench `workload`), 0e6e44d |
-| carrier input to port output, at most 26 cycles plus 2d | 25 cycles, worst carrier | M2 (top bench `workload`), 0e6e44d |
-| reference to last coefficient, at most 11 cycles at depth 2 | 11 (14 at depth 3, bound 14) | M2 (tests/lms_latency), 0e6e44d |
-| setup at the slow corner, 0.23 ns uncertainty, 5% derates | partition +0.409 ns, top +0.707 ns, flat +0.408 ns | M2, 0e6e44d |
-| hold at the fast corner | partition +0.129 ns, top +0.109 ns, flat +0.044 ns | M2, 0e6e44d |
-| partition port budgets in all four placed contexts | all 40 rows met | M2 (flat timing), 0e6e44d |
-| partition utilization 56% | 54% after the scan swap, 56% placed; 56.7% routed (cells and SRAM over the core) | P1, 622fa5f; M2 |
+| throughput, at most 2 cycles per port sample (66.5 MS/s) | 2.0 cycles (66.5 MS/s), worst port | M5 (top bench `workload`), 7c90f86 |
+| carrier input to port output, at most 26 cycles plus 2d | 25 cycles, worst carrier | M5 (top bench `workload`), 7c90f86 |
+| reference to last coefficient, at most 11 cycles at depth 2 | 11 (14 at depth 3, bound 14) | M5 (tests/lms_latency), 7c90f86 |
+| setup at the slow corner, 0.23 ns uncertainty, 5% derates | partition +0.281 ns, top +0.874 ns, flat +0.281 ns | M5, 7c90f86 |
+| hold at the fast corner | partition +0.130 ns, top +0.113 ns, flat +0.107 ns | M5, 7c90f86 |
+| partition port budgets in all four placed contexts | all 40 rows met | M5 (flat timing), 7c90f86 |
+| partition utilization 56% | 54% after the scan swap, 56% placed; 58.2% routed (cells and SRAM over the core) | P1, 622fa5f; M5 |
 | channels between partitions at most 80 um | 79.68 and 79.80 um | P1, 622fa5f |
-| top outline about 3:2 | 1.495 | M2 (tests/check_top_layout.tcl), 0e6e44d |
-| partition static IR drop within its 2.0% share | 0.04% (0.47 mV) | M2, 0e6e44d |
-| top static IR drop within its 1.0% share, fed at the TopMetal2 strap ends | 0.17% (2.05 mV) | M2, 0e6e44d |
-| no DC current-density violation | worst segment at 0.13 of its limit (Metal1), both levels | M2 (tests/check_current_density.py), 0e6e44d |
-| equal clock insertion at the four partition pins | within 0.001 ns (`clk`) and 0.005 ns (`ring_clk`), 0.48 ns at the slow corner | M2 (clock report), 0e6e44d |
-| SRAM clock pins at most 0.5 ns before their capture registers | 0.18 to 0.41 ns at the slow corner | M2 (clock report), 0e6e44d |
-| sign-off of both levels | SIGNOFF PASS with the release bars, DRC and LVS clean | M2, 0e6e44d |
-| mutants caught (bars 85% of 30, 70% of 20 in control) | partition 28/30 and 20/20, top 29/30 and 17/20 | M2, 0e6e44d |
+| top outline about 3:2 | 1.495 | M5 (tests/check_top_layout.tcl), 7c90f86 |
+| partition static IR drop within its 2.0% share | 0.045% (0.54 mV) | M5, 7c90f86 |
+| top static IR drop within its 1.0% share, fed at the TopMetal2 strap ends | 0.19% (2.32 mV) | M5, 7c90f86 |
+| no DC current-density violation | worst segment at 0.20 of its limit (a Metal1 rail of the top) | M5 (tests/check_current_density.py), 7c90f86 |
+| equal clock insertion at the four partition pins | within 0.001 ns on both clocks, 0.47 ns at the slow corner | M5 (clock report), 7c90f86 |
+| the top's registers at the partitions clocked with the partitions' registers, within 0.05 ns | -0.006 ns (`clk`) and -0.028 ns (`ring_clk`) slow, -0.038 and -0.030 ns fast | M5 (clock report), 7c90f86 |
+| SRAM clock pins at most 0.5 ns before their capture registers | 0.05 to 0.42 ns at the slow corner | M5 (clock report), 7c90f86 |
+| sign-off of both levels | SIGNOFF PASS with the release bars, DRC and LVS clean | M5, 7c90f86 |
+| mutants caught (bars 85% of 30, 70% of 20 in control) | partition 28/30 and 20/20, top 29/30 and 17/20 | M5, 7c90f86 |
 | line and branch coverage, 90% | 100% and 100% at both levels | M2, 0e6e44d |
+| detailed routing starts from no global route overflow | 167 tracks at the top, 2 in the partition: not met | N4 and M5, 7c90f86 |
 
 ## Building and testing
 
