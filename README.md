@@ -26,7 +26,8 @@ timing met setup, hold and all 40 port budget rows; the clock report passed, wit
 offset within 0.05 ns at both corners on both clocks. The layouts are those of run N4, built locally
 from the same files: both final DEFs are byte for byte the same. Run M4, on the commit before,
 passed as far as the hand-off, whose manifest stopped on insertion tables that the top's views had
-written; commit 7c90f86 changes only that.
+written; commit 7c90f86 changes only that. The commits after 7c90f86 add records and documents and
+change no RTL, constraint, flow setting or layout.
 
 What changed since 1.0:
 
