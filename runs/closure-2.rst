@@ -74,6 +74,19 @@ and 5 in the west region. Detailed routing ends with no violation. The partition
 overflows by 8 tracks. Zero was not reached: the remaining overflow moves between those gcells from
 one layout of the partition to the next, and none of the changes tried at the hub removed it.
 
+The layout of run N4 (Release 1.1, rebuilt byte for byte by run M5), with buffers at the partition
+inputs and the clock balanced between the levels, overflows by 167 tracks: 98 in the south arm of
+the vertical channel just below the crossing (x 1,920 to 2,010 um, y 870 to 975 um), on Metal2 (70)
+and Metal4 (28), and 48 at the channel's west mouth beside the SRAM column (x 830 to 970 um, y 1,030
+to 1,120 um), on Metal2 (36) and Metal4 (12); the partition overflows by 2. The global
+routes through the south arm's overflowing gcells belong to 84 ``u_references.reference_data`` nets,
+which run from the reference registers on the south edge up to the hub, to the hub's ``ref_data``
+nets for the lower partitions, which run back down the same arm to those partitions' pins, and to
+112 nets of the repair's buffers. Only the vertical layers overflow there; Metal3 is at 77% and
+Metal5 at 48%. This was read from the global route's guides and not acted on: the next step is to
+keep the lower partitions' reference registers of the hub level with their pins in the south arm,
+so that their streams do not pass the arm twice.
+
 .. list-table::
    :header-rows: 1
 
