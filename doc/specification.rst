@@ -414,8 +414,9 @@ on each horizontal layer (Metal3 and Metal5 at 0.42 um pitch) and the vertical c
 Metal2 and Metal4 (0.48 um) and 35 on TopMetal1 (2.28 um), less the supply straps. The busiest arm
 carries 100 signals, under a third of the tracks, but next to the hub the vertical channel also holds
 the pins on the facing edges of all four partitions, about 50 on each edge within 93 um of the
-crossing, and the routes that pass them. Global routing finds its only remaining overflow there
-(see Known risks).
+crossing, and the routes that pass them. Global routing finds most of its remaining overflow in the
+south arm there, and the rest at the channel's west mouth beside the SRAM column: 167 tracks in all
+on the layout of Release 1.1 (run N4, ``runs/closure-2.rst``; see Known risks).
 
 .. list-table::
    :header-rows: 1
@@ -975,7 +976,10 @@ nets must stay in the channels.
      - 2,688 tracks in 1,458 gcells
 
 The overflow in the hub and the arms of the vertical channel lies mostly on Metal2 and Metal4. The
-router closed every one of these regions with no violation and no open net (run M2). The outputs
+router closed every one of these regions with no violation and no open net (run M2). The table is of
+run M2; on the layout of Release 1.1 (run N4) the whole die overflows by 167 tracks, 98 of them in
+the south arm below the crossing and 48 at the west mouth of the horizontal channel
+(``runs/closure-2.rst``), and the router again closes them with no violation (run M5). The outputs
 leave with +2.978 ns of setup slack against their 3.0 ns budget at the slow corner, and +0.213 ns of
 hold at the fast one.
 
