@@ -16,7 +16,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 37.8 -offset 9.45
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.4 -offset 6.3 -extend_to_boundary
-add_pdn_connect -grid core -layers { Metal1 TopMetal1 }
+# The via stacks down to the rails are two cuts wide, as at the top: ten cuts across the whole width of
+# the strap closed Metal2 and Metal4 tracks that the array's routes need.
+add_pdn_connect -grid core -layers { Metal1 TopMetal1 } -max_columns 2
 add_pdn_connect -grid core -layers { Metal5 TopMetal1 }
 
 # SRAM grid: Metal5 straps across the SRAM's upright Metal4 supply pins

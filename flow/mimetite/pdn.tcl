@@ -22,7 +22,11 @@ add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 37.8 -offset 9.45
 # tracks in the channels and the strip east of the SRAMs, and global routing overflowed there.
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.4 -offset 10.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 50.4 -offset 21.86 -extend_to_boundary
-add_pdn_connect -grid core -layers { Metal1 TopMetal1 }
+# The via stacks down to the rails are two cuts wide. With ten cuts across the whole 4 um width of the
+# strap, each stack closed about nine Metal2 and nine Metal4 tracks at every rail, and the vertical
+# channel, with three straps, overflowed beside the partitions' pins. Two cuts a level carry the
+# rails' current many times over (tests/check_current_density.py).
+add_pdn_connect -grid core -layers { Metal1 TopMetal1 } -max_columns 2
 add_pdn_connect -grid core -layers { Metal5 TopMetal1 }
 add_pdn_connect -grid core -layers { TopMetal1 TopMetal2 }
 
