@@ -243,7 +243,7 @@ $(call stamp,$(1),floorplan): $(call synth_dir,$(1))/$(1).v $(call synth_dir,$(1
 $(call stamp,$(1),placement): $$(PLACE_HOOKS)
 $(call stamp,$(1),clock_tree): $(call CTS_HOOKS,$(1))
 $(call stamp,$(1),global_route): $(call GLOBAL_ROUTE_HOOKS,$(1))
-$(call stamp,$(1),detailed_route): $$(DETAILED_ROUTE_HOOKS)
+$(call stamp,$(1),detailed_route): $$(DETAILED_ROUTE_HOOKS) flow/congestion_map.tcl
 $(call stamp,$(1),final): flow/pre_final_report.tcl flow/extraction_resistances.tcl flow/ir_estimate.tcl flow/ir_strap_ends.tcl
 $(call stamp,$(1),gds): flow/merge_gds.py $$(gds_blocks_$(1))
 $(call stamp,$(1),picture): flow/picture.tcl FORCE
@@ -308,6 +308,10 @@ $(call results_dir,$(1))/5_1_grt.odb: $(call results_dir,$(1))/4_cts.odb $(call 
 # Fill cells, then detailed route
 $(call results_dir,$(1))/5_2_route.odb: $(call results_dir,$(1))/5_1_grt.odb $(call stamp,$(1),detailed_route)
 	@echo "== detailed route of $(1)"
+	CONGESTION_DB=$$(abspath $$<) CONGESTION_MAP=$(BUILD)/$(1)/congestion.csv CONGESTION_LIMIT=0 \
+	MIN_ROUTING_LAYER=$$$$(sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/$(1)/config.mk) \
+	MAX_ROUTING_LAYER=$$$$(sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/$(1)/config.mk) \
+	  $$(LAYOUT_TOOL) -exit -no_init flow/congestion_map.tcl
 	$$(LAYOUT_$(1)) do-5_2_route
 
 # Routed database

@@ -47,3 +47,11 @@ for { set i 0 } { $i < [llength $grid_x] - 1 } { incr i } {
 }
 close $map
 puts [format "Congestion map written: %s, overflow %.0f tracks" $::env(CONGESTION_MAP) $total]
+
+# Stop before detailed routing on any overflow beyond the limit, where one is given
+# Detailed routing starts from a global route with no overflow (specification section Channels and
+# hub), so the detailed route stage gives a limit of zero.
+if { [info exists ::env(CONGESTION_LIMIT)] && $total > $::env(CONGESTION_LIMIT) } {
+  utl::error FLW 971 [format "The global route overflows by %.0f tracks, over the limit of %s; detailed routing starts only from a global route within it." \
+    $total $::env(CONGESTION_LIMIT)]
+}
