@@ -1,34 +1,34 @@
 name,figure,value
 amp_model,bench_partition_cycles_per_sample,2
-amp_model,cell_area_um2,455928
+amp_model,cell_area_um2,456149
 amp_model,core_area_um2,868584
 amp_model,die_area_um2,909060
 amp_model,excepted_endpoints,4554
 amp_model,exceptions,16
-amp_model,hold_slack_ns,0.130172
+amp_model,hold_slack_ns,0.115254
 amp_model,max_delays_ns,7.518
 amp_model,period_ns,7.518
-amp_model,power_mw,30.0916
-amp_model,setup_slack_ns,0.280817
+amp_model,power_mw,29.9017
+amp_model,setup_slack_ns,0.286167
 amp_model,synth_cells,31310
 amp_model,timed_endpoints,13024
-amp_model,wire_length_um,1.35425e+06
+amp_model,wire_length_um,1.35088e+06
 mimetite,bench_carrier_latency_cycles,25
 mimetite,bench_cycles,16549
 mimetite,bench_port_cycles_per_sample,2
 mimetite,bench_workload_window_end_ns,75935.6
 mimetite,bench_workload_window_start_ns,60899.6
-mimetite,cell_area_um2,395937
+mimetite,cell_area_um2,391978
 mimetite,core_area_um2,6.05815e+06
 mimetite,die_area_um2,6.17518e+06
-mimetite,excepted_endpoints,5784
+mimetite,excepted_endpoints,5752
 mimetite,exceptions,16
-mimetite,hold_slack_ns,0.113132
+mimetite,hold_slack_ns,0.068781
 mimetite,max_delays_ns,7.518
 mimetite,period_ns,7.518
 mimetite,port_rate_msps,66.507
-mimetite,power_mw,206.845
-mimetite,setup_slack_ns,0.873651
+mimetite,power_mw,205.815
+mimetite,setup_slack_ns,0.941906
 mimetite,synth_cells,17408
-mimetite,timed_endpoints,18648
-mimetite,wire_length_um,1.7888e+06
+mimetite,timed_endpoints,18632
+mimetite,wire_length_um,1.76799e+06
