@@ -414,9 +414,15 @@ on each horizontal layer (Metal3 and Metal5 at 0.42 um pitch) and the vertical c
 Metal2 and Metal4 (0.48 um) and 35 on TopMetal1 (2.28 um), less the supply straps. The busiest arm
 carries 100 signals, under a third of the tracks, but next to the hub the vertical channel also holds
 the pins on the facing edges of all four partitions, about 50 on each edge within 93 um of the
-crossing, and the routes that pass them. Global routing finds most of its remaining overflow in the
-south arm there, and the rest at the channel's west mouth beside the SRAM column: 167 tracks in all
-on the layout of Release 1.1 (run N4, ``runs/closure-2.rst``; see Known risks).
+crossing, and the routes that pass them. The south arm, where the reference streams pass the pin
+fields of both lower partitions, is the fullest: there the vertical tracks of Metal2 and Metal4 are in
+use nearly to the last. Detailed routing starts only from a global route without overflow: the
+detailed route stage maps the global route's congestion and stops on any overflow
+(``flow/congestion_map.tcl``). The global route ends with none at both levels since run O2, after the
+supply via stacks were narrowed (section Power grid) and the antenna diodes left off the pin buffer
+stubs (section Cells at the boundaries); the layout of run N4 overflowed by 167 tracks, in the south
+arm and at the channel's west mouth beside the SRAM column (``runs/closure-2.rst``,
+``runs/closure-3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -479,6 +485,12 @@ The global placement hook releases them for legalization.
        SRAM faces (``flow/mimetite/lane_multipliers.tcl``)
      - left to the placer, the multipliers of lanes 0, 1, 3 and 5 went to the strip east of the SRAM
        column, which carries every vertical route between the lane channels
+
+The top's antenna diodes serve the partition nets that are long: the clock and scan inputs
+(32 diodes, ``flow/mimetite/antenna_cells.tcl``). A net between a partition pin and its buffer is a
+stub of about 14 um joined at its lowest metal to its driver's output, whose diffusion drains it, and
+gets none. Until run O2 each of those 404 stubs had a diode too, and they filled the rows of the pin
+fields in the vertical channel (``runs/closure-3.rst``).
 
 The hub registers that drive the partition inputs are left to the placer, with the input buffer
 between them and the pin. Held at the pins, those of
@@ -633,10 +645,13 @@ Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and vertical TopMetal1 s
 supply pins. The top runs horizontal TopMetal2 straps over the whole die and joins them to the
 partitions' TopMetal1 pins by vias alone. Outside the partitions it adds TopMetal1, Metal5 and Metal1
 rails, and Metal5 straps over the top SRAMs cross their Metal4 supply pins. The top's TopMetal1
-straps are 4 um wide, one pair every 50.4 um. Each strap takes a via stack down to every Metal1 rail,
-and the stacks close the Metal2 and Metal4 tracks beneath it. At the first pitch of 25.2 um they took
-about a third of the vertical tracks in the channels and in the strip east of the SRAMs, where global
-routing overflowed. The top is fed at both
+straps are 4 um wide, one pair every 50.4 um. Each strap takes a via stack down to every Metal1 rail
+of its net, and the stacks close the Metal2 and Metal4 tracks beneath them. At the first pitch of
+25.2 um they took about a third of the vertical tracks in the channels and in the strip east of the
+SRAMs, where global routing overflowed. At both levels the stacks are two cuts wide (0.7 um) rather
+than ten across the strap's 4 um, which gave each stack's Metal2 to Metal4 pads the strap's width and
+closed about nine tracks of Metal2 and nine of Metal4 at each of them; two cuts a level carry the
+rails' current (tests/check_current_density.py). The top is fed at both
 ends of each TopMetal2 strap, on the west and east edges, where the chip's supply ring joins it,
 and the IR analysis uses those feed points alone. The current density of every strap, rail and via
 is held to the technology LEF's DC limits by the project's own check (tests/check_current_density.py),
@@ -977,9 +992,9 @@ nets must stay in the channels.
 
 The overflow in the hub and the arms of the vertical channel lies mostly on Metal2 and Metal4. The
 router closed every one of these regions with no violation and no open net (run M2). The table is of
-run M2; on the layout of Release 1.1 (run N4) the whole die overflows by 167 tracks, 98 of them in
-the south arm below the crossing and 48 at the west mouth of the horizontal channel
-(``runs/closure-2.rst``), and the router again closes them with no violation (run M5). The outputs
+run M2; on the layout of run N4 the whole die overflowed by 167 tracks, 98 of them in the south arm
+below the crossing and 48 at the west mouth of the horizontal channel (``runs/closure-2.rst``). Since
+run O2 the global route ends with no overflow at both levels (``runs/closure-3.rst``). The outputs
 leave with +2.978 ns of setup slack against their 3.0 ns budget at the slow corner, and +0.213 ns of
 hold at the fast one.
 

@@ -307,3 +307,25 @@ does not reach are marked n/r.
      - 0
      - 455,928 um2 (partition), 395,937 um2 (top) of cells
      - release-4, paths-M5, handoff-manifest-M5
+   * - O1
+     - 4e80993 (working trees of its variants)
+     - both
+     - global route of each variant of the power grid's via stacks, the antenna diodes, hub register placement and layers of the reference streams; some to the final database
+     - n/r
+     - n/r
+     - n/r
+     - 167 to 0 (top), 2 to 0 (partition)
+     - 0 where routed
+     - n/r
+     - closure-3
+   * - O2
+     - 49fea9a
+     - both, flat
+     - make gds views pictures, then sign-off of the partition in a whole run (SIGNOFF PASS) and of the top with the checks behind its figures (make record), flat timing, partition context and top layout checks
+     - +0.286 (partition), +0.942 (top), +0.285 (flat)
+     - 0.00
+     - +0.115, +0.069, +0.068 (fast)
+     - 0 (top), 0 (partition)
+     - 0
+     - 456,149 um2 (partition), 391,978 um2 (top) of cells
+     - closure-3
