@@ -329,3 +329,14 @@ does not reach are marked n/r.
      - 0
      - 456,149 um2 (partition), 391,978 um2 (top) of cells
      - closure-3
+   * - M6
+     - a1b07f0
+     - both
+     - make signoff from a clean checkout of Release 1.1: SIGNOFF PASS with the release bars at both levels, own checks, context check, flat timing, hand-off, path records and clock report passed; no global route overflow at either level
+     - +0.286 (partition), +0.942 (top), +0.285 (flat)
+     - 0.00
+     - +0.115, +0.069, +0.068 (fast)
+     - 0 (top), 0 (partition)
+     - 0
+     - 456,149 um2 (partition), 391,978 um2 (top) of cells
+     - release-5, paths-M6, handoff-manifest-M6
