@@ -10,7 +10,7 @@ north edge takes the clocks, the resets, the configuration ring and the test sig
 does at its ports and registers is given in the interface document, and how it is built in the
 specification.
 
-Every figure here names the run that made it. Most come from run M5 (commit 7c90f86), the release
+Every figure here names the run that made it. Most come from run M6 (commit a1b07f0), the release
 run of Release 1.1; those of run M2 are from Release 1.0 (commit 0e6e44d) and hold where the block
 did not change since. The last section names the report or script behind each of them, so that you can refresh them
 from a later run.
@@ -43,7 +43,7 @@ the middle, the ring input, scan inputs, ``scan_en`` and ``rst_n`` west of them,
 
 The table is generated from the routed DEF by ``flow/pin_table.py``::
 
-    python3 flow/pin_table.py --def build/mimetite/final.def --run M5 --out doc/handoff_pins.rst
+    python3 flow/pin_table.py --def build/mimetite/final.def --run M6 --out doc/handoff_pins.rst
 
 .. include:: handoff_pins.rst
 
@@ -64,8 +64,8 @@ place. The north and south edges carry no supply pin. The four ``VDD`` pieces th
 edges lie in the strips north and south of the partitions, are joined by vias to the TopMetal1 straps
 below them, and need no connection from you.
 
-On the top testbench's sustained workload the block draws 206.8 mW at the typical corner (1.20 V,
-25 C, run M5), of which each partition takes 30.09 mW. That is 172 mA into ``VDD`` and out of
+On the top testbench's sustained workload the block draws 205.8 mW at the typical corner (1.20 V,
+25 C, run M6), of which each partition takes 29.90 mW. That is 172 mA into ``VDD`` and out of
 ``VSS``, or 4.4 mA per ``VDD`` strap on average. Glitch power is not included, because the activity
 comes from a simulation without cell delays.
 
@@ -79,16 +79,19 @@ ends comes on top of it, out of your own budget.
 
    * - Level
      - Share of the 3%
-     - Static drop, run M5
+     - Static drop, run M6
    * - top grid, from the strap ends to the partitions' pins and the top's cells
      - 1.0% (12 mV)
-     - ``VDD`` 0.19% (2.32 mV), ``VSS`` 0.16% (1.94 mV)
+     - ``VDD`` 0.35% (4.17 mV), ``VSS`` 0.26% (3.07 mV)
    * - partition, from its TopMetal1 pins to its cells
      - 2.0% (24 mV)
-     - ``VDD`` 0.04% (0.54 mV), ``VSS`` 0.04% (0.43 mV)
+     - ``VDD`` 0.11% (1.30 mV), ``VSS`` 0.12% (1.43 mV)
 
 The current density of every strap, rail and via of both levels is within the technology LEF's DC
-limits, the worst being a Metal1 rail of the top at 0.20 of its limit (run M5).
+limits, the worst being a Metal1 rail of the top at 0.20 of its limit (run M6). The top's drop
+rose from 0.19% in run M5 when its via stacks down to the rails went from ten cuts to two, which the
+global route needed (specification, section Power grid); it peaks at the hub's clock buffers in the
+vertical channel.
 
 
 Clocks
@@ -98,7 +101,7 @@ Clocks
 40 ns (25 MHz). In mode ``shift`` both run at 40 ns. The two are asynchronous, so declare them as
 unrelated clocks in your constraints. Each port is timed against one clock only, and every path
 between the two clocks lies inside the block, where the 81 crossings of the top passed the sign-off's
-crossing check (run M5) and each partition's passed at its own level.
+crossing check (run M6) and each partition's passed at its own level.
 
 Both clocks run from their north pins down the vertical channel to the hub, which drives the four
 partitions' clock pins and the trees of the top's own registers (see the specification, section
@@ -110,55 +113,55 @@ table gives with the earliest and latest arrival at any of them.
 
    * - Clock
      - Corner
-     - Mean arrival after the pin, run M5 (ns)
+     - Mean arrival after the pin, run M6 (ns)
      - Earliest and latest register (ns)
      - Port registers from the mean, at most (ns)
    * - ``clk``
      - slow (1.08 V, 125 C)
-     - 2.082
-     - 1.981 to 2.198
-     - 0.084
+     - 1.931
+     - 1.819 to 2.037
+     - 0.087
    * - ``clk``
      - typical (1.20 V, 25 C)
-     - 1.328
-     - 1.260 to 1.392
-     - 0.054
+     - 1.254
+     - 1.192 to 1.318
+     - 0.051
    * - ``clk``
      - fast (1.32 V, -40 C)
-     - 0.905
-     - 0.857 to 0.940
-     - 0.035
+     - 0.869
+     - 0.828 to 0.910
+     - 0.031
    * - ``ring_clk``
      - slow
-     - 1.186
-     - 1.102 to 1.202
-     - 0.084
+     - 1.248
+     - 1.179 to 1.257
+     - 0.069
    * - ``ring_clk``
      - typical
-     - 0.757
-     - 0.708 to 0.767
-     - 0.049
+     - 0.815
+     - 0.737 to 0.825
+     - 0.078
    * - ``ring_clk``
      - fast
-     - 0.518
-     - 0.490 to 0.526
-     - 0.028
+     - 0.574
+     - 0.493 to 0.584
+     - 0.081
 
-So the top's ``clk`` registers lie within 0.217 ns of each other at the slow corner. The
-partition's own tree reaches its registers 1.752 ns after its clock pin on average at the slow
-corner, within 0.141 ns of each other (run M5, partition sign-off, with the driver that the top
+So the top's ``clk`` registers lie within 0.218 ns of each other at the slow corner. The
+partition's own tree reaches its registers 1.617 ns after its clock pin on average at the slow
+corner, within 0.175 ns of each other (run M6, partition sign-off, with the driver that the top
 gives its clock pin), and the top's registers that talk to the partitions are clocked with the
-partitions' registers: within 0.006 ns (``clk``) and 0.028 ns (``ring_clk``) of them at the slow
-corner and 0.038 and 0.030 ns at the fast one (run M5, clock report).
+partitions' registers: within 0.007 ns (``clk``) and 0.010 ns (``ring_clk``) of them at the slow
+corner and 0.012 and 0.007 ns at the fast one (run M6, clock report).
 
 Assume the mean arrival as the block's clock latency. Give it to your tree builder as the insertion
 delay of the ``clk`` and ``ring_clk`` pins, so that the registers of the carrier generator, the DAC
 interface and the capture interface get their edge together with the block's port registers. Where
-your tool takes one figure, use the slow corner's (2.082 ns and 1.186 ns), and check hold at the fast
+your tool takes one figure, use the slow corner's (1.931 ns and 1.248 ns), and check hold at the fast
 corner with that corner's figure. These figures changed from Release 1.0 (2.341 and 0.975 ns at the
 slow corner, run M2), because the top now balances its clock with the partitions' in each build.
 The sign-off drove both clock pins, like every other input, from an ``sg13g2_buf_4``, and the clock
-slew at the top's registers was at most 62 ps at the typical corner (run M5). Drive the clock pins at
+slew at the top's registers was at most 54 ps at the typical corner (run M6). Drive the clock pins at
 least as strongly.
 
 
@@ -181,69 +184,70 @@ budget plus the slack, because the slack changes with every layout of the block.
    * - Ports
      - Clock
      - Budget in mode ``func``
-     - Setup slack, slow corner, run M5 (ns)
-     - Hold slack, fast corner, run M5 (ns)
+     - Setup slack, slow corner, run M6 (ns)
+     - Hold slack, fast corner, run M6 (ns)
    * - ``car_data``, ``car_valid``
      - ``clk``
      - input 3.4 ns
-     - +2.150
-     - +0.167
+     - +2.045
+     - +0.134
    * - ``ref_data``, ``ref_valid``
      - ``clk``
      - input 4.1 ns
-     - +1.713
-     - +0.145
+     - +1.650
+     - +0.148
    * - ``out_data``, ``out_valid``
      - ``clk``
      - output 3.0 ns
-     - +3.477
-     - +0.171
+     - +3.213
+     - +0.187
    * - ``ring_in_data``, ``ring_in_valid``
      - ``ring_clk``
      - input 20 ns
-     - +13.825
-     - +0.226
+     - +13.555
+     - +0.147
    * - ``ring_out_data``, ``ring_out_valid``
      - ``ring_clk``
      - output 20 ns
-     - +18.505
-     - +0.229
+     - +18.577
+     - +0.156
    * - ``scan_in[7:0]``
      - ``clk``
      - input 3.6 ns
-     - +2.048
-     - +0.113
+     - +2.191
+     - +0.179
    * - ``scan_out[7:0]``
      - ``clk``
      - output 3.6 ns
-     - +1.638
-     - +0.285
+     - +1.647
+     - +0.311
    * - ``scan_in[8]``
      - ``ring_clk``
      - input 20 ns
-     - +18.493
-     - +0.224
+     - +18.433
+     - +0.299
    * - ``scan_out[8]``
      - ``ring_clk``
      - output 20 ns
-     - +18.441
-     - +0.366
+     - +18.363
+     - +0.391
    * - ``rst_n``, ``ring_rst_n``
      - asynchronous
      - at most 7.518 ns from the pin to the reset synchronizers, no hold check
-     - +5.981
+     - +5.854
      - none
 
 In mode ``shift`` every data, ring and scan port has a budget of 20 ns on its clock. The worst setup
-slack there is +13.825 ns (``ring_in_valid``) and the worst hold slack +0.113 ns (``scan_in[0]``
-into ``u_amp0``), and the resets reach every register's clear with +1.678 ns of recovery slack
-(run M5).
+slack there is +13.555 ns (``ring_in_valid``) and the worst hold slack +0.134 ns (``car_data[11]``),
+and the resets reach every register's clear with +0.946 ns of recovery slack (run M6).
 
-The thinnest figures are the holds of the scan inputs into the partitions, +0.113 ns at the fast
-corner on ``scan_in[0]``, and of the reference and carrier inputs, +0.145 ns on ``ref_data[62]``
-and +0.167 ns on ``car_data[137]``, so keep the outputs of the tester, the capture interface and the
-carrier generator from changing before the block's clock edge. Flat timing across both levels (run
-M5) gives +0.107 ns as its worst hold at the fast corner. Release 1.0's flat figure of +0.044 ns on
+The thinnest figures are the holds of the carrier, ring and reference inputs, +0.134 ns at the fast
+corner on ``car_data[11]``, +0.147 ns on ``ring_in_valid`` and +0.148 ns on ``ref_data[10]``, and of
+the scan inputs into the partitions, +0.179 ns on ``scan_in[5]`` into ``u_amp2``, so keep the outputs
+of the carrier generator, the ring master, the capture interface and the tester from changing before
+the block's clock edge. Flat timing across both levels (run M6) gives +0.068 ns as its worst hold at
+the fast corner, on the removal check from the ring reset synchronizer to the ring tail's
+registers, inside the top. Release 1.0's flat figure of +0.044 ns on
 ``car_data[13]`` was flat timing's own error, which counted the port delays from another register
 than the top's sign-off does (run F3).
 
@@ -289,7 +293,7 @@ Scan is full, with mux-D scan flops, and every clock gate takes ``scan_en`` as i
      - both 40 ns (25 MHz)
 
 In mode ``shift`` the tester drives the resets directly, and releases them with the clocks stopped.
-The sign-off timed these two modes only (run M5). No test patterns are generated in this repository,
+The sign-off timed these two modes only (run M6). No test patterns are generated in this repository,
 and a capture cycle with ``test_mode`` high is not a mode of its own in the constraints.
 
 There are nine chains. Each stays on one clock and ends on a flop with a reset, so every
@@ -310,13 +314,13 @@ a bit through two flops at one edge.
    * - 0, 2, 4, 6
      - ``clk``
      - partition chains 0 and 1 of ``u_amp0``, ``u_amp1``, ``u_amp2`` and ``u_amp3`` in turn
-       (503 flops each), then 323 (chains 2 and 6) or 324 top flops
-     - 1,329 (chains 2 and 6) or 1,330
+       (503 flops each), then 323 (chain 2) or 324 top flops
+     - 1,329 (chain 2) or 1,330
      - 2
    * - 1, 3, 5, 7
      - ``clk``
-     - partition chains 2 and 3 of the same partitions, then 324 top flops
-     - 1,330
+     - partition chains 2 and 3 of the same partitions, then 323 (chain 7) or 324 top flops
+     - 1,329 (chain 7) or 1,330
      - 2
    * - 8
      - ``ring_clk``
@@ -327,10 +331,10 @@ a bit through two flops at one edge.
 
 The chains are stitched by location after a first global placement (``flow/scan_stitch.tcl``), and
 the order of every flop and latch stands in the flow's chain report
-(``build/mimetite/reports/ihp-sg13g2/mimetite/base/scan_chains.rpt``, run M5). At 25 MHz a load of
+(``build/mimetite/reports/ihp-sg13g2/mimetite/base/scan_chains.rpt``, run M6). At 25 MHz a load of
 the longest chain takes 1,330 shifts, 53.2 us. Each chain has its own ports, so the nine can shift
 at once. The project's scan shift simulation passed every chain, bit for bit, on the final
-netlists of both levels (run M5).
+netlists of both levels (run M6).
 
 Scan enable
 -----------
@@ -340,7 +344,7 @@ partitions' through their own ``scan_en`` pins. It is constant in both modes, so
 not time it. ``flow/scan_enable_arrival.tcl`` times it instead, flat across both levels with the
 hand-off's netlists, parasitics and resolved constraints of mode ``shift``, with the case analysis
 on ``scan_en`` lifted and the same ``sg13g2_buf_4`` driving it. The table gives its figures from
-run M5. Times count from a change of ``scan_en`` at its pin and from the ``clk`` or ``ring_clk``
+run M6. Times count from a change of ``scan_en`` at its pin and from the ``clk`` or ``ring_clk``
 edge at the clock pin that captures each flop.
 
 .. list-table::
@@ -349,44 +353,45 @@ edge at the clock pin that captures each flop.
    * - Figure
      - Slow corner (ns)
      - Fast corner (ns)
-   * - latest arrival at a scan flop or clock gate (``u_lane5``)
-     - 9.100
-     - 3.229
-   * - latest arrival inside a partition (``u_amp0``), and at its ``scan_en`` pin
-     - 6.773, 3.469
-     - 2.457, 1.269
-   * - change at the pin before the capture edge, at least (``u_lane5``)
-     - 7.730
-     - 2.742
+   * - latest arrival at a scan flop or clock gate (``u_lane0``)
+     - 9.558
+     - 3.386
+   * - latest arrival inside a partition (``u_amp1``), and at its ``scan_en`` pin
+     - 6.713, 3.515
+     - 2.480, 1.331
+   * - change at the pin before the capture edge, at least (``u_lane0``)
+     - 8.316
+     - 2.911
    * - hold slack if ``scan_en`` changes at a clock edge at the pin (``u_hub``)
-     - -0.443
-     - -0.381
+     - -0.733
+     - -0.479
    * - latest arrival after the shift edge, changed within the shift window
-     - 31.284
-     - 24.178
+     - 31.583
+     - 24.298
    * - setup slack against the next shift edge, changed within the shift window
-     - +10.086
-     - +16.308
+     - +9.658
+     - +16.177
    * - hold slack, changed within the shift window
-     - +0.720
-     - +0.206
+     - +1.099
+     - +0.346
 
 The shift window is the one that the constraints of mode ``shift`` give every scan input: from the
 mean clock arrival of section Clocks to 20 ns after it. The tester rule follows from the table:
 
 * Change ``scan_en`` within the shift window of a shift cycle, as you change ``scan_in``. It has
-  then settled at every scan flop and clock gate 31.284 ns after that cycle's edge, so one shift
+  then settled at every scan flop and clock gate 31.583 ns after that cycle's edge, so one shift
   cycle of 40 ns between the change and the capture edge is enough, and the capture pulse may
   follow in the next cycle. The same holds for the change back to 1 after the capture.
-* Never change ``scan_en`` at a clock edge. Changed less than 0.443 ns after a ``clk`` edge at the
+* Never change ``scan_en`` at a clock edge. Changed less than 0.733 ns after a ``clk`` edge at the
   pin, it can reach the nearest flops within their hold time of that edge.
 * For a capture pulse at the functional period, ``scan_en`` must be at its new value at its pin
-  7.730 ns before the capture edge and must not change earlier than 0.443 ns after the preceding
+  8.316 ns before the capture edge and must not change earlier than 0.733 ns after the preceding
   ``clk`` edge. At least two ``clk`` periods of 7.518 ns must then pass between the edge after
   which it changes and the capture edge.
 
-The ``scan_en`` tree of the top is the slow part. Its deepest branch, to the registers of lane 5's
-multipliers, takes 9.100 ns at the slow corner (10.388 ns to lane 0 in run M2), while every
+The ``scan_en`` tree of the top is the slow part. Its deepest branch, to lane 0's carrier sample
+registers, takes 9.558 ns at the slow corner (9.100 ns to lane 5's multipliers in run M5, 10.388 ns
+to lane 0 in run M2), while every
 partition's own tree adds at most 3.3 ns after its pin.
 
 
@@ -435,11 +440,11 @@ What the views leave out
 
 Neither level has metal fill or active fill. The block expects the chip's fill to cover its area,
 and its density has not been checked, because the sign-off's DRC left the density rules out (run
-M5). Fill that you add over the block adds capacitance that its SPEF and Liberty views do not
-contain. The setup slack at the slow corner, +0.281 ns in the partition and +0.874 ns in the top's
-own logic (run M5), is all there is to absorb it.
+M6). Fill that you add over the block adds capacitance that its SPEF and Liberty views do not
+contain. The setup slack at the slow corner, +0.286 ns in the partition and +0.942 ns in the top's
+own logic (run M6), is all there is to absorb it.
 
-The top's DRC and LVS took the partitions and the SRAMs as black boxes (run M5). A release run of
+The top's DRC and LVS took the partitions and the SRAMs as black boxes (run M6). A release run of
 the top's DRC leaves out the kit's extra rules, as the sign-off command does above 10,000 cells. Each partition was
 checked at its own level, and the SRAMs are the kit's. A run of your decks on the whole block is the
 first to see them together.
@@ -448,18 +453,15 @@ These items stand open:
 
 * The size. The partition is 31,310 cells after synthesis against its estimate of 18,000 at
   ``MEMORY_DEPTH`` 2, so the block holds 138,679 logic cells over both levels against the planned
-  85,000, and the die is 3,038 by 2,032 um instead of 2,715 by 1,810 (run M5). Both levels meet their locked outline goals.
+  85,000, and the die is 3,038 by 2,032 um instead of 2,715 by 1,810 (run M6). Both levels meet their locked outline goals.
 * The missing fill and the unchecked density rules above.
 * Six mutants of the sign-off's draw survive at the two levels, and the mutant notes of the
   testbench give the reason why no test reaches each of them.
 * The sign-off's RTL check is not a full proof. In the partition 263 of 6,719 compare points and at
-  the top 336 of 11,362 (the multipliers) rest on 20,000 random cycles (runs M2 and M5, 262 in the
+  the top 336 of 11,362 (the multipliers) rest on 20,000 random cycles (runs M2 and M6, 262 in the
   partition in M5). Run E1 proves every
   multiplier unit equal to its RTL on its own, and cut from the placed and final netlists, except
   the multiply-accumulate array, which is proved on its own only.
-* The top's global route reaches detailed routing with 167 tracks of overflow, in the south arm of
-  the vertical channel next to the crossing and at the channel's west mouth beside the SRAM column
-  (runs N4 and M5), and the partition's with 2. Detailed routing ends without a violation.
 * The sign-off does not time ``scan_en``, which is constant in both modes. Only the project's own
   run in section Scan enable does, and the tester rule there rests on it.
 * There is no functional or metal-only ECO script, though both levels hold spare cells (see below).
@@ -485,7 +487,7 @@ Both levels hold spare cells for metal-only fixes, in clusters of ten with every
 every output open: two flops (``sg13g2_dfrbp_1``), a mux (``sg13g2_mux2_2``), five gates, an
 inverter (``sg13g2_inv_4``) and a buffer (``sg13g2_buf_4``), with three ``sg13g2_tielo`` cells. Cells
 are named ``spare_REGION_CLUSTER_INDEX_KIND``, and ``spare_cells.rpt`` in each level's reports folder
-gives the site of every cluster. The counts below are from run M5 (commit 7c90f86).
+gives the site of every cluster. The counts below are from run M6 (commit a1b07f0).
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +583,7 @@ gives the site of every cluster. The counts below are from run M5 (commit 7c90f8
      - 4
      - 40
    * - top
-     - total, 1.53% of 22,183 placed cells
+     - total, 1.53% of 22,184 placed cells
      - 34
      - 68
      - 34

@@ -689,8 +689,9 @@ The routed ``clk`` tree still reached the boundary registers 0.06 to 0.08 ns lat
 corner than that estimate, and 0.03 ns later at the fast one (runs N1 and N2,
 ``runs/clock-balance-1.rst``), so the step allows for that on ``clk`` (``CLOCK_BALANCE_ALLOWANCE`` in
 the top's settings); ``ring_clk`` takes no allowance. The allowance is a figure of these layouts. The clock report measures the offset in flat timing and fails it beyond 0.05 ns. On
-run N4 it is -0.006 ns (``clk``) and -0.028 ns (``ring_clk``) at the slow corner, and -0.038 and
--0.030 ns at the fast one.
+run N4 it was -0.006 ns (``clk``) and -0.028 ns (``ring_clk``) at the slow corner, and -0.038 and
+-0.030 ns at the fast one; on the Release 1.1 layout (run M6) it is -0.007 and -0.010 ns at the slow
+corner and +0.012 and +0.007 ns at the fast one.
 
 The offset was balanced rather than stated as a clock latency in the partition's constraints,
 because the partition is one design for four placements, its budgets split one register-to-register

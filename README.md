@@ -16,18 +16,21 @@ cycle rules in [doc/interface.rst](doc/interface.rst), and the review table in
 
 ## Release 1.1
 
-Release 1.1 is commit 7c90f86, built from one `make` of committed files. Run M5 checked it: `make
+Release 1.1 is commit a1b07f0, built from one `make` of committed files. Run M6 checked it: `make
 signoff` in a fresh clone with an empty `build/` rebuilt both levels from the RTL to GDS, ran
 `signoff run --release` on `amp_model` and then on `mimetite`, the project's own checks (the
 partition's context among them), flat timing in both modes at three corners, the hand-off and the
-path and clock records (record in [runs/release-4.rst](runs/release-4.rst)). The RTL is the one of
+path and clock records (record in [runs/release-5.rst](runs/release-5.rst)). The RTL is the one of
 Release 1.0. Both levels gave **SIGNOFF PASS** with the release bars, DRC and LVS included; flat
 timing met setup, hold and all 40 port budget rows; the clock report passed, with the levels'
-offset within 0.05 ns at both corners on both clocks. The layouts are those of run N4, built locally
-from the same files: both final DEFs are byte for byte the same. Run M4, on the commit before,
-passed as far as the hand-off, whose manifest stopped on insertion tables that the top's views had
-written; commit 7c90f86 changes only that. The commits after 7c90f86 add records and documents and
-change no RTL, constraint, flow setting or layout.
+offset within 0.05 ns at both corners on both clocks. The global routes of both levels end without
+overflow, and the detailed route stage stops on any. The layouts are those of run O2, built locally
+from the same files: both final DEFs are byte for byte the same. A first candidate, commit 7c90f86
+(run M5, [runs/release-4.rst](runs/release-4.rst)), passed the same run but reached detailed
+routing with 167 tracks of global route overflow at the top and 2 in the partition; the commits
+after it narrow the supply via stacks, leave the antenna diodes off the pin buffer stubs and add the
+stop (runs O1 and O2, [runs/closure-3.rst](runs/closure-3.rst)). The commits after a1b07f0 add
+records and documents and change no RTL, constraint, flow setting or layout.
 
 What changed since 1.0:
 
@@ -49,31 +52,44 @@ What changed since 1.0:
 - The top's TopMetal1 strap pitch is 50.4 um instead of 25.2, TopMetal1 carries signals, and each
   lane's multipliers are held in their lane channel. The top's global route overflow fell from
   2,688 to 167 tracks (runs L1 and N4, [runs/closure-2.rst](runs/closure-2.rst)).
+- At both levels the via stacks from the TopMetal1 straps down to the rails are two cuts wide
+  instead of ten across the strap, which had closed about nine Metal2 and nine Metal4 tracks at
+  each; the top's antenna diodes sit only on the long partition nets, not on the stubs between the
+  partition pins and their buffers, which had filled the rows at the pins; and detailed routing
+  starts only from a global route without overflow. The overflow fell from 167 tracks to none at
+  the top and from 2 to none in the partition, and the top's static drop rose from 0.19% to 0.35%
+  of its 1.0% share (runs O1 and O2, [runs/closure-3.rst](runs/closure-3.rst)).
 - Spare cells for metal-only changes: 500 in each partition and 340 at the top, 1.5% of each
   level's cells, listed in the hand-off notes.
 - The hand-off has Liberty views of mode `shift`, constraints resolved per mode and corner, and a
   tester rule for `scan_en` from a timing run of its arrival.
 
-| figure | Release 1.0 (M2) | Release 1.1 (M5) |
+| figure | Release 1.0 (M2) | Release 1.1 (M6) |
 |---|---|---|
-| partition setup / hold (ns) | +0.409 / +0.129 | +0.281 / +0.130 |
-| top setup / hold (ns) | +0.707 / +0.109 | +0.874 / +0.113 |
-| flat setup (slow) / hold (fast) (ns) | +0.408 / +0.044 (+0.109 as run F3 recounts it) | +0.281 / +0.107 |
-| port budget rows met, earliest arrival at a partition input (fast, ns) | 40 of 40 | 40 of 40, +0.091 |
-| top boundary registers after the partitions' registers, `clk` / `ring_clk` (slow, ns) | +0.371 / -0.170 | -0.006 / -0.028 |
-| the same at the fast corner (ns) | not measured | -0.038 / -0.030 |
-| top global route overflow (tracks) | 2,688 | 167 |
-| largest load on a partition output (slow) | 198 fF | 13.7 fF (20 fF in the constraints) |
+| partition setup / hold (ns) | +0.409 / +0.129 | +0.286 / +0.115 |
+| top setup / hold (ns) | +0.707 / +0.109 | +0.942 / +0.069 |
+| flat setup (slow) / hold (fast) (ns) | +0.408 / +0.044 (+0.109 as run F3 recounts it) | +0.285 / +0.068 |
+| port budget rows met, earliest arrival at a partition input (fast, ns) | 40 of 40 | 40 of 40, +0.141 |
+| top boundary registers after the partitions' registers, `clk` / `ring_clk` (slow, ns) | +0.371 / -0.170 | -0.007 / -0.010 |
+| the same at the fast corner (ns) | not measured | +0.012 / +0.007 |
+| global route overflow, top / partition (tracks) | 2,688 / not recorded | 0 / 0 |
+| largest load on a partition output (slow) | 198 fF | 12.2 fF (20 fF in the constraints) |
 | spare cells (partition, top) | none | 500, 340 |
-| power (sign-off, `func`) | 206.8 mW | 206.8 mW |
-| cell area (partition, top) | 443,205, 385,150 um2 | 455,928, 395,937 um2 |
+| power (sign-off, `func`) | 206.8 mW | 205.8 mW |
+| static IR drop, top / partition | 0.17% / 0.04% | 0.35% / 0.12% (0.19% / 0.05% in M5) |
+| cell area (partition, top) | 443,205, 385,150 um2 | 456,149, 391,978 um2 |
+
+The top's worst hold, +0.069 ns at the fast corner in its own sign-off, is into an address pin of
+fading table 0's SRAM; flat timing's, +0.068 ns, is on the removal check from the ring reset
+synchronizer to the ring tail's registers. Run M5 had +0.113 and +0.107 ns.
 
 What stays open:
 
-- the top's global route still overflows by 167 tracks before detailed routing, which the plan
-  does not allow: most of it on Metal2 and Metal4 in the south arm of the vertical channel next to
-  the crossing, where the reference streams come up past the pins of both lower partitions, and at
-  the channel's west mouth beside the SRAM column. Detailed routing ends without a violation;
+- the global routes end without overflow only after the reroutes that follow the repairs of the
+  global route stage: the first route of the partition leaves 3 tracks and that of the top 1, in
+  the south arm of the vertical channel where the reference streams pass the lower partitions'
+  pins, whose vertical tracks stay in use nearly to the last. A later change there may need the
+  stop before detailed routing to be met again;
 - the clock balance takes an allowance of 0.07 ns (slow) and 0.03 ns (fast) on `clk`, for how much
   later the routed tree arrives than the estimate after the tree in runs N1 to N4. A top placed
   differently may need another; the clock report would then fail;
@@ -122,25 +138,25 @@ Figures name their run; runs/runs.rst gives each run's commit and record.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| throughput, at most 2 cycles per port sample (66.5 MS/s) | 2.0 cycles (66.5 MS/s), worst port | M5 (top bench `workload`), 7c90f86 |
-| carrier input to port output, at most 26 cycles plus 2d | 25 cycles, worst carrier | M5 (top bench `workload`), 7c90f86 |
-| reference to last coefficient, at most 11 cycles at depth 2 | 11 (14 at depth 3, bound 14) | M5 (tests/lms_latency), 7c90f86 |
-| setup at the slow corner, 0.23 ns uncertainty, 5% derates | partition +0.281 ns, top +0.874 ns, flat +0.281 ns | M5, 7c90f86 |
-| hold at the fast corner | partition +0.130 ns, top +0.113 ns, flat +0.107 ns | M5, 7c90f86 |
-| partition port budgets in all four placed contexts | all 40 rows met | M5 (flat timing), 7c90f86 |
-| partition utilization 56% | 54% after the scan swap, 56% placed; 58.2% routed (cells and SRAM over the core) | P1, 622fa5f; M5 |
+| throughput, at most 2 cycles per port sample (66.5 MS/s) | 2.0 cycles (66.5 MS/s), worst port | M6 (top bench `workload`), a1b07f0 |
+| carrier input to port output, at most 26 cycles plus 2d | 25 cycles, worst carrier | M6 (top bench `workload`), a1b07f0 |
+| reference to last coefficient, at most 11 cycles at depth 2 | 11 (14 at depth 3, bound 14) | M6 (tests/lms_latency), a1b07f0 |
+| setup at the slow corner, 0.23 ns uncertainty, 5% derates | partition +0.286 ns, top +0.942 ns, flat +0.285 ns | M6, a1b07f0 |
+| hold at the fast corner | partition +0.115 ns, top +0.069 ns, flat +0.068 ns | M6, a1b07f0 |
+| partition port budgets in all four placed contexts | all 40 rows met | M6 (flat timing), a1b07f0 |
+| partition utilization 56% | 54% after the scan swap, 56% placed; 58.2% routed (cells and SRAM over the core) | P1, 622fa5f; M6 |
 | channels between partitions at most 80 um | 79.68 and 79.80 um | P1, 622fa5f |
-| top outline about 3:2 | 1.495 | M5 (tests/check_top_layout.tcl), 7c90f86 |
-| partition static IR drop within its 2.0% share | 0.045% (0.54 mV) | M5, 7c90f86 |
-| top static IR drop within its 1.0% share, fed at the TopMetal2 strap ends | 0.19% (2.32 mV) | M5, 7c90f86 |
-| no DC current-density violation | worst segment at 0.20 of its limit (a Metal1 rail of the top) | M5 (tests/check_current_density.py), 7c90f86 |
-| equal clock insertion at the four partition pins | within 0.001 ns on both clocks, 0.47 ns at the slow corner | M5 (clock report), 7c90f86 |
-| the top's registers at the partitions clocked with the partitions' registers, within 0.05 ns | -0.006 ns (`clk`) and -0.028 ns (`ring_clk`) slow, -0.038 and -0.030 ns fast | M5 (clock report), 7c90f86 |
-| SRAM clock pins at most 0.5 ns before their capture registers | 0.05 to 0.42 ns at the slow corner | M5 (clock report), 7c90f86 |
-| sign-off of both levels | SIGNOFF PASS with the release bars, DRC and LVS clean | M5, 7c90f86 |
-| mutants caught (bars 85% of 30, 70% of 20 in control) | partition 28/30 and 20/20, top 29/30 and 17/20 | M5, 7c90f86 |
-| line and branch coverage, 90% | 100% and 100% at both levels | M2, 0e6e44d |
-| detailed routing starts from no global route overflow | 167 tracks at the top, 2 in the partition: not met | N4 and M5, 7c90f86 |
+| top outline about 3:2 | 1.495 | M6 (tests/check_top_layout.tcl), a1b07f0 |
+| partition static IR drop within its 2.0% share | 0.12% (1.43 mV) | M6, a1b07f0 |
+| top static IR drop within its 1.0% share, fed at the TopMetal2 strap ends | 0.35% (4.17 mV) | M6, a1b07f0 |
+| no DC current-density violation | worst segment at 0.20 of its limit (a Metal1 rail of the top); worst via at 0.08 (two cuts under a TopMetal1 strap) | M6 (tests/check_current_density.py), a1b07f0 |
+| equal clock insertion at the four partition pins | within 0.001 ns on both clocks, 0.47 ns at the slow corner | M6 (clock report), a1b07f0 |
+| the top's registers at the partitions clocked with the partitions' registers, within 0.05 ns | -0.007 ns (`clk`) and -0.010 ns (`ring_clk`) slow, +0.012 and +0.007 ns fast | M6 (clock report), a1b07f0 |
+| SRAM clock pins at most 0.5 ns before their capture registers | 0.11 to 0.41 ns at the slow corner | M6 (clock report), a1b07f0 |
+| sign-off of both levels | SIGNOFF PASS with the release bars, DRC and LVS clean | M6, a1b07f0 |
+| mutants caught (bars 85% of 30, 70% of 20 in control) | partition 28/30 and 20/20, top 29/30 and 17/20 | M6, a1b07f0 |
+| line and branch coverage, 90% | 100% and 100% at both levels | M6, a1b07f0 |
+| detailed routing starts from no global route overflow | 0 tracks at both levels, and the detailed route stage stops on any | O2 and M6, a1b07f0 |
 
 ## Building and testing
 
