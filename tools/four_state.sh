@@ -2,23 +2,29 @@
 # Four-state reset check in poppy
 set -euo pipefail
 
-usage="usage: tools/four_state.sh [--netlist LIST] [LEVEL ...]
+usage="usage: tools/four_state.sh [--netlist LIST] [--known-data] [LEVEL ...]
 
 Runs the four-state reset bench of each LEVEL (default: amp_model mimetite) on
 its RTL. With --netlist, the one LEVEL given runs on the netlist files that LIST
 names instead (for the top, the partition's netlist too), with the PDK's cell
 models and no specify blocks. Paths in LIST are absolute or relative to the
-repository root."
+repository root. With --known-data, the bench holds its data inputs at zero
+when idle instead of unknown."
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 netlist_list=
+known_data=0
 levels=()
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist)
       netlist_list=$(realpath "${2:?$usage}")
       shift 2
+      ;;
+    --known-data)
+      known_data=1
+      shift
       ;;
     -h|--help)
       echo "$usage"
@@ -69,6 +75,9 @@ for level in "${levels[@]}"; do
     view=rtl
   fi
   work=build/four_state/$level-$view
+  if [ $known_data -eq 1 ]; then
+    work=$work-known-data
+  fi
   rm -rf "$work"
   mkdir -p "$work"
   files=$work/files.f
@@ -98,6 +107,9 @@ for name in json.load(open(sys.argv[1]))["macros"]:
   options=(+define+FUNCTIONAL --timescale 1ns/1ps --threads 4 --seed 1)
   if [ "$view" = netlist ]; then
     options+=(-nospecify)
+  fi
+  if [ $known_data -eq 1 ]; then
+    options+=(+known_data)
   fi
 
   # simulate and keep the verdict
