@@ -186,6 +186,20 @@ lms-latency:
 	bash tests/run_lms_latency.sh
 four-state:
 	bash tools/four_state.sh
+
+# Four-state check of the final netlists, with the data inputs at zero when idle. It is not part of
+# make signoff, because the top's scan_out[6] stays unknown until the first carrier beat (run X1).
+.PHONY: four-state-netlist
+four-state-netlist: $(call results_dir,$(PARTITION))/6_final.v $(call results_dir,$(TOP))/6_final.v
+	mkdir -p $(BUILD)/four_state
+	echo $(abspath $(call results_dir,$(PARTITION))/6_final.v) > $(BUILD)/four_state/$(PARTITION).list
+	echo $(abspath $(call results_dir,$(TOP))/6_final.v) > $(BUILD)/four_state/$(TOP).list
+	echo $(abspath $(call results_dir,$(PARTITION))/6_final.v) >> $(BUILD)/four_state/$(TOP).list
+	status=0; \
+	for level in $(PARTITION) $(TOP); do \
+	  bash tools/four_state.sh --netlist $(BUILD)/four_state/$$level.list --known-data $$level || status=1; \
+	done; \
+	exit $$status
 scan-shift: $(call results_dir,$(PARTITION))/3_place.odb $(call results_dir,$(TOP))/3_place.odb
 	BUILD=$(BUILD) bash tools/scan_shift.sh --work $(BUILD)/scan_shift/$(PARTITION) $(PARTITION)
 	BUILD=$(BUILD) bash tools/scan_shift.sh --work $(BUILD)/scan_shift/$(TOP) $(TOP)

@@ -52,6 +52,8 @@ module four_state_amp_model_tb;
     .scan_out(scan_out)
   );
 
+  // Data inputs stay unknown when idle, or hold zero with +known_data.
+  bit known_data;
   int failures;
   int reported;
   bit clk_armed;
@@ -156,7 +158,7 @@ module four_state_amp_model_tb;
     end
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
-    ring_in_data = 'x;
+    ring_in_data = known_data ? 8'd0 : 8'bx;
   endtask
 
   // wait for a packet at ring_out and compare it
@@ -182,6 +184,7 @@ module four_state_amp_model_tb;
     logic [23:0] samples [2];
 
     $timeformat(-9, 3, " ns", 0);
+    known_data = $test$plusargs("known_data");
     samples[0] = 24'h123_f9c;
     samples[1] = 24'h8a0_05e;
 
@@ -202,7 +205,14 @@ module four_state_amp_model_tb;
     in_valid = 1'b0;
     ref_valid = 1'b0;
     ring_in_valid = 1'b0;
-    $display("%t: resets released, valids low, data inputs left unknown", $realtime);
+    if (known_data) begin
+      in_data = 24'd0;
+      ref_data = 24'd0;
+      ring_in_data = 8'd0;
+      $display("%t: resets released, valids low, data inputs at zero", $realtime);
+    end else begin
+      $display("%t: resets released, valids low, data inputs left unknown", $realtime);
+    end
 
     // idle past both synchronizers
     repeat (6) @(negedge ring_clk);
@@ -222,7 +232,7 @@ module four_state_amp_model_tb;
       in_data = samples[s];
       @(negedge clk);
       in_valid = 1'b0;
-      in_data = 'x;
+      in_data = known_data ? 24'd0 : 24'bx;
       @(negedge clk);
     end
     $display("%t: two samples sent", $realtime);

@@ -52,6 +52,8 @@ module four_state_mimetite_tb;
     .scan_out(scan_out)
   );
 
+  // Data inputs stay unknown when idle, or hold zero with +known_data.
+  bit known_data;
   int failures;
   int reported;
   bit clk_armed;
@@ -160,7 +162,7 @@ module four_state_mimetite_tb;
     end
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
-    ring_in_data = 'x;
+    ring_in_data = known_data ? 8'd0 : 8'bx;
   endtask
 
   // wait for a packet at ring_out and compare it
@@ -210,6 +212,7 @@ module four_state_mimetite_tb;
     logic [23:0] expected [4];
 
     $timeformat(-9, 3, " ns", 0);
+    known_data = $test$plusargs("known_data");
 
     // hold every input unknown for a moment
     #RESET_START;
@@ -228,7 +231,14 @@ module four_state_mimetite_tb;
     car_valid = 1'b0;
     ref_valid = '0;
     ring_in_valid = 1'b0;
-    $display("%t: resets released, valids low, data inputs left unknown", $realtime);
+    if (known_data) begin
+      car_data = 144'd0;
+      ref_data = 96'd0;
+      ring_in_data = 8'd0;
+      $display("%t: resets released, valids low, data inputs at zero", $realtime);
+    end else begin
+      $display("%t: resets released, valids low, data inputs left unknown", $realtime);
+    end
 
     // idle past both synchronizers
     repeat (6) @(negedge ring_clk);
@@ -251,7 +261,7 @@ module four_state_mimetite_tb;
       @(negedge clk);
     end
     car_valid = 1'b0;
-    car_data = 'x;
+    car_data = known_data ? 144'd0 : 144'bx;
     $display("%t: carrier pair sent", $realtime);
 
     // Phase 0 reaches ports 0 (lanes 0 to 2) and 1 (lanes 3 to 5), phase 1 ports 2 and 3,
