@@ -84,9 +84,11 @@ Delay lines
 Lane ``l`` has one two-port 256x32 SRAM. Words 0 to 127 hold carrier ``l`` and words 128 to 255
 carrier ``l+6``, so port A writes one half while port B reads the other. Each carrier has a 7-bit
 delay, a write pointer and a fill count. A word that has not been written since ``rst_n`` reads as
-zero, so neither stale data nor unknown values reach the combiners. The read data is captured by a
+zero, so no beat carries stale data or unknown values to the combiners. The read data is captured by a
 register placed at the SRAM pins, because the SRAM's clock-to-output of 5.0 to 5.6 ns at the slow
-corner (kit Liberty) leaves only about 1.4 ns of the period after derates and uncertainty.
+corner (kit Liberty) leaves only about 1.4 ns of the period after derates and uncertainty. That
+register loads at every edge, beats or not, so before a lane's first read the combiners' registers
+can hold an unknown value with its valid low (run X1).
 
 Fading
 ------
@@ -795,7 +797,8 @@ hand-off notes list the counts.
    * - floorplan and scan check
      - Flops named ``spare_*`` are counted apart, and every other flop must be a scan flop.
    * - four-state reset simulation
-     - It runs on the RTL, which has no spares.
+     - It runs on the RTL, which has no spares. On the netlists (``make four-state-netlist``) the spare
+       flops sit in reset and drive nothing.
    * - equivalence of the placed netlists
      - The spares feed no register and no port, so the comparison leaves them out.
    * - sign-off ``equiv``, ``rtl``, ``structure``, ``crossings``, ``clocks``

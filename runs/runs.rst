@@ -340,3 +340,14 @@ does not reach are marked n/r.
      - 0
      - 456,149 um2 (partition), 391,978 um2 (top) of cells
      - release-5, paths-M6, handoff-manifest-M6
+   * - X1
+     - a1b07f0 layout (run M6), benches with ``+known_data``
+     - both, final netlists
+     - four-state simulation of the final netlists: the partition passes with its data inputs at zero, the top fails on ``scan_out[6]`` until the first carrier beat, and no other output is unknown
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - four-state-1

@@ -30,7 +30,8 @@ from the same files: both final DEFs are byte for byte the same. A first candida
 routing with 167 tracks of global route overflow at the top and 2 in the partition; the commits
 after it narrow the supply via stacks, leave the antenna diodes off the pin buffer stubs and add the
 stop (runs O1 and O2, [runs/closure-3.rst](runs/closure-3.rst)). The commits after a1b07f0 add
-records and documents and change no RTL, constraint, flow setting or layout.
+records, documents and a four-state run of the final netlists, and change no RTL, constraint, flow
+setting or layout.
 
 What changed since 1.0:
 
@@ -102,9 +103,11 @@ What stays open:
   units);
 - `scan_en` is timed only by the project's own run, and its latest arrival takes more than one
   `clk` period (hand-off notes, section Scan enable);
-- a four-state simulation of the partition's netlist (not one of the project's tests) shows
-  `scan_out` unknown after reset, on the netlists of both M2 and M3. The project's four-state test
-  runs on the RTL;
+- the four-state test of `make signoff` runs on the RTL, whose `scan_out` does not show the ends of
+  the chains stitched in layout. On the final netlists (`make four-state-netlist`, run X1,
+  [runs/four-state-1.rst](runs/four-state-1.rst)) the partition passes with its data inputs at zero,
+  and the top fails: `scan_out[6]` ends on a combiner's sample register, which holds the delay
+  line SRAM's unknown output until the first carrier beat. No other output is unknown;
 - there is still no functional or metal-only ECO script, though the spare cells are in place;
 - two Metal1 rail stretches of 48 um in the partition are fed from one end (run I1).
 
@@ -188,7 +191,9 @@ into `runs/signoff.csv` (commit it after a layout change, since a release run co
 congestion-LEVEL`, which draws the global route's congestion, and `make signoff RELEASE_RUN=name`,
 which rebuilds every level from a clean checkout to GDS, runs the
 sign-off command with its release bars, the project's own checks, flat timing, the hand-off and the
-run's path and clock records (`build/records/`).
+run's path and clock records (`build/records/`). `make four-state-netlist` runs the four-state
+benches on both levels' final netlists with their data inputs at zero. It is outside `make signoff`
+and fails on the top (run X1).
 
 ## Layout of the repository
 
