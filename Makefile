@@ -204,6 +204,13 @@ scan-shift: $(call results_dir,$(PARTITION))/3_place.odb $(call results_dir,$(TO
 	BUILD=$(BUILD) bash tools/scan_shift.sh --work $(BUILD)/scan_shift/$(PARTITION) $(PARTITION)
 	BUILD=$(BUILD) bash tools/scan_shift.sh --work $(BUILD)/scan_shift/$(TOP) $(TOP)
 
+# DRC of a routed level with the kit's density rules. Neither level has fill, so both fail it
+# (run D1), and it is not part of make signoff. The top's run takes the partition's drc and lvs from
+# its last sign-off run in build/signoff/amp_model.
+.PHONY: density-amp_model density-mimetite
+density-amp_model density-mimetite: density-%: $(BUILD)/%/final.gds
+	signoff run signoff/$*.density.toml --only drc -j 4 --out $(BUILD)/density/$*
+
 # The project's own checks of the routed top: outline, and no top wire over a partition
 check-layout: $(BUILD)/$(TOP)/final.def $(TOP_VIEWS)
 	CHECK_LAYOUT=$< PARTITION=$(PARTITION) \
