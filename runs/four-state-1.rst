@@ -51,8 +51,8 @@ four-state-netlist`` runs both levels' netlists so.
      - fail, 684 problems
      - ``scan_out[6]``, from 291.443 to 2858.840 ns
 
-The benches report the first 20 problems. A copy of each with the limit lifted listed every problem
-of the two failing kinds, and every one was a ``scan_out`` bit. ``out_data``, ``out_valid`` and
+The benches report the first 20 problems. Copies of them with the limit lifted, run again for the
+three failing cases, listed every problem, and each one was a ``scan_out`` bit. ``out_data``, ``out_valid`` and
 the ring outputs were known at every edge in every run.
 
 Cause
