@@ -351,3 +351,14 @@ does not reach are marked n/r.
      - n/r
      - n/r
      - four-state-1
+   * - D1
+     - a1b07f0 layout (run M6), density configurations of this record
+     - both
+     - sign-off's DRC with the kit's density rules on the unfilled GDS: 12 density rules fail at each level, every other rule passes
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 12 rules (top), 12 rules (partition), all density
+     - n/r
+     - density-1

@@ -30,8 +30,8 @@ from the same files: both final DEFs are byte for byte the same. A first candida
 routing with 167 tracks of global route overflow at the top and 2 in the partition; the commits
 after it narrow the supply via stacks, leave the antenna diodes off the pin buffer stubs and add the
 stop (runs O1 and O2, [runs/closure-3.rst](runs/closure-3.rst)). The commits after a1b07f0 add
-records, documents and a four-state run of the final netlists, and change no RTL, constraint, flow
-setting or layout.
+records, documents, a four-state run of the final netlists and a density run, and change no RTL,
+constraint, flow setting or layout.
 
 What changed since 1.0:
 
@@ -96,8 +96,12 @@ What stays open:
   differently may need another; the clock report would then fail;
 - the size: 31,310 cells in the partition against its estimate of 18,000, so both levels hold
   about 140,000 logic cells against the planned 85,000. Both levels meet the die-area goals;
-- sign-off's DRC left the density rules out, and neither level has fill. A release run of the top
-  leaves out the kit's extra rules too, as the sign-off command does above 10,000 cells;
+- neither level has fill, and the release's DRC left the density rules out. Run D1
+  ([runs/density-1.rst](runs/density-1.rst), `make density-LEVEL`) ran them on the unfilled
+  layouts: the block is below the lower limits on Activ (30.0% against 35%), Metal1 to Metal5
+  (12.3% to 25.9% against 35%) and TopMetal1 (17.1% against 25%), globally and in up to 35 of the
+  800 um windows. A release run of the top leaves out the kit's extra rules too, as the sign-off
+  command does above 10,000 cells;
 - the surviving mutants listed in tb/mutants.rst;
 - sign-off's RTL check rests some compare points on random cycles (run E1 proves the multiplier
   units);
@@ -193,7 +197,8 @@ which rebuilds every level from a clean checkout to GDS, runs the
 sign-off command with its release bars, the project's own checks, flat timing, the hand-off and the
 run's path and clock records (`build/records/`). `make four-state-netlist` runs the four-state
 benches on both levels' final netlists with their data inputs at zero. It is outside `make signoff`
-and fails on the top (run X1).
+and fails on the top (run X1). `make density-amp_model` and `make density-mimetite` run the
+sign-off's DRC with the kit's density rules, which the unfilled levels fail (run D1).
 
 ## Layout of the repository
 
