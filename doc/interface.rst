@@ -311,6 +311,39 @@ Port ``p`` sums carriers ``3p``, ``3p+1`` and ``3p+2``. Ports 0 and 1 take phase
 register 0x0018+p. The combined sample goes to the port's partition, and the partition's output
 appears on ``out_data`` with ``out_valid`` high for one cycle per sample.
 
+Clip flags
+----------
+
+From Release 1.2, bit 2 of ``shift[p]`` (address 0x0018 + p) is the clip flag of port ``p``. A
+component clamps when ``floor((s + r) / 2^sh)`` (see Number formats) lies outside -2048 to 2047, so
+that ``sat12`` gives 2047 or -2048 instead of it. The combiner's sample register loads the result of
+a beat at edge ``B+7`` (see Carrier pipeline). At every edge of ``clk``, in this order:
+
+1. If the sample register loads, at this edge, a valid combined sample of port ``p`` in which the I
+   component, the Q component or both clamp, at either limit, the flag is 1 after the edge.
+2. Otherwise, if a ring write to ``shift[p]`` with data bit 2 at 1 is applied at this edge, the flag
+   is 0 after the edge.
+3. Otherwise the flag keeps its value.
+
+A clamp and a clearing write at the same edge therefore leave the flag at 1. A write with data bit 2
+at 0 leaves the flag as it is, and either write loads bits 1:0 as before. ``rst_n`` clears the flag.
+A read of ``shift[p]`` applied at edge ``R`` returns, in bit 2, the flag as it stood after edge
+``R-1``, beside the shift in bits 1:0. Edges at which no beat's sample is loaded set nothing. A
+carrier whose delay line is still filling adds 0 to its port's sum (see Delay), and that sum is
+flagged like any other if it clamps.
+
+A shift written at edge ``W`` applies to the sums formed from edge ``W+1`` on. The port's sample that
+is loaded at ``W`` or ``W+1`` was summed with the old shift, and can still set the flag. To change the shift and start a fresh flag, write the new shift first, and clear the flag
+with a second write. A read, change and write back of ``shift[p]`` must write bit 2 as 0, or it clears
+a flag that it has just read as 1.
+
+The flag is one bit, so it tells whether a clamp happened, not how many. A clamp that lands between
+the edge of a read and the edge of the clearing write that follows it is cleared unseen. The edge at
+which a ring command is applied lies between the command's start and its applied status (see Where
+requests meet), and two commands are applied some tens of ``clk`` cycles apart. To learn whether a
+port clamped over an interval, stop the carriers, clear the flag, start the carriers, stop them after
+the interval, and read the flag.
+
 Carrier pipeline
 ----------------
 
@@ -333,9 +366,11 @@ Carrier pipeline
    * - ``B+4``, ``B+5``
      - fading multiply
    * - ``B+6``
-     - combiner
-   * - ``B+7``, ``B+8``
-     - transport, ``B+8`` drives the partition's ``in_data`` and ``in_valid``
+     - combiner sum, with the rounding constant
+   * - ``B+7``
+     - combiner shift and ``sat12``, the first transport stage, and the clip flags (see Clip flags)
+   * - ``B+8``
+     - transport, drives the partition's ``in_data`` and ``in_valid``
    * - ``B+9`` to ``B+22``
      - partition, ``E = B+9`` (see Partition pipeline)
    * - ``B+23``
@@ -587,9 +622,11 @@ Top, hop 0:
      - bit ``t`` enables table ``t``
    * - 0x0018 + p, p = 0 to 3
      - ``shift[p]``
-     - 2
-     - 2
-     - combiner shift of port ``p``
+     - 3
+     - 2 (bit 2: 0)
+     - Bits 1:0 hold the combiner shift of port ``p``. Bit 2 is the clip flag of port ``p`` from
+       Release 1.2. It reads 1 once the port's combiner has clamped since the flag was last cleared,
+       and a write with bit 2 at 1 clears it (see Clip flags).
    * - 0x1000 + t * 0x400 + s * 4 + g, t = 0 to 2, s = 0 to 255, g = 0 to 3
      - fading gain
      - 16 (``data[15:0]``)
@@ -774,6 +811,14 @@ Where requests meet
      - ring write while samples stream
      - The change takes effect at an edge between the command's start and its applied status, for
        whole samples.
+   * - clip flag (bit 2 of ``shift[p]``)
+     - a clamp of port ``p`` at the edge at which a write with bit 2 at 1 is applied
+     - The flag is 1 after that edge, because the clamp takes precedence over the clear (see Clip
+       flags).
+   * - clip flag (bit 2 of ``shift[p]``)
+     - a write of a new shift, applied at edge ``W``, while port ``p`` clamps
+     - The port's sample loaded at ``W`` or ``W+1`` was summed with the old shift and can set the flag,
+       so a write that changes the shift and clears the flag can leave it at 1.
    * - ring node
      - a write or read while its last command is pending
      - Busy. The command is dropped and the stored result is kept. A fetch is answered.

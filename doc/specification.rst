@@ -776,8 +776,9 @@ sizes nor removes them. The flops are not, because the tree step stops at a dont
 
 The spare flops are plain flops. A spare with a tied clock cannot shift, so it could not stand on a
 chain, and a scan flop on no chain would break the chain count of the scan shift test. A fix that uses
-a spare flop puts the cluster's mux in front of its data pin as its scan mux and splices it into a
-chain of its clock.
+a spare flop can put the cluster's mux in front of its data pin as its scan mux and splice it into a
+chain of its clock. The ECO of Release 1.2 leaves its four flops off the chains instead, so that the
+chains keep the lengths and contents of Release 1.1 (see Release 1.2: clip flags).
 
 The clusters are shared among regions that the script finds by query: in the partition the
 multiply-accumulate array (``u_mac_array``, share 2), the LMS updater and the tap line (share 1 each);
@@ -809,6 +810,90 @@ hand-off notes list the counts.
      - Each tie cell drives at most eight inputs.
    * - sign-off ``placement``, ``routing``, ``lvs``, ``drc``
      - The spares and their tie cells are placed, routed, extracted and compared like other cells.
+
+
+Release 1.2: clip flags
+=======================
+
+A host that programs too small a shift for three loud carriers clips the port's model input, and the
+port's LMS fit then learns the clipped signal, with no sign of it at any register. Release 1.2 adds a
+sticky clip flag per port in bit 2 of ``shift[p]``, set when the port's combiner clamps a component of
+a valid combined sample and cleared by a write of 1 to that bit. The interface document gives the rule
+(Clip flags), with the outcome where a clamp and a clearing write meet at one edge.
+
+The change came after Release 1.1 was handed off, so it is made as a metal-only ECO on the routed top
+of Release 1.1, and the partition is untouched. The frozen RTL and scripts of Release 1.1 stay as they
+are, and make still rebuilds that database. The RTL, reference model and testbench changes are the
+patch ``eco/clip_flag.patch``, which make applies to a copy of the sources in
+``build/mimetite_clip_flag/src``. In the patched RTL each combiner gives a clamp strobe for each of its
+two phases, taken from its sum registers, and the register block holds the four flags and returns
+them in bit 2 of the shift registers' read data.
+
+``eco/clip_flag.tcl`` wires the patch into spare cells of the top's routed database, on the metal
+layers alone. It taps nets of the frozen netlist that carry what the patch needs, which
+``eco/find_taps.py`` finds by simulating that netlist against the patched RTL's signals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal of the patch
+     - Tapped in the frozen top
+   * - clamp of I or Q at either limit, per combiner
+     - the inverted high and low limit selects of the combiner's saturation, four nets per combiner
+   * - valid and phase of a combined sum
+     - the combiner's ``sum_valid`` and ``sum_phase`` registers, which stand at the hub
+   * - write to ``shift[p]``, and data bit 2
+     - the inverted write enable of each shift register, and an inverted copy of the bus write data
+       bit 2
+   * - read of a shift register
+     - the bus access strobe and the decode of the shift registers' address
+   * - address bits 1:0
+     - a buffered copy of address bit 0 and the bridge's address bit 1 register
+   * - bit 2 of the read data
+     - the input of the read data register's bit 2, which the patch joins with the addressed flag
+
+Per combiner, one cluster beside the saturation logic forms the overflow of I and of Q and their
+OR. Per port, a cluster's mux at the hub passes the combiner's valid in the port's phase, and a
+cluster beside the register block holds the flag, whose next state is the clamp, else the held flag
+unless a clearing write, in one ``sg13g2_o21ai_1`` fed by the flop's inverted output. The read path
+selects the addressed flag with three muxes and joins it to bit 2 of the read data register's input
+with an ``sg13g2_o21ai_1``. The flags keep their reset on the register block's reset net, so that
+``rst_n`` clears them.
+
+Each flag is clocked like the register block's flops. Where the leaf of the clock tree nearest to it
+has room for a sink, the flag takes it. Otherwise the cluster's buffer becomes a new leaf beside the
+nearest one, fed from the net that feeds that leaf's buffer, so that the flag's clock arrives within a
+few picoseconds of its neighbours'. All four flags needed a new leaf, because every leaf near the
+register block drives eight flops, the kit's fanout limit.
+
+The four flags are on no scan chain. The spare flops are plain flops, and splicing them into chains
+would change the chain lengths and contents that Release 1.1's scan patterns rely on. Keeping the
+chains as they are keeps those patterns valid for the patched top. The flags and the 34 gates of the
+patch are therefore tested through the register reads only, not by scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Treatment of the patch
+   * - sign-off ``frozen``
+     - ``base_layers``, ``pins``, ``pin_order`` and ``outline`` are held to the routed top of
+       Release 1.1, copied to ``build/mimetite_clip_flag/start.def`` before the ECO.
+   * - sign-off ``equiv``
+     - The patched top's netlist is compared with the synthesized patched RTL. The flags pair with
+       the synthesized ``clip_value`` registers, whose names their output nets take.
+   * - sign-off ``rtl``, ``bench``, ``coverage``, ``mutants``, ``gatesim``
+     - They run on the patched RTL and testbench.
+   * - sign-off ``clocks``, ``slack``, ``electrical``
+     - The flags are registers of ``clk`` like any other. Each tapped net stays within the fanout limit
+       of 8.
+   * - scan shift simulation
+     - It runs on the patched top's final database with the chain reports of Release 1.1, since the
+       chains are unchanged. The flags are not scan flops, and the test counts scan flops only.
+   * - four-state reset simulation
+     - It runs on the patched RTL.
+   * - floorplan and scan check
+     - It holds the placed database, which the ECO does not change, so it is not run again.
 
 
 Memory depth
