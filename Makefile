@@ -129,7 +129,7 @@ check: $(foreach level,$(LEVELS),check-$(level))
 # held to the floorplan and scan targets. It builds in a folder of its own, so that it leaves the
 # routed levels alone.
 CI_BUILD = $(BUILD)/ci
-CI_STEPS = function-amp_model function-mimetite ring-crossing lms-latency four-state \
+CI_STEPS = function-amp_model function-mimetite function-mimetite_clip_flag ring-crossing lms-latency four-state \
 	check scan-shift equivalence-amp_model early-amp_model early-mimetite
 ci:
 	@passed=0; failed=0; \
@@ -145,7 +145,7 @@ ci:
 	test $$failed -eq 0
 
 # The top's sign-off reads the partition's views of this build
-views_option = $(if $(filter $(1),$(TOP)),-D views=$(TOP_VIEWS_DIR))
+views_option = $(if $(filter $(1),$(TOP) $(ECO)),-D views=$(TOP_VIEWS_DIR))
 
 # Function checks of sign-off: the bench, coverage and mutants of one level
 SIGNOFF_JOBS ?= 8
@@ -225,8 +225,8 @@ current-density-%: $(BUILD)/%/final.def
 
 # Release sign-off: every level from a clean build to GDS and its views, the command with the release
 # bars (its figures within 2% of the committed record), then the project's own checks (the partition's
-# context among them), flat timing,
-# the hand-off and the run's records. RELEASE_RUN names the run in the records.
+# context among them), flat timing, the hand-off and the run's records, and the same for the ECO of
+# Release 1.2 on the routed top (eco/eco.mk). RELEASE_RUN names the run in the records.
 RELEASE_RUN ?= unnamed
 signoff:
 	$(MAKE) gds views pictures handoff-views
@@ -236,6 +236,7 @@ signoff:
 	  four-state flat-timing
 	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN)
 	$(MAKE) path-records clock-report RUN_NAME=$(RELEASE_RUN)
+	$(MAKE) eco-signoff
 
 # Stages of one level
 define level_rules
@@ -421,6 +422,7 @@ FLAT_PARTITIONS = u_amp0 u_amp1 u_amp2 u_amp3
 FLAT_MODES = func shift
 flat_db_amp_model ?= $(call results_dir,amp_model)/6_final.odb
 flat_db_mimetite ?= $(call results_dir,mimetite)/6_final.odb
+FLAT_TOP_CONFIG ?= $(TOP)
 flat_srams = $(sort $(call srams,$(TOP)) $(call srams,$(PARTITION)))
 flat_libs_slow = $(SLOW_CELLS) $(foreach sram,$(flat_srams),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 flat_libs_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -438,7 +440,8 @@ flat-timing:
 	  FLAT_STEP=netlist FLAT_DIR=$(FLAT_DIR) FLAT_NETLIST=$(FLAT_DIR)/$$level.v \
 	    FLAT_DB=$$([ $$level = $(TOP) ] && echo $(flat_db_mimetite) || echo $(flat_db_amp_model)) \
 	    $(LAYOUT_TOOL) -exit -no_init flow/flat_timing.tcl || exit 1; \
-	  signoff run signoff/$$level.toml --only parasitics -j 3 --out $(FLAT_DIR)/so_$$level || exit 1; \
+	  config=$$([ $$level = $(TOP) ] && echo $(FLAT_TOP_CONFIG) || echo $$level); \
+	  signoff run signoff/$$config.toml --only parasitics -j 3 --out $(FLAT_DIR)/so_$$level || exit 1; \
 	done
 	for mode in $(FLAT_MODES); do for corner in slow typ fast; do \
 	  libs="$(flat_libs_slow)"; spef=$(flat_spef_slow); \
@@ -490,3 +493,7 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 include tests/records.mk
 include flow/handoff.mk
+include eco/eco.mk
+
+# The ECO's checks read its patched sources
+function-$(ECO) signoff-$(ECO) record-$(ECO): $(ECO_SRC)/patched.txt

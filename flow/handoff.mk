@@ -22,11 +22,20 @@ HANDOFF_CONSTRAINTS ?= constraints
 # Committed copies of the abstracts and timing views, which sign-off holds to the hand-off
 COMMITTED_VIEWS_DIR = views
 
+# Build of the top that is handed off, with its sign-off run and its flow session: by default the
+# routed top, and for an ECO its patched top (make handoff-eco)
+HANDOFF_TOP_FROM ?= $(TOP)
+HANDOFF_TOP_BUILD = $(BUILD)/$(HANDOFF_TOP_FROM)
+HANDOFF_TOP_SIGNOFF = $(BUILD)/signoff/$(HANDOFF_TOP_FROM)
+HANDOFF_TOP_LAYOUT = $(LAYOUT_$(HANDOFF_TOP_FROM))
+handoff_build = $(if $(filter $(1),$(TOP)),$(HANDOFF_TOP_BUILD),$(BUILD)/$(1))
+handoff_signoff = $(if $(filter $(1),$(TOP)),$(HANDOFF_TOP_SIGNOFF),$(BUILD)/signoff/$(1))
+
 # Sign-off's parasitics of each corner
 signoff_corner_slow = slow_1p08V_125C
 signoff_corner_typ = typ_1p20V_25C
 signoff_corner_fast = fast_1p32V_m40C
-signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(signoff_corner_$(2)).spef
+signoff_spef = $(call handoff_signoff,$(1))/parasitics/$(signoff_corner_$(2)).spef
 
 # Files of one level
 # A timing view of mode func keeps the name that the committed views have, and one of another mode
@@ -44,7 +53,7 @@ handoff_readbacks = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_C
 	$(HANDOFF_WORK)/readback/$(1)_$(mode)_$(corner).log))
 
 # A session of the flow on one level's final database, with its logs and scratch files in the work folder
-handoff_session = $(LAYOUT_$(1)) run NUM_CORES=$(HANDOFF_THREADS) \
+handoff_session = $(if $(filter $(1),$(TOP)),$(HANDOFF_TOP_LAYOUT),$(LAYOUT_$(1))) run NUM_CORES=$(HANDOFF_THREADS) \
 	LOG_DIR=$(abspath $(HANDOFF_WORK)/$(1)) OBJECTS_DIR=$(abspath $(HANDOFF_WORK)/$(1)) \
 	REPORTS_DIR=$(abspath $(HANDOFF_WORK)/$(1))
 
@@ -68,7 +77,7 @@ handoff_lib_headers = for mode in $(2); do for corner in $(HANDOFF_CORNERS); do 
 
 # Top abstract and timing views, each mode and corner in a session of its own and from constraints
 # without driving cells, as the partition's views are written
-$(call handoff_views,$(TOP)) &: $(BUILD)/$(TOP)/final.def $(TOP_VIEWS) flow/views.tcl \
+$(call handoff_views,$(TOP)) &: $(HANDOFF_TOP_BUILD)/final.def $(TOP_VIEWS) flow/views.tcl \
 		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CONSTRAINTS)/$(TOP)/$(mode).sdc)
 	@echo "== hand-off views of $(TOP)"
 	rm -f $(call handoff_views,$(TOP))
@@ -115,12 +124,12 @@ $(call handoff_mode_libs,$(PARTITION),shift) &: $(BUILD)/$(PARTITION)/final.def 
 $(HANDOFF_DIR)/$(PARTITION)/$(PARTITION).gds: $(VIEWS_DIR)/$(PARTITION).gds
 	mkdir -p $(dir $@)
 	cp $< $@
-$(HANDOFF_DIR)/$(TOP)/$(TOP).gds: $(BUILD)/$(TOP)/final.gds $(BUILD)/$(TOP)/final.def $(VIEWS_DIR)/$(PARTITION).gds \
+$(HANDOFF_DIR)/$(TOP)/$(TOP).gds: $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/final.def $(VIEWS_DIR)/$(PARTITION).gds \
 		tests/check_gds_blocks.py
 	@echo "== GDS of $(TOP)"
 	mkdir -p $(dir $@)
-	cp $(BUILD)/$(TOP)/final.gds $@.part
-	klayout -zz -r tests/check_gds_blocks.py -rd gds=$@.part -rd def_file=$(BUILD)/$(TOP)/final.def \
+	cp $(HANDOFF_TOP_BUILD)/final.gds $@.part
+	klayout -zz -r tests/check_gds_blocks.py -rd gds=$@.part -rd def_file=$(HANDOFF_TOP_BUILD)/final.def \
 	  -rd design_name=$(TOP) -rd block=$(PARTITION) -rd block_gds=$(VIEWS_DIR)/$(PARTITION).gds
 	mv $@.part $@
 
@@ -136,7 +145,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 # Netlists and constraints of one level, each mode and corner in a session of its own
 # The netlists are written once, in the session of mode func at the slow corner.
 define handoff_level_rules
-$(call handoff_netlists,$(1)) $(call handoff_sdcs,$(1)) &: $(BUILD)/$(1)/final.def \
+$(call handoff_netlists,$(1)) $(call handoff_sdcs,$(1)) &: $(call handoff_build,$(1))/final.def \
 		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CONSTRAINTS)/$(1)/$(mode).sdc) $(call handoff_spefs,$(1)) \
 		flow/handoff.tcl $(if $(filter $(1),$(TOP)),$(TOP_VIEWS))
 	@echo "== hand-off netlists and constraints of $(1)"
@@ -199,7 +208,7 @@ $(HANDOFF_WORK)/scan_enable_%.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_D
 
 # Manifest: each file with its size, checksum and origin, a file or a script of the flow
 handoff_origins = \
-	$(1)/$(1).gds=$(if $(filter $(1),$(TOP)),$(BUILD)/$(1)/final.gds,$(VIEWS_DIR)/$(1).gds) \
+	$(1)/$(1).gds=$(if $(filter $(1),$(TOP)),$(HANDOFF_TOP_BUILD)/final.gds,$(VIEWS_DIR)/$(1).gds) \
 	$(1)/$(1).lef=$(if $(filter $(1),$(TOP)),flow/views.tcl,$(VIEWS_DIR)/$(1).lef) \
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(1)/$(1)_$(corner).lib=$(if $(filter $(1),$(TOP)),flow/views.tcl:$(corner),$(VIEWS_DIR)/$(1)_$(corner).lib)) \
@@ -213,7 +222,7 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_fi
 		$(call handoff_readbacks,$(level))) $(handoff_scan_enable) flow/manifest.py
 	@echo "== hand-off manifest"
 	python3 flow/manifest.py $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" --output $@ \
-	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(BUILD)/signoff/$(level)/report.json \
+	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(call handoff_signoff,$(level))/report.json \
 	    $(addprefix --source ,$(call handoff_origins,$(level))))
 
 # Copy the abstracts and timing views into the committed folders
