@@ -13,13 +13,15 @@ global_route -start_incremental
 # Every cluster holds flop 0 and 1, mux 2, nand2 3, nor2 4, a21oi 5, o21ai 6, xor2 7, inverter 8 and
 # buffer 9. The detectors stand beside the saturation logic of each combiner, the phase gates beside
 # the combiners' valid and phase registers at the hub, and the flags and read path beside the register
-# block.
+# block. The read select stands beside the bus address register, whose output is on the read data's
+# latest path and takes no long wire, and the join beside the read data register.
 set north_detect spare_column_strip_6
 set south_detect spare_column_strip_0
 set flag_clusters {0 spare_column_strip_5 1 spare_column_strip_1 2 spare_column_strip_4 3 spare_column_strip_2}
 set phase_clusters {0 spare_hub_3 1 spare_hub_0 2 spare_hub_5 3 spare_hub_7}
-set read_low spare_column_strip_3
+set read_low spare_column_strip_2
 set read_high spare_column_strip_4
+set read_select spare_column_strip_3
 set read_out spare_ring_registers_2
 
 # Existing nets that the patch taps
@@ -149,34 +151,42 @@ foreach { port cluster } $flag_clusters {
   wire_pin ${cluster}_0_flop Q_N $flag_n
 }
 
-# Read path: the addressed flag, inverted, joins bit 2 of the read data register's input
+# Read path: the addressed flag, on an access to the shift registers, joins bit 2 of the read data
+# register's input. The copy of address bit 0 is buffered, since its net lies on the read data's
+# latest path.
+set address_0 [new_net eco_clip_address_0]
+set read_flag [new_net eco_clip_read_flag]
 set select_low_n [new_net eco_clip_select_low_n]
 set select_high_n [new_net eco_clip_select_high_n]
 set select_n [new_net eco_clip_select_n]
 set access_shift_n [new_net eco_clip_access_shift_n]
-set read_old_n [new_net eco_clip_read_data_2_old_n]
+set read_next_n [new_net eco_clip_read_data_2_next_n]
 set read_next [new_net eco_clip_read_data_2_next]
-wire_pin ${read_low}_2_mux S [tap address_0]
+wire_pin ${read_select}_9_buffer A [tap address_0]
+wire_pin ${read_select}_9_buffer X $address_0
+wire_pin ${read_low}_2_mux S $address_0
 wire_pin ${read_low}_2_mux A0 [new_net eco_clip_port0_flag_n]
 wire_pin ${read_low}_2_mux A1 [new_net eco_clip_port1_flag_n]
 wire_pin ${read_low}_2_mux X $select_low_n
-wire_pin ${read_high}_2_mux S [tap address_0]
+wire_pin ${read_high}_2_mux S $address_0
 wire_pin ${read_high}_2_mux A0 [new_net eco_clip_port2_flag_n]
 wire_pin ${read_high}_2_mux A1 [new_net eco_clip_port3_flag_n]
 wire_pin ${read_high}_2_mux X $select_high_n
-wire_pin ${read_out}_2_mux S [tap address_1]
-wire_pin ${read_out}_2_mux A0 $select_low_n
-wire_pin ${read_out}_2_mux A1 $select_high_n
-wire_pin ${read_out}_2_mux X $select_n
-wire_pin ${read_low}_3_gate A [tap access]
-wire_pin ${read_low}_3_gate B [tap shift_hit]
-wire_pin ${read_low}_3_gate Y $access_shift_n
-wire_pin ${read_out}_8_inverter A [tap read_data_2]
-wire_pin ${read_out}_8_inverter Y $read_old_n
-wire_pin ${read_out}_6_gate A1 $select_n
-wire_pin ${read_out}_6_gate A2 $access_shift_n
-wire_pin ${read_out}_6_gate B1 $read_old_n
-wire_pin ${read_out}_6_gate Y $read_next
+wire_pin ${read_select}_2_mux S [tap address_1]
+wire_pin ${read_select}_2_mux A0 $select_low_n
+wire_pin ${read_select}_2_mux A1 $select_high_n
+wire_pin ${read_select}_2_mux X $select_n
+wire_pin ${read_select}_3_gate A [tap access]
+wire_pin ${read_select}_3_gate B [tap shift_hit]
+wire_pin ${read_select}_3_gate Y $access_shift_n
+wire_pin ${read_select}_4_gate A $select_n
+wire_pin ${read_select}_4_gate B $access_shift_n
+wire_pin ${read_select}_4_gate Y $read_flag
+wire_pin ${read_out}_4_gate A [tap read_data_2]
+wire_pin ${read_out}_4_gate B $read_flag
+wire_pin ${read_out}_4_gate Y $read_next_n
+wire_pin ${read_out}_8_inverter A $read_next_n
+wire_pin ${read_out}_8_inverter Y $read_next
 
 # Move the read data register's input to the joined bit
 set register [$block findInst $read_register]
