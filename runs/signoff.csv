@@ -32,3 +32,21 @@ mimetite,setup_slack_ns,0.941906
 mimetite,synth_cells,17408
 mimetite,timed_endpoints,18632
 mimetite,wire_length_um,1.76799e+06
+mimetite_clip_flag,bench_carrier_latency_cycles,25
+mimetite_clip_flag,bench_cycles,17145
+mimetite_clip_flag,bench_port_cycles_per_sample,2
+mimetite_clip_flag,bench_workload_window_end_ns,75935.6
+mimetite_clip_flag,bench_workload_window_start_ns,60899.6
+mimetite_clip_flag,cell_area_um2,391978
+mimetite_clip_flag,core_area_um2,6.05815e+06
+mimetite_clip_flag,die_area_um2,6.17518e+06
+mimetite_clip_flag,excepted_endpoints,5760
+mimetite_clip_flag,exceptions,16
+mimetite_clip_flag,hold_slack_ns,0.06881
+mimetite_clip_flag,max_delays_ns,7.518
+mimetite_clip_flag,period_ns,7.518
+mimetite_clip_flag,power_mw,205.932
+mimetite_clip_flag,setup_slack_ns,0.914557
+mimetite_clip_flag,synth_cells,17449
+mimetite_clip_flag,timed_endpoints,18648
+mimetite_clip_flag,wire_length_um,1.77729e+06
