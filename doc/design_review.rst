@@ -211,3 +211,92 @@ that reason.
      - Sign-off run S3, partition setup at the slow corner: +0.071 ns on every path from
        ``u_tap_line.taps_slot_b`` into ``u_mac_array``. Of its 6.7 ns, 0.72 ns was the select's
        buffer tree to 144 multiplexers and about 0.5 ns the multiplexer and operand fanout.
+
+
+Release 1.2 change review
+=========================
+
+The clip flag change of Release 1.2 (specification, section Release 1.2: clip flags) was reviewed
+before the ECO by a reviewer who had no part in it and got only the specification, the interface
+document and the change. The review worked cases through the interface text and the RTL patch, ran
+the patched combiner over every reachable sum at every shift and the register block against a model
+of the text, and showed seven faults, C1 to C7. None was in the RTL. Each fix below is in the
+interface document or the specification, or in the patch's comments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The draft said that beats of a carrier forced to 0 set nothing. With ``delay[0] = 100``,
+       ``shift[0] = 0`` and carriers 0 to 2 at I = -2047, 2047 and 2047, carrier 0 adds 0 during its
+       fill, so the sum is 4094 and clamps. The flag is set, and ``out_data`` carries the clamped
+       value.
+     - medium
+     - A carrier still in its fill adds 0 to a sum that is flagged like any other. Edges without a
+       loaded sample set nothing (interface, section Clip flags).
+     - ``mimetite_tb +test=clip_flag``: after ``rst_n``, loud carriers on port 1 with ``d = 127``
+       set nothing while all three carriers are forced to 0, and set the flag once they are filled.
+       The model computes the flags from its own combined samples, fills included, and the workload
+       and random runs compare every port's flag with it.
+   * - C2
+     - With ``shift[0] = 0`` and port 0 clamping, a write of 0x7 (shift 3 and clear) applied at edge
+       ``W`` leaves the flag at 1, because the port's sample loaded at ``W`` or ``W+1`` was summed
+       with the old shift. The draft did not say from which edge a shift applies.
+     - medium
+     - A shift written at ``W`` applies to sums formed from ``W+1`` on. A host changes the shift and
+       then clears the flag with a second write (interface, sections Clip flags and Where requests
+       meet).
+     - ``mimetite_tb +test=clip_flag``: on ports 0 and 3, a write of a new shift with bit 2 set,
+       applied while every sample clamps, must leave the flag at 1, and on every port a write with
+       bit 2 clear and a new shift keeps the flag.
+   * - C3
+     - A read returns 0x5 with shift 1 and a clamp. Software that writes the read value back with
+       bits 1:0 replaced writes 0x4 and clears the flag unseen.
+     - low
+     - A read, change and write back must write bit 2 as 0 (interface, section Clip flags).
+     - Documented only. The testbench writes bit 2 as asked in each case.
+   * - C4
+     - The draft said that no clamp is lost and that a host gets a clean count. A clamp between a
+       read and the next clearing write is cleared unseen, and one bit counts nothing.
+     - low
+     - The text says what a read at edge ``R`` returns, drops the count, and gives the sequence that
+       tells whether a port clamped over an interval, with the carriers stopped before the read.
+     - ``mimetite_tb +test=clip_flag``: reads after stopped traffic on every port, and on ports 0
+       and 3 clearing writes with the last clamp one edge before, at and one edge after the write's
+       edge.
+   * - C5
+     - The specification had every spare flop that a fix uses take its cluster's mux as a scan mux
+       and join a chain. The change did not say whether the four flags are on a chain or how the
+       checks treat them.
+     - medium
+     - The flags stay off the chains, so that Release 1.1's chains and patterns hold. The
+       specification gives the reason and how each check treats them (sections Spare cells and
+       Release 1.2: clip flags).
+     - ``make scan-shift-mimetite_clip_flag`` on the patched top with Release 1.1's chain reports,
+       and sign-off ``equiv`` and ``rtl``, which compare the flags.
+   * - C6
+     - The carrier pipeline table showed the combiner at ``B+6`` and transport at ``B+7``, while the
+       shift, ``sat12`` and the flags are in the sample register at ``B+7``.
+     - low
+     - The table gives the sum at ``B+6`` and the shift, ``sat12`` and flags at ``B+7`` (interface,
+       section Carrier pipeline).
+     - ``mimetite_tb +test=clip_flag``: the edge sweep places the last clamp by the sample
+       register's edge ``B+7``.
+   * - C7
+     - The register table cell and the patch's comments joined facts with colons and semicolons.
+     - low
+     - Plain sentences in the table, and short labels that begin with a verb in the patch.
+     - Not a test item.
+
+The review also found correct, by simulation of the patched RTL, the clamp test against
+``floor((s + r) / 2^sh)`` for every sum from -12,288 to 12,285 at every shift (45,050 clamps, none at
+exactly 2047 or -2048), the port of each combiner phase, the clamp taking precedence over a clearing
+write at one edge, reads returning the flag from before their edge, and bit 2 of every other register
+unchanged from Release 1.1. It drove the register bus directly rather than through the ring, used unity
+gains in the top, and proved nothing formally.

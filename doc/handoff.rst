@@ -489,7 +489,8 @@ These items stand open:
   the multiply-accumulate array, which is proved on its own only.
 * The sign-off does not time ``scan_en``, which is constant in both modes. Only the project's own
   run in section Scan enable does, and the tester rule there rests on it.
-* There is no functional or metal-only ECO script, though both levels hold spare cells (see below).
+* Release 1.2 uses 40 of the top's spare cells for the clip flags, and the four flags are on no
+  scan chain (see Release 1.2 below).
 * Two Metal1 rail stretches of 48 um in the partition are fed from one end (run I1). Their drop is
   a fortieth of the partition's share.
 
@@ -625,12 +626,11 @@ eight sinks, so take the cluster's buffer as a new leaf where the nearest leaf i
 design full scan, put the cluster's mux in front of the flop's data pin with ``scan_en`` on its select,
 and splice it into a chain of the same clock.
 
-The repository has no script for a functional ECO and none for a metal-only ECO. A functional change
-today goes through the RTL and a full rebuild of the level, followed by ``make signoff``. An ECO on
-the frozen design would leave the frozen RTL and scripts as they are, so that make still rebuilds the
-signed-off database. It would be a script of its own on that database, with any RTL or test change
-as a patch in ``eco/`` that make applies to a copy, and it would have a sign-off configuration of its
-own with the same locked limits, a ``[frozen]`` table and its own targets. None of these exists yet.
+An ECO on the frozen design leaves the frozen RTL and scripts as they are, so that make still rebuilds
+the signed-off database. It is a script of its own on that database, with any RTL or test change as
+a patch in ``eco/`` that make applies to a copy, and it has a sign-off configuration of its own with
+the same locked limits, a ``[frozen]`` table and its own targets. Release 1.2 is the first such ECO,
+described below.
 
 The sign-off compares an ECO's result with its start through the ``[frozen]`` table (see ``signoff
 help logic`` and ``signoff help settings``). Its ``start`` names the database, DEF or netlist that
@@ -640,7 +640,43 @@ rebuild does not overwrite. Its ``keep`` lists what must not change. For a metal
 ``outline``, and for a functional one at least the pins, their order and the outline. Its ``layers``
 lists the layers whose wires may change, and ``except`` the instances that may differ, with a
 reason. The check reports the cells added, removed, resized and moved, and the nets rerouted. The
-present configurations freeze nothing, so run M2 reported the check as not applicable.
+configurations of the two levels freeze nothing, and the check is not applicable there.
+
+
+Release 1.2
+===========
+
+Release 1.2 hands off the partition of Release 1.1 unchanged and the top patched by the clip flag
+ECO (specification, section Release 1.2: clip flags). ``make handoff-eco`` writes the same views as
+``make handoff`` into ``build/handoff_mimetite_clip_flag/``, from the patched top's database and its
+sign-off run, and the committed abstract and timing views are in ``views/mimetite_clip_flag/``. The
+top's pins, abstract and outline are those of Release 1.1, and its timing views change only in their
+figures. Register ``shift[p]`` gains bit 2, the port's clip flag (interface, section Registers).
+
+The patch used 40 of the top's 340 spares (run K1), so 300 are left at the top and 500 in each
+placement of the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Used
+     - Left
+   * - strip east of the SRAM column
+     - 34 (4 flops, 3 muxes, 20 gates, 2 inverters, 5 buffers)
+     - 96
+   * - horizontal channel beside the hub
+     - 4 muxes
+     - 86
+   * - ring head and tail
+     - 2 (a gate and an inverter)
+     - 38
+   * - output and reference registers
+     - none
+     - 80
+
+The four flags are plain flops on no scan chain, so the scan chains and their patterns are those
+of Release 1.1, and a scan test leaves the flags and their logic untested.
 
 
 Where the figures come from

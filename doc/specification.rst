@@ -830,8 +830,11 @@ two phases, taken from its sum registers, and the register block holds the four 
 them in bit 2 of the shift registers' read data.
 
 ``eco/clip_flag.tcl`` wires the patch into spare cells of the top's routed database, on the metal
-layers alone. It taps nets of the frozen netlist that carry what the patch needs, which
-``eco/find_taps.py`` finds by simulating that netlist against the patched RTL's signals:
+layers alone. It taps nets of the frozen netlist that carry what the patch needs.
+``eco/find_taps.py`` finds them (``make eco-taps``): it simulates the frozen netlist on random
+register values and compares every net with the patch's signals, written in
+``eco/clip_flag_taps.txt`` as functions of the frozen registers. The equivalence check then proves
+the patched netlist.
 
 .. list-table::
    :header-rows: 1
@@ -856,20 +859,22 @@ Per combiner, one cluster beside the saturation logic forms the overflow of I an
 OR. Per port, a cluster's mux at the hub passes the combiner's valid in the port's phase, and a
 cluster beside the register block holds the flag, whose next state is the clamp, else the held flag
 unless a clearing write, in one ``sg13g2_o21ai_1`` fed by the flop's inverted output. The read path
-selects the addressed flag with three muxes and joins it to bit 2 of the read data register's input
-with an ``sg13g2_o21ai_1``. The flags keep their reset on the register block's reset net, so that
+selects the addressed flag with three muxes beside the bus address registers, gates it with the
+access to the shift registers, and joins it to bit 2 of the read data register's input with a NOR and
+an inverter beside that register. The flags keep their reset on the register block's reset net, so that
 ``rst_n`` clears them.
 
 Each flag is clocked like the register block's flops. Where the leaf of the clock tree nearest to it
 has room for a sink, the flag takes it. Otherwise the cluster's buffer becomes a new leaf beside the
-nearest one, fed from the net that feeds that leaf's buffer, so that the flag's clock arrives within a
-few picoseconds of its neighbours'. All four flags needed a new leaf, because every leaf near the
-register block drives eight flops, the kit's fanout limit.
+nearest one, fed from the net that feeds that leaf's buffer, so that the flag's clock arrives with
+its neighbours'. At the slow corner the flags' clocks arrive between 0.039 ns before and 0.007 ns
+after the flops of the leaf beside them (run K1). All four flags needed a new leaf, because every
+leaf near the register block drives eight flops, the kit's fanout limit.
 
 The four flags are on no scan chain. The spare flops are plain flops, and splicing them into chains
 would change the chain lengths and contents that Release 1.1's scan patterns rely on. Keeping the
-chains as they are keeps those patterns valid for the patched top. The flags and the 34 gates of the
-patch are therefore tested through the register reads only, not by scan.
+chains as they are keeps those patterns valid for the patched top. The flags and the other 36 cells
+of the patch are therefore tested through the register reads only, not by scan.
 
 .. list-table::
    :header-rows: 1
