@@ -14,6 +14,64 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 cycle rules in [doc/interface.rst](doc/interface.rst), and the review table in
 [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/runs.rst).
 
+## Release 1.2
+
+Release 1.2 adds a sticky clip flag per port in bit 2 of `shift[p]`: it reads 1 once the port's
+combiner has clamped a component of a combined sample, and a write with bit 2 at 1 clears it
+(interface, section Clip flags). The change came after hand-off, so it is a metal-only ECO on the
+routed top of Release 1.1, and the partition is untouched. The frozen RTL and scripts of Release 1.1
+stay as they are, and `make` still rebuilds the 1.1 database. The RTL, reference model and testbench
+changes are the patch [eco/clip_flag.patch](eco/clip_flag.patch), which make applies to a copy in
+`build/mimetite_clip_flag/src`. [eco/clip_flag.tcl](eco/clip_flag.tcl) wires the patch into 40 of the
+top's spare cells on the routed database and routes it, with no base-layer cell added, removed, moved
+or resized (specification, section Release 1.2: clip flags; record of run K1 in
+[runs/eco-1.rst](runs/eco-1.rst)). The change was reviewed before the ECO, and the seven faults found,
+all in the documents, are in the design review document, section Release 1.2 change review.
+
+The ECO has its own sign-off configuration, `signoff/mimetite_clip_flag.toml`, with the same locked
+limits, the patched RTL and its synthesized netlist, and a `[frozen]` table that holds `base_layers`,
+`pins`, `pin_order` and `outline` to Release 1.1's routed top. `make signoff` builds Release 1.1 and
+then the ECO (`make eco-signoff`): `signoff run --release` on the ECO, the project's checks of the
+patched top (layout, current density, scan shift with Release 1.1's chains, four-state reset of the
+patched RTL), the worst paths through the patch (`make eco-paths`), flat timing, the hand-off of
+Release 1.2 in `build/handoff_mimetite_clip_flag/` (`make handoff-eco`) and its records.
+
+Figures of run K1 (commit 85614af), on the local build of Release 1.1 (run O2). Its release-bar run
+of `signoff/mimetite_clip_flag.toml` passed 32 checks, DRC and LVS among them, and failed only the
+record check, whose row it had not yet been given; the row is committed in 60ceaa2.
+
+| figure | Release 1.1 (M6) | Release 1.2 (K1) |
+|---|---|---|
+| top setup / hold, sign-off (ns) | +0.942 / +0.069 | +0.915 / +0.069 |
+| worst path through the patch, setup slow / hold fast (ns) | none | +0.999 / +0.130 |
+| worst register path elsewhere, setup slow / hold fast (ns) | +0.942 / +0.068 | +0.942 / +0.068 |
+| flat setup (slow) / hold (fast), `shift` setup (ns) | +0.285 / +0.068, +0.944 | +0.285 / +0.068, +0.913 |
+| port budget rows met | 40 of 40 | 40 of 40 |
+| power (sign-off, `func`) | 205.8 mW | 205.9 mW |
+| cells synthesized, placed cell area (um2) | 17,408, 391,978 | 17,449, 391,980 |
+| spare cells left at the top | 340 | 300 |
+| cells added, removed, moved, resized / nets rerouted | none / none | 0, 0, 0, 0 / 105 |
+| throughput, latency (top bench) | 2.0 cycles a sample, 25 cycles | 2.0 cycles a sample, 25 cycles |
+
+The four flags are plain flops on no scan chain, so that Release 1.1's chains and scan patterns stay
+valid. A scan test leaves the flags and the patch's 36 other cells untested, and only register reads
+test them. The new test `mimetite_tb +test=clip_flag` runs inside the `delay_fill` run, since the
+sign-off command takes at most 12 runs of a bench, and it fails on the RTL of Release 1.1 (118
+errors).
+
+What stays open for Release 1.2, besides the items of Release 1.1 below:
+
+- the release run: `make signoff` from a clean checkout of 85614af (run M7) gave SIGNOFF PASS with
+  the release bars for `amp_model` and `mimetite` (Release 1.1), and for `mimetite_clip_flag` 31
+  checks passed, DRC, LVS, `frozen`, `equiv`, `rtl`, timing and the patched bench among them, and the
+  record check failed: the committed row of the ECO lacks `port_rate_msps`, because it was recorded
+  with the top's record subset, which leaves out the goals. The steps after that sign-off (the ECO's
+  own checks, paths, flat timing, hand-off and records in a clean checkout) did not run in M7; run K1
+  ran each of them locally and they passed. Release 1.2 is therefore not signed off. The fix is a
+  record run of the ECO that includes the goals, then M7 again;
+- the flags are on no scan chain;
+- the patch adds 100 nets of wire to the unfilled top, and the density rules were not run on it.
+
 ## Release 1.1
 
 Release 1.1 is commit a1b07f0, built from one `make` of committed files. Run M6 checked it: `make
