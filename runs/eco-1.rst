@@ -6,8 +6,8 @@ Run K1 built the clip flag change of Release 1.2 as a metal-only ECO on the rout
 1.1, in the local build of that release (run O2, whose final DEFs are those of release run M6).
 ``make gds-mimetite_clip_flag synth-mimetite_clip_flag`` applied ``eco/clip_flag.patch`` to a copy
 of the sources, synthesized the patched RTL, and ran ``eco/clip_flag.tcl`` on the top's
-``6_final.odb``, then the flow's final step and the GDS merge. The script took 41 s at 8 threads,
-the detailed route of the patch under 2 s of it, in three passes (6 violations, then 0). The sign-off
+``6_final.odb``, then the flow's final step and the GDS merge. The script took under a minute at 8 threads,
+the detailed route of the patch a few seconds of it, in three passes (6 violations, then 0). The sign-off
 command ran on ``signoff/mimetite_clip_flag.toml`` twice: once with the release bars (layout, timing,
 DRC and LVS, before the patched testbench was in), and once with the patched testbench in place and
 ``--record`` (every check but DRC, which the first run gives). The partition was not touched, and
@@ -133,7 +133,7 @@ Release 1.1's routed top, with 0 changes each:
    * - cells added, removed, resized, moved
      - 0, 0, 0, 0
    * - nets rerouted
-     - 102 (100 whose pins the patch changed, 2 neighbours)
+     - 105 (102 that the script unrouted, 3 that the router moved)
 
 Worst paths, with sign-off's parasitics and constraints (``make eco-paths``). Elsewhere means the
 register paths that end at neither a flag nor bit 2 of the read data register, in the patched top and
@@ -146,22 +146,23 @@ the same paths in the frozen top:
      - Through the patch (ns)
      - Elsewhere, 1.1 / 1.2 (ns)
    * - ``func``, slow, setup
-     - +0.557, ``u_ring_head.u_bridge.bus_address[1]`` to ``u_registers.bus_read_data[2]``
+     - +0.999, ``u_ring_head.u_bridge.bus_address[1]`` to ``u_registers.bus_read_data[2]``
      - +0.942 / +0.942
    * - ``func``, fast, hold
      - +0.130, ``spare_column_strip_4_0_flop`` to itself
      - +0.068 / +0.069
    * - ``shift``, slow, setup
-     - +33.039, the same read path
+     - +33.481, the same read path
      - +5.752 / +5.752
    * - ``shift``, fast, hold
      - +0.130, the same flag loop
      - +0.068 / +0.069
 
-The patch's worst path is the frozen read path of bit 2, which already reached the register with
-0.81 ns to spare, and now passes the patch's inverter and ``sg13g2_o21ai_1`` at the ring registers'
-cluster (0.31 ns). It is the top's worst path since the ECO, so the top's setup slack fell from +0.942
-to +0.558 ns. The paths from the combiners' saturation to the flags keep more than 3 ns.
+The patch's worst path is the frozen read path of bit 2, which reached the register with 1.546 ns to
+spare in Release 1.1. A first placement of the read select at the ring registers' cluster loaded the
+bus address registers with long wires and left +0.557 ns. The select now stands beside the address
+registers, address bit 0 is buffered, and the join is a NOR and an inverter beside the read data
+register, which leaves +0.999 ns.
 
 .. list-table::
    :header-rows: 1
@@ -171,16 +172,16 @@ to +0.558 ns. The paths from the combiners' saturation to the flags keep more th
      - Patched top (K1)
    * - sign-off setup / hold slack (ns)
      - +0.942 / +0.069
-     - +0.558 / +0.069
+     - +0.915 / +0.069
    * - flat timing, ``func`` slow setup / fast hold, ``shift`` slow setup (ns)
      - +0.285 / +0.068, +0.944
-     - +0.285 / +0.069, +0.906
+     - +0.285 / +0.068, +0.913
    * - port budget rows met
      - 40 of 40
      - 40 of 40
    * - power (mW)
      - 205.81
-     - 205.97
+     - 205.93
    * - cells synthesized, placed cell area (um2)
      - 17,408, 391,978
      - 17,449, 391,980
