@@ -167,7 +167,7 @@ signoff-%:
 # A release run compares its figures with the committed record, so record after each layout change
 # and commit the file. The top's power takes the partition's from the partition's last whole run, so
 # the partition is recorded first, in a whole run, and the top with the checks behind its figures.
-RECORD_CHECKS = bench,size,structure,placement,routing,parasitics,corners,slack,power,constrained,exceptions,sdc,clocks,electrical
+RECORD_CHECKS = bench,size,structure,placement,routing,parasitics,corners,slack,power,constrained,exceptions,sdc,clocks,electrical,goals
 .PHONY: record
 record:
 	$(MAKE) signoff-$(PARTITION) SIGNOFF_FLAGS=--record

@@ -45,6 +45,7 @@ mimetite_clip_flag,exceptions,16
 mimetite_clip_flag,hold_slack_ns,0.06881
 mimetite_clip_flag,max_delays_ns,7.518
 mimetite_clip_flag,period_ns,7.518
+mimetite_clip_flag,port_rate_msps,66.507
 mimetite_clip_flag,power_mw,205.932
 mimetite_clip_flag,setup_slack_ns,0.914557
 mimetite_clip_flag,synth_cells,17449
