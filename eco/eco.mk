@@ -127,6 +127,12 @@ scan-shift-$(ECO): $(ECO_RESULTS)/6_final.odb $(call results_dir,$(PARTITION))/6
 four-state-$(ECO): $(ECO_SRC)/patched.txt
 	bash tools/four_state.sh --design designs/$(ECO).json $(TOP)
 
+# DRC of the patched top with the kit's density rules, on the unfilled layout. Like the frozen top's
+# (run D1) it fails for want of fill, and it is not part of make signoff.
+.PHONY: density-$(ECO)
+density-$(ECO): $(ECO_BUILD)/final.gds
+	signoff run signoff/$(ECO).density.toml --only drc -j 4 --out $(BUILD)/density/$(ECO)
+
 # Worst setup and hold paths through the patch and elsewhere, in each mode at the slow and fast
 # corners, with the parasitics and the constraints (derates and port budgets included) of the last
 # sign-off run, and the same paths of the frozen top from its own run
