@@ -362,3 +362,36 @@ does not reach are marked n/r.
      - 12 rules (top), 12 rules (partition), all density
      - n/r
      - density-1
+   * - K1
+     - 85614af (ECO on the layout of run O2)
+     - top, patched (``mimetite_clip_flag``)
+     - the clip flag ECO wired into 40 of the top's 340 spare cells and routed; sign-off of ``signoff/mimetite_clip_flag.toml`` with the release bars, the ECO's own checks, paths of the patch, flat timing and hand-off; record check failed for want of a row
+     - +0.915 (top), +0.999 (patch), +0.285 (flat)
+     - 0.00
+     - +0.069 (top), +0.130 (patch), +0.068 (flat), fast
+     - n/r (incremental route of 105 nets)
+     - 0
+     - 391,980 um2 (top) of cells; 0 base-layer cells added, removed, moved or resized
+     - eco-1
+   * - M7
+     - 85614af
+     - both, patched top
+     - make signoff from a clean checkout of the first Release 1.2 candidate: SIGNOFF PASS with the release bars for ``amp_model`` and ``mimetite``; ``mimetite_clip_flag`` passed 31 checks and failed the record check (``port_rate_msps`` missing from the committed row), so the ECO's later steps did not run
+     - +0.286 (partition), +0.942 (top), +0.915 (patched top)
+     - 0.00
+     - +0.115, +0.069, +0.069 (fast)
+     - 0 (top), 0 (partition)
+     - 0
+     - 456,149 um2 (partition), 391,978 um2 (top), 391,980 um2 (patched top) of cells
+     - README, Release 1.2
+   * - D2
+     - 0abe937 configuration, layout of run K1
+     - top, patched (``mimetite_clip_flag``)
+     - sign-off's DRC with the kit's density rules on the unfilled GDS of the patched top: the same 12 density rules fail as in run D1, each marker within 0.1 point of its Release 1.1 figure; every other rule passes
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 12 rules, all density
+     - n/r
+     - density-2
