@@ -184,7 +184,7 @@ register, which leaves +0.999 ns.
      - 205.93
    * - cells synthesized, placed cell area (um2)
      - 17,408, 391,978
-     - 17,449, 391,980
+     - 17,449, 391,978
    * - throughput, latency (top bench)
      - 2.0 cycles a port sample, 25 cycles
      - 2.0 cycles a port sample, 25 cycles

@@ -371,7 +371,7 @@ does not reach are marked n/r.
      - +0.069 (top), +0.130 (patch), +0.068 (flat), fast
      - n/r (incremental route of 105 nets)
      - 0
-     - 391,980 um2 (top) of cells; 0 base-layer cells added, removed, moved or resized
+     - 391,978 um2 (top) of cells; 0 base-layer cells added, removed, moved or resized
      - eco-1
    * - M7
      - 85614af
@@ -382,7 +382,7 @@ does not reach are marked n/r.
      - +0.115, +0.069, +0.069 (fast)
      - 0 (top), 0 (partition)
      - 0
-     - 456,149 um2 (partition), 391,978 um2 (top), 391,980 um2 (patched top) of cells
+     - 456,149 um2 (partition), 391,978 um2 (top), 391,978 um2 (patched top) of cells
      - README, Release 1.2
    * - D2
      - 0abe937 configuration, layout of run K1
@@ -395,3 +395,14 @@ does not reach are marked n/r.
      - 12 rules, all density
      - n/r
      - density-2
+   * - M8
+     - 0abe937
+     - both, patched top
+     - make signoff from a clean checkout of Release 1.2: SIGNOFF PASS with the release bars for ``amp_model``, ``mimetite`` and ``mimetite_clip_flag``; own checks of both tops, context check, flat timing of both tops, both hand-offs, path and clock records passed; final DEFs and the patched GDS byte for byte those of runs O2 and K1
+     - +0.286 (partition), +0.942 (top), +0.915 (patched top), +0.285 (flat)
+     - 0.00
+     - +0.115, +0.069, +0.069, +0.068 (fast)
+     - 0 (top), 0 (partition)
+     - 0
+     - 456,149 um2 (partition), 391,978 um2 (top and patched top) of cells
+     - release-6, paths-M8, handoff-manifest-M8
