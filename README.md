@@ -16,17 +16,17 @@ cycle rules in [doc/interface.rst](doc/interface.rst), and the review table in
 
 ## Release 1.2
 
-Release 1.2 adds a sticky clip flag per port in bit 2 of `shift[p]`: it reads 1 once the port's
-combiner has clamped a component of a combined sample, and a write with bit 2 at 1 clears it
-(interface, section Clip flags). The change came after hand-off, so it is a metal-only ECO on the
-routed top of Release 1.1, and the partition is untouched. The frozen RTL and scripts of Release 1.1
-stay as they are, and `make` still rebuilds the 1.1 database. The RTL, reference model and testbench
-changes are the patch [eco/clip_flag.patch](eco/clip_flag.patch), which make applies to a copy in
-`build/mimetite_clip_flag/src`. [eco/clip_flag.tcl](eco/clip_flag.tcl) wires the patch into 40 of the
-top's spare cells on the routed database and routes it, with no base-layer cell added, removed, moved
-or resized (specification, section Release 1.2: clip flags; record of run K1 in
-[runs/eco-1.rst](runs/eco-1.rst)). The change was reviewed before the ECO, and the seven faults found,
-all in the documents, are in the design review document, section Release 1.2 change review.
+Release 1.2 is commit 0abe937. It adds a sticky clip flag per port in bit 2 of `shift[p]`: it reads
+1 once the port's combiner has clamped a component of a combined sample, and a write with bit 2 at 1
+clears it (interface, section Clip flags). The change came after hand-off, so it is a metal-only
+ECO on the routed top of Release 1.1, and the partition is untouched. The frozen RTL and scripts of
+Release 1.1 stay as they are, and `make` still rebuilds the 1.1 database. The RTL, reference model
+and testbench changes are the patch [eco/clip_flag.patch](eco/clip_flag.patch), which make applies
+to a copy in `build/mimetite_clip_flag/src`. [eco/clip_flag.tcl](eco/clip_flag.tcl) wires the patch
+into 40 of the top's spare cells on the routed database and routes it, with no base-layer cell
+added, removed, moved or resized (specification, section Release 1.2: clip flags; record of run K1
+in [runs/eco-1.rst](runs/eco-1.rst)). The change was reviewed before the ECO, and the seven faults
+found, all in the documents, are in the design review document, section Release 1.2 change review.
 
 The ECO has its own sign-off configuration, `signoff/mimetite_clip_flag.toml`, with the same locked
 limits, the patched RTL and its synthesized netlist, and a `[frozen]` table that holds `base_layers`,
@@ -36,22 +36,37 @@ patched top (layout, current density, scan shift with Release 1.1's chains, four
 patched RTL), the worst paths through the patch (`make eco-paths`), flat timing, the hand-off of
 Release 1.2 in `build/handoff_mimetite_clip_flag/` (`make handoff-eco`) and its records.
 
-Figures of run K1 (commit 85614af), on the local build of Release 1.1 (run O2). Its release-bar run
-of `signoff/mimetite_clip_flag.toml` passed 32 checks, DRC and LVS among them, and failed only the
-record check, whose row it had not yet been given; the row is committed in 60ceaa2.
+Run M8 checked it ([runs/release-6.rst](runs/release-6.rst)): `make signoff` in a fresh clone of
+0abe937 with an empty `build/` rebuilt Release 1.1 from the RTL, made the ECO on it, and gave
+**SIGNOFF PASS** with the release bars for `amp_model`, `mimetite` (Release 1.1) and
+`mimetite_clip_flag` (Release 1.2), DRC, LVS and `frozen` included; every later step passed (the
+project's checks, flat timing with all 40 port budget rows met, hand-off, path and clock records).
+The patched top's final DEF and GDS are byte for byte those of the local run K1. The first candidate,
+85614af (run M7), failed only the ECO's record check: its committed row lacked `port_rate_msps`,
+since it was recorded without the goals. The commits after 0abe937 add records and documents only.
 
-| figure | Release 1.1 (M6) | Release 1.2 (K1) |
+![The clip flag patch on the routed top: its nets highlighted, run M8](runs/clip_flag_patch.png)
+
+| figure | Release 1.1 (M6) | Release 1.2 (M8) |
 |---|---|---|
 | top setup / hold, sign-off (ns) | +0.942 / +0.069 | +0.915 / +0.069 |
+| top setup, mode `func` (ns) | +0.942 | +0.942 |
+| recovery from `rst_n`, mode `shift`, slow (ns) | +0.946 | +0.915 |
 | worst path through the patch, setup slow / hold fast (ns) | none | +0.999 / +0.130 |
 | worst register path elsewhere, setup slow / hold fast (ns) | +0.942 / +0.068 | +0.942 / +0.068 |
 | flat setup (slow) / hold (fast), `shift` setup (ns) | +0.285 / +0.068, +0.944 | +0.285 / +0.068, +0.913 |
 | port budget rows met | 40 of 40 | 40 of 40 |
 | power (sign-off, `func`) | 205.8 mW | 205.9 mW |
-| cells synthesized, placed cell area (um2) | 17,408, 391,978 | 17,449, 391,980 |
+| cells synthesized, placed cell area (um2) | 17,408, 391,978 | 17,449, 391,978 |
 | spare cells left at the top | 340 | 300 |
 | cells added, removed, moved, resized / nets rerouted | none / none | 0, 0, 0, 0 / 105 |
 | throughput, latency (top bench) | 2.0 cycles a sample, 25 cycles | 2.0 cycles a sample, 25 cycles |
+| control mutants caught (top) | 17 of 20 | 18 of 20 |
+
+The top's worst setup-type slack falls from +0.942 to +0.915 ns on a path that is not a register
+path: the recovery check from port `rst_n` in mode `shift`, which loses 0.031 ns. The flags' reset pins tap reset nets of the
+register block, and the buffers upstream carry up to 5.9 fF more (record of run M8). Mode `func`
+keeps its worst path and slack.
 
 The four flags are plain flops on no scan chain, so that Release 1.1's chains and scan patterns stay
 valid. A scan test leaves the flags and the patch's 36 other cells untested, and only register reads
@@ -61,16 +76,15 @@ errors).
 
 What stays open for Release 1.2, besides the items of Release 1.1 below:
 
-- the release run: `make signoff` from a clean checkout of 85614af (run M7) gave SIGNOFF PASS with
-  the release bars for `amp_model` and `mimetite` (Release 1.1), and for `mimetite_clip_flag` 31
-  checks passed, DRC, LVS, `frozen`, `equiv`, `rtl`, timing and the patched bench among them, and the
-  record check failed: the committed row of the ECO lacks `port_rate_msps`, because it was recorded
-  with the top's record subset, which leaves out the goals. The steps after that sign-off (the ECO's
-  own checks, paths, flat timing, hand-off and records in a clean checkout) did not run in M7; run K1
-  ran each of them locally and they passed. Release 1.2 is therefore not signed off. The fix is a
-  record run of the ECO that includes the goals, then M7 again;
 - the flags are on no scan chain;
-- the patch adds 100 nets of wire to the unfilled top, and the density rules were not run on it.
+- the patched top has no fill, like Release 1.1: run D2 ([runs/density-2.rst](runs/density-2.rst),
+  `make density-mimetite_clip_flag`) ran the kit's density rules on it, and the same 12 rules fail
+  as in run D1, each marker within 0.1 point of its Release 1.1 figure;
+- `make eco-paths` compares register paths only; port paths, such as the `rst_n` recovery above, are
+  judged by sign-off's slack items alone;
+- the top bench reports its verdict by a `BENCH FAIL` line, which sign-off reads, but a direct
+  simulator run of it exits 0 even when it fails (unchanged since Release 1.1);
+- the four-state reset simulation of the ECO runs on the patched RTL, not on the final netlist.
 
 ## Release 1.1
 
@@ -170,7 +184,8 @@ What stays open:
   [runs/four-state-1.rst](runs/four-state-1.rst)) the partition passes with its data inputs at zero,
   and the top fails: `scan_out[6]` ends on a combiner's sample register, which holds the delay
   line SRAM's unknown output until the first carrier beat. No other output is unknown;
-- there is still no functional or metal-only ECO script, though the spare cells are in place;
+- there is still no functional or metal-only ECO script, though the spare cells are in place (Release
+  1.2 adds the first);
 - two Metal1 rail stretches of 48 um in the partition are fed from one end (run I1).
 
 ## Release 1.0
@@ -222,6 +237,9 @@ Figures name their run; runs/runs.rst gives each run's commit and record.
 | mutants caught (bars 85% of 30, 70% of 20 in control) | partition 28/30 and 20/20, top 29/30 and 17/20 | M6, a1b07f0 |
 | line and branch coverage, 90% | 100% and 100% at both levels | M6, a1b07f0 |
 | detailed routing starts from no global route overflow | 0 tracks at both levels, and the detailed route stage stops on any | O2 and M6, a1b07f0 |
+| Release 1.2 clip flag as a metal-only ECO: no base-layer change | `frozen`: 0 changes to base layers, pins, pin order and outline (0 cells added, removed, moved or resized, run K1, whose final DEF M8 repeats) | M8, 0abe937 |
+| sign-off of the patched top | SIGNOFF PASS with the release bars, DRC and LVS clean; flat timing and 40 of 40 budget rows met | M8, 0abe937 |
+| patched top: throughput and latency unchanged | 2.0 cycles a sample, 25 cycles | M8 (top bench `workload`), 0abe937 |
 
 ## Building and testing
 
@@ -255,8 +273,8 @@ which rebuilds every level from a clean checkout to GDS, runs the
 sign-off command with its release bars, the project's own checks, flat timing, the hand-off and the
 run's path and clock records (`build/records/`). `make four-state-netlist` runs the four-state
 benches on both levels' final netlists with their data inputs at zero. It is outside `make signoff`
-and fails on the top (run X1). `make density-amp_model` and `make density-mimetite` run the
-sign-off's DRC with the kit's density rules, which the unfilled levels fail (run D1).
+and fails on the top (run X1). `make density-amp_model`, `make density-mimetite` and `make density-mimetite_clip_flag` run the
+sign-off's DRC with the kit's density rules, which the unfilled levels fail (runs D1 and D2).
 
 ## Layout of the repository
 
