@@ -64,9 +64,9 @@ since it was recorded without the goals. The commits after 0abe937 add records a
 | control mutants caught (top) | 17 of 20 | 18 of 20 |
 
 The top's worst setup-type slack falls from +0.942 to +0.915 ns on a path that is not a register
-path: the recovery check from port `rst_n` in mode `shift`, which loses 0.031 ns. The flags' reset pins tap reset nets of the
-register block, and the buffers upstream carry up to 5.9 fF more (record of run M8). Mode `func`
-keeps its worst path and slack.
+path: the recovery check from port `rst_n` in mode `shift`, which loses 0.031 ns. The flags' reset
+pins tap reset nets of the register block, and the buffers upstream carry up to 5.9 fF more (record
+of run M8). Mode `func` keeps its worst path and slack.
 
 The four flags are plain flops on no scan chain, so that Release 1.1's chains and scan patterns stay
 valid. A scan test leaves the flags and the patch's 36 other cells untested, and only register reads
