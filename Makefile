@@ -52,6 +52,19 @@ endif
 views_dir_amp_model = $(ABSTRACT_DIR)
 views_dir_mimetite = $(TOP_VIEWS_DIR)
 
+# Fill by level: the partition leaves TopMetal2 to the top's grid, so that its four placements are alike
+FILL_LAYERS_amp_model = Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+FILL_LAYERS_mimetite = $(FILL_LAYERS_amp_model) TopMetal2
+
+# Fill stage: query the final database (argument 1) in the layout tool, then draw the fill into a
+# copy of the GDS in folder 2, with the layers of level 3
+fill_gds = mkdir -p $(2)/fill && \
+	FILL_DB=$(1) FILL_PLAN=$(2)/fill/plan.txt $(LAYOUT_TOOL) -exit -no_init flow/fill_query.tcl && \
+	klayout -zz -r flow/fill.py -rd gds_in=$(2)/final.gds -rd plan=$(2)/fill/plan.txt \
+	  -rd gds_out=$(2)/fill/filled.gds -rd rects_out=$(2)/fill/fill_rects.txt -rd report=$(2)/fill/fill.txt \
+	  -rd layers="$(FILL_LAYERS_$(3))" && \
+	mv $(2)/fill/filled.gds $(2)/filled.gds
+
 # Pictures are drawn by OpenROAD, which reads the DEF
 PICTURE_TOOL = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
@@ -108,7 +121,7 @@ FORCE:
 .PHONY: signoff check-layout lms-latency four-state scan-shift flat-timing
 .PHONY: all synth floorplan place cts grt route final gds abstract views pictures timing check ci clean \
 	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) congestion-$(level) \
-	  route-$(level) final-$(level) gds-$(level) picture-$(level) timing-$(level) check-$(level))
+	  route-$(level) final-$(level) gds-$(level) fill-$(level) picture-$(level) timing-$(level) check-$(level))
 all: gds views pictures
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
@@ -204,11 +217,15 @@ scan-shift: $(call results_dir,$(PARTITION))/3_place.odb $(call results_dir,$(TO
 	BUILD=$(BUILD) bash tools/scan_shift.sh --work $(BUILD)/scan_shift/$(PARTITION) $(PARTITION)
 	BUILD=$(BUILD) bash tools/scan_shift.sh --work $(BUILD)/scan_shift/$(TOP) $(TOP)
 
-# DRC of a routed level with the kit's density rules. Neither level has fill, so both fail it
-# (run D1), and it is not part of make signoff. The top's run takes the partition's drc and lvs from
-# its last sign-off run in build/signoff/amp_model.
+# DRC of a routed level with the kit's density rules
+# The partition's run reads its filled GDS alone, where only the top's grid and fill can meet the
+# TopMetal2 rule, which is pending for that reason. Release 1.1's top has no fill of its own and
+# fails the rules (run D1), so its run is not part of make signoff. The top's run takes the
+# partition's drc and lvs from its last sign-off run in build/signoff/amp_model.
 .PHONY: density-amp_model density-mimetite
-density-amp_model density-mimetite: density-%: $(BUILD)/%/final.gds
+density-amp_model: $(BUILD)/amp_model/filled.gds
+density-mimetite: $(BUILD)/mimetite/final.gds
+density-amp_model density-mimetite: density-%:
 	signoff run signoff/$*.density.toml --only drc -j 4 --out $(BUILD)/density/$*
 
 # The project's own checks of the routed top: outline, and no top wire over a partition
@@ -231,6 +248,7 @@ RELEASE_RUN ?= unnamed
 signoff:
 	$(MAKE) gds views pictures handoff-views
 	$(MAKE) signoff-$(PARTITION) SIGNOFF_FLAGS=--release
+	$(MAKE) density-$(PARTITION)
 	$(MAKE) signoff-$(TOP) SIGNOFF_FLAGS=--release
 	$(MAKE) current-density-$(PARTITION) current-density-$(TOP) check-layout partition-context-check scan-shift lms-latency \
 	  four-state flat-timing
@@ -270,6 +288,8 @@ $(call stamp,$(1),final): flow/pre_final_report.tcl flow/extraction_resistances.
 $(call stamp,$(1),gds): flow/merge_gds.py $$(gds_blocks_$(1))
 $(call stamp,$(1),picture): flow/picture.tcl FORCE
 	+@$$(call write_stamp,)
+$(call stamp,$(1),fill): flow/fill_query.tcl flow/fill.py FORCE
+	+@$$(call write_stamp,$$(FILL_LAYERS_$(1)))
 
 # Synthesize, then keep the netlist and the constraints for layout
 $(call synth_dir,$(1))/$(1).v: $(call stamp,$(1),synthesis)
@@ -358,6 +378,12 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(call stamp,$(1),gds)
 	  -rd libraries="$$(CELL_GDS) $$(foreach sram,$$(call srams,$(1)),$$(SRAM_DIR)/gds/$$(sram).gds)" \
 	  -rd blocks="$$(gds_blocks_$(1))" -rd allow_empty='$$(GDS_ALLOW_EMPTY)' -rd out_file=$$@
 
+# Fill of the GDS, with the keep-outs that the final database gives
+$(BUILD)/$(1)/filled.gds: $(BUILD)/$(1)/final.gds $(call stamp,$(1),fill)
+	@echo "== fill of $(1)"
+	$$(call fill_gds,$(call results_dir,$(1))/6_final.odb,$(BUILD)/$(1),$(1))
+fill-$(1): $(BUILD)/$(1)/filled.gds
+
 # Layout picture
 $(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/final.def $(call stamp,$(1),picture)
 	PICTURE_DEF=$$< PICTURE=$$@ \
@@ -404,7 +430,7 @@ $(ABSTRACT) &: $(call results_dir,$(PARTITION))/3_place.odb $(call stamp,$(PARTI
 # Partition hand-off: the routed LEF abstract, its GDS, and a timing view of each corner, each corner
 # in a session of its own and from constraints without driving cells
 $(call stamp,$(PARTITION),views): flow/views.tcl flow/clock_insertion.tcl
-$(VIEWS) &: $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(PARTITION)/final.gds $(call stamp,$(PARTITION),views)
+$(VIEWS) &: $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(PARTITION)/filled.gds $(call stamp,$(PARTITION),views)
 	@echo "== views of $(PARTITION)"
 	rm -f $(VIEWS)
 	mkdir -p $(VIEWS_DIR)
@@ -412,7 +438,7 @@ $(VIEWS) &: $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(PARTITION)/final.gds $(ca
 	  $(LAYOUT_$(PARTITION)) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) SDC_NO_DRIVERS=1 VIEWS_INSERTION_TABLE=1 || exit 1; \
 	done
-	cp $(BUILD)/$(PARTITION)/final.gds $(VIEWS_DIR)/$(PARTITION).gds
+	cp $(BUILD)/$(PARTITION)/filled.gds $(VIEWS_DIR)/$(PARTITION).gds
 	for view in $(VIEWS); do test -s $$view || { echo "missing view: $$view"; exit 1; }; done
 
 

@@ -12,12 +12,13 @@ ECO_RESULTS = $(ECO_BUILD)/results/ihp-sg13g2/$(TOP)/base
 RTL_$(ECO) := $(call rtl_files,$(ECO))
 ECO_START = $(call results_dir,$(TOP))/6_final.odb
 
-.PHONY: eco-sources synth-$(ECO) eco-route final-$(ECO) gds-$(ECO) picture-$(ECO)
+.PHONY: eco-sources synth-$(ECO) eco-route final-$(ECO) gds-$(ECO) fill-$(ECO) picture-$(ECO)
 eco-sources: $(ECO_SRC)/patched.txt
 synth-$(ECO): $(ECO_BUILD)/synth.v
 eco-route: $(ECO_RESULTS)/6_1_fill.odb
 final-$(ECO): $(ECO_BUILD)/final.def
 gds-$(ECO): $(ECO_BUILD)/final.gds
+fill-$(ECO): $(ECO_BUILD)/filled.gds
 picture-$(ECO): $(ECO_BUILD)/layout.png $(ECO_BUILD)/patch.png
 
 # Copy the frozen sources and apply the patch
@@ -100,6 +101,13 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(call stamp,$(ECO),gds)
 	  -rd libraries="$(CELL_GDS) $(foreach sram,$(call srams,$(TOP)),$(SRAM_DIR)/gds/$(sram).gds)" \
 	  -rd blocks="$(gds_blocks_$(TOP))" -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$@
 
+# Fill of the patched top, after the patch's wiring, so that no fill shape comes near it
+$(call stamp,$(ECO),fill): flow/fill_query.tcl flow/fill.py FORCE
+	+@$(call write_stamp,$(FILL_LAYERS_$(TOP)))
+$(ECO_BUILD)/filled.gds: $(ECO_BUILD)/final.gds $(call stamp,$(ECO),fill)
+	@echo "== fill of $(ECO)"
+	$(call fill_gds,$(ECO_RESULTS)/6_final.odb,$(ECO_BUILD),$(TOP))
+
 # Layout picture, and one of the patch, whose selection needs the viewer's own session
 ECO_PICTURE_LEFS = $(TECH_LEF) $(SC_LEF) $(foreach sram,$(call srams,$(TOP)),$(SRAM_DIR)/lef/$(sram).lef) \
 	$(TOP_VIEWS_DIR)/$(PARTITION).lef
@@ -127,12 +135,6 @@ scan-shift-$(ECO): $(ECO_RESULTS)/6_final.odb $(call results_dir,$(PARTITION))/6
 four-state-$(ECO): $(ECO_SRC)/patched.txt
 	bash tools/four_state.sh --design designs/$(ECO).json $(TOP)
 
-# DRC of the patched top with the kit's density rules, on the unfilled layout. Like the frozen top's
-# (run D1) it fails for want of fill, and it is not part of make signoff.
-.PHONY: density-$(ECO)
-density-$(ECO): $(ECO_BUILD)/final.gds
-	signoff run signoff/$(ECO).density.toml --only drc -j 4 --out $(BUILD)/density/$(ECO)
-
 # Worst setup and hold paths through the patch and elsewhere, in each mode at the slow and fast
 # corners, with the parasitics and the constraints (derates and port budgets included) of the last
 # sign-off run, and the same paths of the frozen top from its own run
@@ -154,7 +156,8 @@ eco-paths:
 
 # Hand-off of Release 1.2: the partition as before and the patched top, in a folder of its own
 ECO_HANDOFF_DIR = $(BUILD)/handoff_$(ECO)
-eco_handoff = $(MAKE) --no-print-directory HANDOFF_TOP_FROM=$(ECO) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+eco_handoff = $(MAKE) --no-print-directory HANDOFF_TOP_FROM=$(ECO) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	HANDOFF_TOP_GDS=$(ECO_BUILD)/filled.gds
 .PHONY: handoff-eco handoff-views-eco handoff-copies-eco
 handoff-eco:
 	$(eco_handoff) handoff
@@ -185,7 +188,7 @@ records-eco:
 # Release sign-off of the ECO, after the levels of Release 1.1
 .PHONY: eco-signoff
 eco-signoff:
-	$(MAKE) gds-$(ECO) synth-$(ECO) picture-$(ECO) handoff-views-eco
+	$(MAKE) gds-$(ECO) fill-$(ECO) synth-$(ECO) picture-$(ECO) handoff-views-eco
 	$(MAKE) signoff-$(ECO) SIGNOFF_FLAGS=--release
 	$(MAKE) eco-checks eco-paths flat-timing-eco
 	$(MAKE) handoff-eco HANDOFF_RUN=$(RELEASE_RUN)

@@ -26,6 +26,7 @@ COMMITTED_VIEWS_DIR = views
 # routed top, and for an ECO its patched top (make handoff-eco)
 HANDOFF_TOP_FROM ?= $(TOP)
 HANDOFF_TOP_BUILD = $(BUILD)/$(HANDOFF_TOP_FROM)
+HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_BUILD)/final.gds
 HANDOFF_TOP_SIGNOFF = $(BUILD)/signoff/$(HANDOFF_TOP_FROM)
 HANDOFF_TOP_LAYOUT = $(LAYOUT_$(HANDOFF_TOP_FROM))
 handoff_build = $(if $(filter $(1),$(TOP)),$(HANDOFF_TOP_BUILD),$(BUILD)/$(1))
@@ -124,11 +125,11 @@ $(call handoff_mode_libs,$(PARTITION),shift) &: $(BUILD)/$(PARTITION)/final.def 
 $(HANDOFF_DIR)/$(PARTITION)/$(PARTITION).gds: $(VIEWS_DIR)/$(PARTITION).gds
 	mkdir -p $(dir $@)
 	cp $< $@
-$(HANDOFF_DIR)/$(TOP)/$(TOP).gds: $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/final.def $(VIEWS_DIR)/$(PARTITION).gds \
+$(HANDOFF_DIR)/$(TOP)/$(TOP).gds: $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_BUILD)/final.def $(VIEWS_DIR)/$(PARTITION).gds \
 		tests/check_gds_blocks.py
 	@echo "== GDS of $(TOP)"
 	mkdir -p $(dir $@)
-	cp $(HANDOFF_TOP_BUILD)/final.gds $@.part
+	cp $(HANDOFF_TOP_GDS) $@.part
 	klayout -zz -r tests/check_gds_blocks.py -rd gds=$@.part -rd def_file=$(HANDOFF_TOP_BUILD)/final.def \
 	  -rd design_name=$(TOP) -rd block=$(PARTITION) -rd block_gds=$(VIEWS_DIR)/$(PARTITION).gds
 	mv $@.part $@
@@ -208,7 +209,7 @@ $(HANDOFF_WORK)/scan_enable_%.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_D
 
 # Manifest: each file with its size, checksum and origin, a file or a script of the flow
 handoff_origins = \
-	$(1)/$(1).gds=$(if $(filter $(1),$(TOP)),$(HANDOFF_TOP_BUILD)/final.gds,$(VIEWS_DIR)/$(1).gds) \
+	$(1)/$(1).gds=$(if $(filter $(1),$(TOP)),$(HANDOFF_TOP_GDS),$(VIEWS_DIR)/$(1).gds) \
 	$(1)/$(1).lef=$(if $(filter $(1),$(TOP)),flow/views.tcl,$(VIEWS_DIR)/$(1).lef) \
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(1)/$(1)_$(corner).lib=$(if $(filter $(1),$(TOP)),flow/views.tcl:$(corner),$(VIEWS_DIR)/$(1)_$(corner).lib)) \

@@ -1,6 +1,6 @@
-# Amplifier-model partition: DRC with the kit's density rules, on the unfilled layout
+# Amplifier-model partition: DRC with the kit's density rules, on its filled layout alone
 include = "signoff/amp_model.toml"
-name = "amp_model"
+name = "amp_model-density"
 
 [decks]
 density = true

@@ -5,7 +5,7 @@ design = "designs/amp_model.json"
 [files]
 synth = "build/amp_model/synth.v"
 def = "build/amp_model/final.def"
-gds = "build/amp_model/final.gds"
+gds = "build/amp_model/filled.gds"
 
 # modes
 [[mode]]

@@ -1,0 +1,210 @@
+# Metal and Activ fill of one level
+
+import sys
+import time
+
+import pya
+
+# Layers, as GDS layer numbers: drawn shapes on datatype 0, fill on datatype 22
+LAYERS = {
+    "Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
+    "TopMetal1": 126, "TopMetal2": 134,
+}
+FILL_DATATYPE = 22
+
+# Fill shapes and distances in um, as the specification derives them (section Fill)
+#   size, gap: largest fill square and the space between fill shapes
+#   minimum: narrowest fill shape
+#   space: to any drawn shape of the layer; clock: to clock wires; pin: to the block's pins
+#   edge: to the outline of the level and of every block that uses the layer
+METAL = dict(size=5.0, gap=0.6, minimum=1.0, space=0.6, clock=2.0, pin=1.0, edge=0.5)
+TOP_METAL = dict(size=10.0, gap=3.0, minimum=5.0, space=3.0, clock=3.0, pin=3.0, edge=3.0)
+RULES = {
+    "Metal1": METAL, "Metal2": METAL, "Metal3": METAL, "Metal4": METAL, "Metal5": METAL,
+    "TopMetal1": TOP_METAL, "TopMetal2": TOP_METAL,
+}
+
+# Device layers fill only where no cell stands, and keep clear of every instance by the widest of
+# the Activ fill rules (1.1 um to gate poly and contacts, 1.0 um to an n-well edge)
+ACTIV = dict(size=5.0, gap=1.0, minimum=1.0, cell=1.1, edge=1.0)
+GATPOLY = dict(size=5.0, gap=0.8, minimum=0.7, cell=1.1, edge=1.0, activ=1.1)
+
+# Settings from the command line
+gds_in = globals()["gds_in"]
+plan_file = globals()["plan"]
+gds_out = globals()["gds_out"]
+rects_out = globals()["rects_out"]
+report_file = globals()["report"]
+fill_layers = globals()["layers"].split()
+
+started = time.time()
+layout = pya.Layout()
+layout.read(gds_in)
+top = layout.top_cell()
+dbu = layout.dbu
+
+
+def units(value):
+    return int(round(value / dbu))
+
+
+def log(text):
+    print(f"fill: {text} ({time.time() - started:.0f} s)", flush=True)
+
+
+log(f"read {gds_in}, top cell {top.name}")
+
+# Read the query of the final database
+die = None
+macros = []
+pins = {}
+clocks = {}
+with open(plan_file) as lines:
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "units":
+            plan_units = int(words[1])
+            scale = 1.0 / (plan_units * dbu)
+        elif words[0] == "die":
+            die = pya.Box(*[int(round(int(word) * scale)) for word in words[1:5]])
+        elif words[0] == "macro":
+            box = pya.Box(*[int(round(int(word) * scale)) for word in words[3:7]])
+            macros.append((words[1], words[2], box, set(words[7:])))
+        elif words[0] in ("pin", "clock"):
+            box = pya.Box(*[int(round(int(word) * scale)) for word in words[3:7]])
+            target = pins if words[0] == "pin" else clocks
+            target.setdefault(words[2], pya.Region()).insert(box)
+        else:
+            sys.exit(f"fill: unknown line in {plan_file}: {line.strip()}")
+if die is None:
+    sys.exit(f"fill: no outline in {plan_file}")
+if die != top.bbox() and not die.contains(top.bbox()):
+    sys.exit(f"fill: the GDS extends beyond the outline {die}: {top.bbox()}")
+log(f"{len(macros)} blocks, {sum(r.count() for r in pins.values())} pin shapes, "
+    f"{sum(r.count() for r in clocks.values())} clock shapes")
+
+# Find each block's instances in the GDS, whose outline may reach past the abstract's
+macro_masters = {master for _, master, _, _ in macros}
+macro_boxes = {}
+for instance in top.each_inst():
+    if instance.cell.name in macro_masters:
+        macro_boxes.setdefault(instance.cell.name, []).append(instance.bbox())
+for name, master, box, _ in macros:
+    if master not in macro_boxes:
+        sys.exit(f"fill: block {name} ({master}) is not in {gds_in}")
+
+
+def blocked_by_macros(layer):
+    blocked = pya.Region()
+    for _, master, box, layers in macros:
+        if layer in layers:
+            blocked.insert(box)
+            for gds_box in macro_boxes[master]:
+                if gds_box.overlaps(box):
+                    blocked.insert(gds_box)
+    return blocked
+
+
+def drawn(layer):
+    # Shapes of the level itself and of its standard cells; the blocks are cut out by their outlines
+    iterator = top.begin_shapes_rec(layout.layer(LAYERS[layer], 0))
+    for master in macro_masters:
+        iterator.unselect_cells(master)
+    region = pya.Region(iterator)
+    region.merge()
+    return region
+
+
+def grid_fill(free, size, gap, minimum):
+    # Cut the free area into squares of the largest fill size, keep what is wide enough
+    # The grid starts at the outline's corner, so that a later change of the wiring moves only the
+    # fill around it.
+    box = die
+    pitch = units(size + gap)
+    cuts = pya.Region()
+    x = box.left
+    while x < box.right:
+        cuts.insert(pya.Box(x, box.bottom, x + units(gap), box.top))
+        x += pitch
+    y = box.bottom
+    while y < box.top:
+        cuts.insert(pya.Box(box.left, y, box.right, y + units(gap)))
+        y += pitch
+    pieces = free - cuts
+    half = units(minimum) // 2
+    return pieces.sized(-half).sized(half) & pieces
+
+
+def instance_outlines():
+    # Every placed cell, block and SRAM; the router's vias are cells of the GDS too, but no device
+    outlines = pya.Region()
+    for instance in top.each_inst():
+        if not instance.cell.name.startswith("VIA_"):
+            outlines.insert(instance.bbox())
+    outlines.merge()
+    return outlines
+
+
+area = die.width() * die.height()
+results = []
+fills = {}
+
+# Fill the metal layers
+for layer in [name for name in fill_layers if name in RULES]:
+    rule = RULES[layer]
+    shapes = drawn(layer)
+    keep_out = shapes.sized(units(rule["space"]))
+    if layer in clocks:
+        keep_out |= clocks[layer].sized(units(rule["clock"]))
+    if layer in pins:
+        keep_out |= pins[layer].sized(units(rule["pin"]))
+    keep_out |= blocked_by_macros(layer).sized(units(rule["edge"]))
+    free = pya.Region(die.enlarged(-units(rule["edge"]), -units(rule["edge"]))) - keep_out
+    fills[layer] = grid_fill(free, rule["size"], rule["gap"], rule["minimum"])
+    results.append((layer, shapes.area(), fills[layer].area(), fills[layer].count()))
+    log(f"{layer}: drawn {100.0 * shapes.area() / area:.2f} %, fill {100.0 * fills[layer].area() / area:.2f} %")
+
+# Fill Activ, then gate poly in what Activ fill leaves
+if "Activ" in fill_layers or "GatPoly" in fill_layers:
+    outlines = instance_outlines()
+    log(f"{outlines.count()} merged instance outlines")
+for layer, rule in (("Activ", ACTIV), ("GatPoly", GATPOLY)):
+    if layer not in fill_layers:
+        continue
+    keep_out = outlines.sized(units(rule["cell"]))
+    if layer == "GatPoly" and "Activ" in fills:
+        keep_out |= fills["Activ"].sized(units(rule["activ"]))
+    free = pya.Region(die.enlarged(-units(rule["edge"]), -units(rule["edge"]))) - keep_out
+    fills[layer] = grid_fill(free, rule["size"], rule["gap"], rule["minimum"])
+    results.append((layer, None, fills[layer].area(), fills[layer].count()))
+    log(f"{layer}: fill {100.0 * fills[layer].area() / area:.2f} %")
+
+# Put the fill into the level's own cell and write the GDS
+for layer, region in fills.items():
+    top.shapes(layout.layer(LAYERS[layer], FILL_DATATYPE)).insert(region)
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_out, options)
+log(f"written {gds_out}")
+
+# Write the fill as rectangles for the parasitic comparison
+count = 0
+with open(rects_out, "w") as output:
+    for layer, region in fills.items():
+        for box in region.decompose_trapezoids_to_region().each():
+            box = box.bbox()
+            output.write(f"{layer} {int(round(box.left * dbu * plan_units))} {int(round(box.bottom * dbu * plan_units))} "
+                         f"{int(round(box.right * dbu * plan_units))} {int(round(box.top * dbu * plan_units))}\n")
+            count += 1
+log(f"written {count} rectangles to {rects_out}")
+
+# Report drawn and fill area per layer
+with open(report_file, "w") as output:
+    output.write(f"{'layer':10} {'drawn_pct':>10} {'fill_pct':>10} {'fill_um2':>12} {'shapes':>8}\n")
+    for layer, drawn_area, fill_area, shapes in results:
+        drawn_text = "-" if drawn_area is None else f"{100.0 * drawn_area / area:.2f}"
+        output.write(f"{layer:10} {drawn_text:>10} {100.0 * fill_area / area:10.2f} "
+                     f"{fill_area * dbu * dbu:12.0f} {shapes:8d}\n")
+log(f"written {report_file}")
