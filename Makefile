@@ -515,6 +515,13 @@ partition-context-check:
 	diff <(grep -v '^#' signoff/$(PARTITION).context.toml) <(grep -v '^#' $(BUILD)/context/context.toml) && \
 	echo "partition context: the committed context covers the routed top"
 
+# Fill in a 60 by 40 um window of the partition, Metal2 and Metal3
+.PHONY: fill-picture
+fill-picture: $(BUILD)/amp_model/fill.png
+$(BUILD)/amp_model/fill.png: $(BUILD)/amp_model/filled.gds flow/fill_picture.py
+	klayout -zz -r flow/fill_picture.py -rd gds=$< -rd window="600 400 660 440" -rd layers="10 30" \
+	  -rd picture=$@ -rd size=900
+
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 include tests/records.mk

@@ -438,36 +438,18 @@ For the block you need the ``mimetite`` level.
 What the views leave out
 ========================
 
-Neither level has metal fill or active fill. The block expects the chip's fill to cover its area.
-The release's DRC left the density rules out (run M6). Run D1 ran them on the unfilled layouts, and
-the whole block lies below the kit's lower limits on every layer but GatPoly and TopMetal2:
+Release 1.3 carries its own fill, and the block's fill is final. Both levels are filled in their GDS
+(specification, section Fill), and the block meets the kit's density rules by itself. The figures
+are in section Release 1.3 below. Keep the chip's fill out of the block's outline, which is the
+``prBoundary`` of its GDS and the ``SIZE`` of its LEF at the placement. Either exclude hard-block
+instances in your fill tool, or draw the kit's no-fill datatype (23) of Activ and of Metal1 to
+TopMetal2 over the outline in your own cell, which the kit's filler scripts honour. Do not draw
+GatPoly no-fill (5/23) over the whole block, because GFil.i limits a GatPoly no-fill area to 400 by
+400 um. Your fill may come up to the outline, since the block's fill keeps the kit's fill-to-fill
+space from it (0.5 um on Metal1 to Metal5, 3.0 um on TopMetal1 and TopMetal2, 1.0 um on Activ).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Global density (limit)
-     - 800 um windows below 25%
-   * - Activ
-     - 29.99% (35%)
-     - none
-   * - Metal1
-     - 25.87% (35%)
-     - 5, down to 23.22%
-   * - Metal2, Metal3, Metal4
-     - 12.32%, 14.75%, 13.58% (35%)
-     - 35, 30 and 31, down to 6.67%
-   * - Metal5
-     - 17.93% (35%)
-     - 35, down to 15.13%
-   * - TopMetal1
-     - 17.13% (25%)
-     - none
-
-Your fill therefore has to add about a quarter of the die on each of Metal2 to Metal4. Fill that you
-add over the block adds capacitance that its SPEF and Liberty views do not contain. The setup slack
-at the slow corner, +0.286 ns in the partition and +0.942 ns in the top's own logic (run M6), is all
-there is to absorb it.
+The fill is in the GDS alone. The DEF, the SPEF and the timing views have none of it, and the
+sign-off's parasitics are extracted without it. The bound on its effect is in section Release 1.3.
 
 The top's DRC and LVS took the partitions and the SRAMs as black boxes (run M6). A release run of
 the top's DRC leaves out the kit's extra rules, as the sign-off command does above 10,000 cells. Each partition was
@@ -479,7 +461,6 @@ These items stand open:
 * The size. The partition is 31,310 cells after synthesis against its estimate of 18,000 at
   ``MEMORY_DEPTH`` 2, so the block holds 138,679 logic cells over both levels against the planned
   85,000, and the die is 3,038 by 2,032 um instead of 2,715 by 1,810 (run M6). Both levels meet their locked outline goals.
-* The missing fill, and the density rules that the unfilled block breaks (above).
 * Six mutants of the sign-off's draw survive at the two levels, and the mutant notes of the
   testbench give the reason why no test reaches each of them.
 * The sign-off's RTL check is not a full proof. In the partition 263 of 6,719 compare points and at

@@ -901,6 +901,184 @@ of the patch are therefore tested through the register reads only, not by scan.
      - It holds the placed database, which the ECO does not change, so it is not run again.
 
 
+Fill
+====
+
+Release 1.3 is the tape-out database. Both levels get fill in their GDS, so that the block meets the
+kit's density rules by itself, since a hardened block is a sealed GDS that the chip's own fill does
+not enter. Fill is drawn after the final database of each level and only into a copy of its GDS
+(``build/LEVEL/filled.gds``). The cells, wires and vias stay those of Release 1.2, and the final DEF
+of the partition and of the patched top do not change. Fill does change the masks of every layer it
+touches, Activ and GatPoly included, so Release 1.3 is a full-mask release of the same netlist and
+routing.
+
+The fill stage has two steps. ``flow/fill_query.tcl`` reads the final database and lists the
+outline, each macro and partition with the routing layers that its abstract uses, the block's pins
+and the wires and vias of every clock net. ``flow/fill.py`` reads that list and the level's GDS, works
+out the free area of each layer and cuts it into fill shapes on the layer's fill datatype (22), in
+the level's own cell. ``make fill-amp_model`` and ``make fill-mimetite_clip_flag`` run it, and the
+partition's hand-off GDS is the filled one, so all four placements carry the same fill.
+
+What each level fills
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers
+     - Left out
+   * - ``amp_model``
+     - Activ, GatPoly, Metal1 to Metal5, TopMetal1
+     - Metal1 to Metal4 and the device layers over its SRAM. TopMetal2, which belongs to the top's
+       grid above the partition.
+   * - ``mimetite`` (the patched top)
+     - Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2
+     - Every layer of a partition, from Activ to TopMetal1, inside its outline. Activ to Metal4 over
+       each SRAM. TopMetal2 is filled over the partitions too.
+
+The SRAMs draw Activ to Metal4, and their abstracts block Metal1 to Metal4. A partition's abstract
+blocks Metal1 to TopMetal1. The query takes these layers from each abstract's pins and
+obstructions, so a change of macro or abstract carries through.
+
+Fill shapes
+-----------
+
+Each layer's free area is cut by a grid of gaps that starts at the outline's lower left corner. What
+is left of each grid square is kept where it is at least the minimum width wide. A square is at most
+the largest shape, so no fill shape exceeds the kit's maximum width, and neighbouring shapes are at
+least the gap apart. Because the grid is fixed to the outline, a later change of the wiring changes
+only the fill around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Largest shape (um)
+     - Minimum width (um)
+     - Gap (um)
+     - Kit rules
+   * - Activ
+     - 5.0 x 5.0
+     - 1.0
+     - 1.0
+     - AFil.a, AFil.a1, AFil.b
+   * - GatPoly
+     - 5.0 x 5.0
+     - 0.7
+     - 0.8
+     - GFil.a, GFil.b, GFil.c
+   * - Metal1 to Metal5
+     - 5.0 x 5.0
+     - 1.0
+     - 0.6
+     - MFil.a1, MFil.a2, MFil.b (0.42)
+   * - TopMetal1, TopMetal2
+     - 10.0 x 10.0
+     - 5.0
+     - 3.0
+     - TM1Fil.a, TM1Fil.a1, TM1Fil.b, and the same for TopMetal2
+
+Activ fill uses squares of 5.0 um with 1.0 um gaps (69% of a free square) instead of the kit's own
+3.4 um squares on a 5.0 um pitch (46%), because Activ has little free area (see below). The metal gap
+of 0.6 um is above the kit's 0.42 um so that the 5 um squares, which are wide metal, keep a margin to
+each other.
+
+Distances
+---------
+
+Every distance is from the fill shape's edge to the nearest edge of the named shape on the same layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Distance to
+     - Metal1 to Metal5 (um)
+     - TopMetal1, TopMetal2 (um)
+     - Activ, GatPoly (um)
+   * - any drawn shape of the layer, signal or supply
+     - 0.6
+     - 3.0
+     - not filled where cells stand
+   * - the wires and vias of a clock net
+     - 2.0
+     - 3.0
+     - not applicable
+   * - the block's pins
+     - 1.0
+     - 3.0
+     - not applicable
+   * - the outline, and the outline of each partition or SRAM on the layers that it uses
+     - 0.5
+     - 3.0
+     - 1.0
+   * - the outline of any placed cell, SRAM or partition
+     - not applicable
+     - not applicable
+     - 1.1
+
+The reasons are these.
+
+* **Signal wires, 0.6 um.** The kit asks for 0.42 um (MFil.c). Metal2 to Metal4 carry only 8% to 12%
+  of the partition's area, in wires 0.2 um wide on a 0.48 um pitch, so the free area is mostly strips
+  between wires, and the fill has to reach 35% of the area (Mn.j). With the grid above, the
+  partition's Metal2 reached 39.9% at 0.6 um, 36.4% at 0.8 um and 32.6% at 1.0 um (run F1). 0.6 um is
+  the widest distance that leaves Metal2 clear of 35% with room for the clock and pin keep-outs. At
+  0.6 um a fill strip beside a wire adds about as much sidewall capacitance as a neighbour wire at
+  0.6 um would, which the fill's timing check below bounds.
+* **Clock wires, 2.0 um.** A clock net's delay sets the skew at every register. At 2.0 um the
+  sidewall coupling to fill on the same layer is about a third of that at 0.6 um, and clock wires are
+  a small share of each layer, so the wider distance costs little density.
+* **Pins, 1.0 um.** The wire that reaches a pin from outside may be wider than the pin, and the
+  router ends it with a patch. 1.0 um keeps such an end at least 0.42 um from fill.
+* **Outlines, 0.5, 3.0 and 1.0 um.** The chip's fill must keep out of the block's outline, but may
+  come up to it. Fill inside the block then keeps at least the kit's fill-to-fill space from the
+  chip's (MFil.b 0.42 um, TM1Fil.b and TM2Fil.b 3.0 um, AFil.b 1.0 um). The top keeps the same
+  distance from each partition's outline, so top fill and partition fill are at least twice that
+  apart.
+* **Cells, 1.1 um.** The sign-off allows fill on a device layer only where no cell is placed. Every
+  shape of a cell lies within its outline, so 1.1 um from each outline meets the kit's distances of
+  Activ fill to gate poly and contacts (AFil.c, 1.1 um), to an n-well edge (AFil.d, 1.0 um) and to
+  Activ (AFil.c1, 0.42 um), and of GatPoly fill to Activ and n-well (GFil.d, GFil.e, 1.1 um).
+
+Activ
+-----
+
+Filler cells take every free site of the rows, and they draw no Activ, so Activ fill can only go
+where no row is: the margin between the core and the outline, the halos of the SRAMs and the top's
+channels. That is 6.7% of the partition's area and 7.0% of the top's outside the partitions. With
+5 um squares, the partition's Activ rises from 31.89% to about 35.6% and the block's from 29.99% to
+about 36% (run F1). GatPoly fill goes in what Activ fill leaves, at 1.1 um from it, which is little.
+GatPoly needs no fill for its own rule, since the cells give 17.6% against 15% (GFil.g).
+
+TopMetal2 of the partition
+--------------------------
+
+The partition draws no TopMetal2 and fills none, because the top's supply straps run there over
+every placement. Alone, the partition therefore breaks TM2.c (25% of TopMetal2). Its density
+configuration lists that rule as pending, and the top's density run covers the partition's area
+with the top's straps and TopMetal2 fill.
+
+Fill and timing
+---------------
+
+The sign-off's parasitics come from the DEF, which has no fill. ``make fill-parasitics`` bounds what
+the fill does to timing. It adds every fill rectangle to a copy of each level's database as a
+grounded shape, extracts with and without it at the slow and fast corners, and compares the worst
+100 setup and hold paths of each mode, the clock arrivals and the slews. Grounded fill adds more
+capacitance than floating fill, so this is a bound. The results are in the run records.
+
+Later ECOs
+----------
+
+The fill is in the GDS alone and is drawn from the final database, so an ECO works on the database
+as before. The router does not see the fill, and the fill stage draws it again from the changed
+database and GDS, after the ECO's routing. New or moved wires thus get the same distances as all
+others, and the fill around the spare cells that the change uses is removed and restored in one step.
+Activ and GatPoly fill depend only on the cells' outlines, which a metal-only ECO keeps, so those
+masks stay as they are.
+
+
 Memory depth
 ============
 
