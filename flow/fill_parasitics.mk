@@ -1,0 +1,71 @@
+# Timing with metal fill
+
+# Each level is extracted with and without the rectangles of its fill stage, and timed in every mode at
+# the slow and fast corners with the effective constraints of their last sign-off run. The fill is tied to
+# ground, so the figures are a bound: floating fill adds less capacitance.
+FILL_PARASITICS_DIR = $(BUILD)/fill_parasitics
+FILL_SIGNOFF_DIR ?= $(BUILD)/signoff
+FILL_LEVELS = $(PARTITION) $(ECO)
+FILL_CORNERS = slow fast
+FILL_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# Extraction runs in OpenROAD on the DEF, as sign-off's does. The layout tool's own extraction gave
+# 3.9% more wire capacitance than sign-off's on the partition, and 71 ps less setup slack.
+FILL_THREADS ?= 3
+FILL_EXTRACTOR = openroad -no_init -no_splash -threads $(FILL_THREADS) -exit
+
+# Capacitance of each corner against the nominal extraction, as in sign-off's SPEF headers
+FILL_CAPACITANCE_SCALES = slow 1.12 fast 0.88
+
+# Inputs of each level
+fill_rects_$(PARTITION) ?= $(BUILD)/$(PARTITION)/fill/fill_rects.txt
+fill_rects_$(ECO) ?= $(ECO_BUILD)/fill/fill_rects.txt
+fill_def_$(PARTITION) = $(BUILD)/$(PARTITION)/final.def
+fill_def_$(ECO) = $(ECO_BUILD)/final.def
+fill_db_$(PARTITION) = $(call results_dir,$(PARTITION))/6_final.odb
+fill_db_$(ECO) = $(ECO_RESULTS)/6_final.odb
+fill_lefs = $(TECH_LEF) $(SC_LEF) $(foreach sram,$(call srams,$(2)),$(SRAM_DIR)/lef/$(sram).lef) \
+	$(if $(filter $(1),$(ECO)),$(TOP_VIEWS_DIR)/$(PARTITION).lef)
+fill_libs = $(flat_libs_$(2)) $(if $(filter $(1),$(ECO)),$(TOP_VIEWS_DIR)/$(PARTITION)_$(2).lib)
+fill_partitions = $(if $(filter $(1),$(ECO)),$(FLAT_PARTITIONS))
+fill_design = $(if $(filter $(1),$(ECO)),$(TOP),$(1))
+
+# One timing session: level, variant, mode and corner
+fill_timing_session = FILL_STEP=timing FILL_DIR=$(FILL_PARASITICS_DIR)/$(1) FILL_VARIANT=$(2) FILL_MODE=$(3) \
+	FILL_CORNER=$(4) FILL_LIBS="$(call fill_libs,$(1),$(4))" FILL_DB=$(fill_db_$(1)) \
+	FILL_SPEF=$(FILL_PARASITICS_DIR)/$(1)/$(2)/$(4).spef \
+	FILL_SDC=$(FILL_SIGNOFF_DIR)/$(1)/timing/$(3)/$(flat_spef_$(4))/effective.sdc \
+	FILL_PARTITIONS="$(call fill_partitions,$(1))" \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(FILL_THREADS) flow/fill_parasitics.tcl \
+	  > $(FILL_PARASITICS_DIR)/$(1)/logs/$(2)_$(3)_$(4).log 2>&1 \
+	  || { tail -20 $(FILL_PARASITICS_DIR)/$(1)/logs/$(2)_$(3)_$(4).log; exit 1; }; \
+	tail -1 $(FILL_PARASITICS_DIR)/$(1)/logs/$(2)_$(3)_$(4).log;
+
+.PHONY: fill-parasitics $(addprefix fill-parasitics-,$(FILL_LEVELS))
+fill-parasitics: $(addprefix fill-parasitics-,$(FILL_LEVELS))
+
+# Each level's routed DEF and database are only tested for, so that no layout stage is started from
+# here. This file must be included after eco/eco.mk, which names the patched top.
+define fill_parasitics_rules
+fill-parasitics-$(1): $(fill_rects_$(1))
+	@echo "== fill parasitics of $(1)"
+	test -s $(fill_def_$(1)) && test -s $(fill_db_$(1))
+	mkdir -p $(FILL_PARASITICS_DIR)/$(1)/logs
+	@echo "== extraction with and without fill"
+	FILL_STEP=extract FILL_DIR=$(FILL_PARASITICS_DIR)/$(1) FILL_DEF=$(fill_def_$(1)) \
+	FILL_LEFS="$(call fill_lefs,$(1),$(call fill_design,$(1)))" FILL_TECH_LEF=$(TECH_LEF) FILL_RULES=$(FILL_RULES) \
+	FILL_RECTS=$(fill_rects_$(1)) FILL_CAPACITANCE_SCALES="$(FILL_CAPACITANCE_SCALES)" \
+	  /usr/bin/time -f "Extraction took %e s" $(FILL_EXTRACTOR) flow/fill_parasitics.tcl \
+	  > $(FILL_PARASITICS_DIR)/$(1)/logs/extract.log 2>&1 \
+	  || { tail -20 $(FILL_PARASITICS_DIR)/$(1)/logs/extract.log; exit 1; }
+	grep -h '^Fill read\|^Fill added\|^Extracted\|^Extraction took' $(FILL_PARASITICS_DIR)/$(1)/logs/extract.log
+	@echo "== timing sessions"
+	$(foreach variant,no_fill fill,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FILL_CORNERS), \
+	  $(call fill_timing_session,$(1),$(variant),$(mode),$(corner)))))
+	@echo "== comparison"
+	python3 flow/fill_parasitics.py --work $(FILL_PARASITICS_DIR)/$(1) --level $(1) \
+	  --modes "$(FLAT_MODES)" --corners "$(FILL_CORNERS)" --signoff $(FILL_SIGNOFF_DIR)/$(1)/report.json \
+	  --signoff-corners "$(foreach corner,$(FILL_CORNERS),$(corner)=$(flat_spef_$(corner)))" \
+	  --partitions "$(call fill_partitions,$(1))" --output $(FILL_PARASITICS_DIR)/$(1)/comparison.txt
+endef
+$(foreach level,$(FILL_LEVELS),$(eval $(call fill_parasitics_rules,$(level))))
