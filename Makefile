@@ -243,7 +243,8 @@ current-density-%: $(BUILD)/%/final.def
 # Release sign-off: every level from a clean build to GDS and its views, the command with the release
 # bars (its figures within 2% of the committed record), then the project's own checks (the partition's
 # context among them), flat timing, the hand-off and the run's records, and the same for the ECO of
-# Release 1.2 on the routed top (eco/eco.mk). RELEASE_RUN names the run in the records.
+# Release 1.2 on the routed top (eco/eco.mk). Last come the fill's effect on timing and the density
+# of the filled GDS. RELEASE_RUN names the run in the records.
 RELEASE_RUN ?= unnamed
 signoff:
 	$(MAKE) gds views pictures handoff-views
@@ -255,6 +256,8 @@ signoff:
 	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN)
 	$(MAKE) path-records clock-report RUN_NAME=$(RELEASE_RUN)
 	$(MAKE) eco-signoff
+	$(MAKE) fill-parasitics
+	$(MAKE) flat-timing-fill fill-density fill-picture
 
 # Stages of one level
 define level_rules
@@ -449,6 +452,10 @@ FLAT_MODES = func shift
 flat_db_amp_model ?= $(call results_dir,amp_model)/6_final.odb
 flat_db_mimetite ?= $(call results_dir,mimetite)/6_final.odb
 FLAT_TOP_CONFIG ?= $(TOP)
+FLAT_CORNERS ?= slow typ fast
+
+# Parasitics from a sign-off run of each level, or SPEFs already in place in FLAT_DIR/so_LEVEL
+FLAT_PARASITICS ?= signoff
 flat_srams = $(sort $(call srams,$(TOP)) $(call srams,$(PARTITION)))
 flat_libs_slow = $(SLOW_CELLS) $(foreach sram,$(flat_srams),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 flat_libs_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -467,9 +474,11 @@ flat-timing:
 	    FLAT_DB=$$([ $$level = $(TOP) ] && echo $(flat_db_mimetite) || echo $(flat_db_amp_model)) \
 	    $(LAYOUT_TOOL) -exit -no_init flow/flat_timing.tcl || exit 1; \
 	  config=$$([ $$level = $(TOP) ] && echo $(FLAT_TOP_CONFIG) || echo $$level); \
-	  signoff run signoff/$$config.toml --only parasitics -j 3 --out $(FLAT_DIR)/so_$$level || exit 1; \
+	  if [ $(FLAT_PARASITICS) = signoff ]; then \
+	    signoff run signoff/$$config.toml --only parasitics -j 3 --out $(FLAT_DIR)/so_$$level || exit 1; \
+	  fi; \
 	done
-	for mode in $(FLAT_MODES); do for corner in slow typ fast; do \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  libs="$(flat_libs_slow)"; spef=$(flat_spef_slow); \
 	  if [ $$corner = typ ]; then libs="$(flat_libs_typ)"; spef=$(flat_spef_typ); fi; \
 	  if [ $$corner = fast ]; then libs="$(flat_libs_fast)"; spef=$(flat_spef_fast); fi; \
@@ -515,6 +524,12 @@ partition-context-check:
 	diff <(grep -v '^#' signoff/$(PARTITION).context.toml) <(grep -v '^#' $(BUILD)/context/context.toml) && \
 	echo "partition context: the committed context covers the routed top"
 
+# Density of each layer of the filled partition and patched top, for the hand-off notes
+.PHONY: fill-density
+fill-density: $(BUILD)/$(PARTITION)/fill/density.txt $(BUILD)/mimetite_clip_flag/fill/density.txt
+$(BUILD)/%/fill/density.txt: $(BUILD)/%/filled.gds flow/density.py
+	klayout -zz -r flow/density.py -rd gds=$< -rd report=$@
+
 # Fill in a 60 by 40 um window of the partition, Metal2 and Metal3
 .PHONY: fill-picture
 fill-picture: $(BUILD)/amp_model/fill.png
@@ -527,6 +542,7 @@ clean:
 include tests/records.mk
 include flow/handoff.mk
 include eco/eco.mk
+include flow/fill_parasitics.mk
 
 # The ECO's checks read its patched sources
 function-$(ECO) signoff-$(ECO) record-$(ECO): $(ECO_SRC)/patched.txt

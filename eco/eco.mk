@@ -174,6 +174,24 @@ flat-timing-eco: $(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(ECO_FLAT_DIR) flat_db_mimetite=$(ECO_RESULTS)/6_final.odb \
 	  FLAT_TOP_CONFIG=$(ECO)
 
+# Flat timing across the patched top and the partition with the fill's parasitics, which make
+# fill-parasitics extracts at the slow and fast corners
+FILL_FLAT_DIR = $(BUILD)/flat_fill
+.PHONY: flat-timing-fill
+flat-timing-fill:
+	for level in $(PARTITION) $(TOP); do \
+	  source=$$([ $$level = $(TOP) ] && echo $(ECO) || echo $$level); \
+	  mkdir -p $(FILL_FLAT_DIR)/so_$$level/parasitics; \
+	  for corner in slow fast; do \
+	    spef=$(FILL_PARASITICS_DIR)/$$source/fill/$$corner.spef; \
+	    test -s $$spef || { echo "missing $$spef"; exit 1; }; \
+	    name=$$([ $$corner = slow ] && echo $(flat_spef_slow) || echo $(flat_spef_fast)); \
+	    ln -sfn $(abspath $(FILL_PARASITICS_DIR))/$$source/fill/$$corner.spef $(FILL_FLAT_DIR)/so_$$level/parasitics/$$name.spef; \
+	  done; \
+	done
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FILL_FLAT_DIR) flat_db_mimetite=$(ECO_RESULTS)/6_final.odb \
+	  FLAT_TOP_CONFIG=$(ECO) FLAT_PARASITICS=given FLAT_CORNERS="slow fast"
+
 # Path and clock records of the patched top, from its sign-off run beside the partition's
 ECO_RECORDS_DIR = $(BUILD)/records/$(ECO)
 .PHONY: records-eco

@@ -1,4 +1,4 @@
-# Mimetite top level, Release 1.2: the clip flag ECO on the routed top of Release 1.1
+# Mimetite top level, Releases 1.2 and 1.3: the clip flag ECO on the routed top of Release 1.1, filled in 1.3
 include = "signoff/mimetite.common.toml"
 design = "designs/mimetite_clip_flag.json"
 
