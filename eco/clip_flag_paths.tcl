@@ -6,6 +6,8 @@ foreach library $::env(PATHS_LIBS) {
 }
 read_db $::env(PATHS_DB)
 read_spef $::env(PATHS_SPEF)
+# Sign-off writes the loads of its constraints in fF
+set_cmd_units -capacitance fF
 read_sdc $::env(PATHS_SDC)
 
 # Every path through the new logic crosses one of the patch's nets and ends at a flag or at bit 2 of
