@@ -528,7 +528,7 @@ partition-context-check:
 .PHONY: fill-density
 fill-density: $(BUILD)/$(PARTITION)/fill/density.txt $(BUILD)/mimetite_clip_flag/fill/density.txt
 $(BUILD)/%/fill/density.txt: $(BUILD)/%/filled.gds flow/density.py
-	klayout -zz -r flow/density.py -rd gds=$< -rd report=$@
+	klayout -zz -r flow/density.py -rd gds=$< -rd report=$@ -rd blocks="$(filter-out $*,$(PARTITION))"
 
 # Fill in a 60 by 40 um window of the partition, Metal2 and Metal3
 .PHONY: fill-picture

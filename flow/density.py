@@ -23,19 +23,55 @@ if area == 0:
     raise SystemExit(f"density: empty placement boundary in {gds}")
 print(f"density: {gds}, top cell {top.name}, {area * layout.dbu ** 2:.0f} um2", flush=True)
 
+# Every shape must lie within the outline, which the figures divide by
+if not top.bbox().inside(outline.bbox()):
+    raise SystemExit(f"density: shapes reach beyond the placement boundary: {top.bbox()}")
+
 # Measure each layer with and without its fill
+# A hardened block's shapes are merged once in its own cell and counted at each placement, less
+# what the level's own shapes overlap of them there, since flattening four placements is slow.
+block_names = blocks.split() if "blocks" in globals() else []
+placements = [instance for instance in top.each_inst() if instance.cell.name in block_names]
+
+
+def merged(cell, index, skip):
+    iterator = cell.begin_shapes_rec(index)
+    for name in skip:
+        iterator.unselect_cells(name)
+    return pya.Region(iterator).merged()
+
+
+def layer_area(index):
+    own = merged(top, index, block_names)
+    total = own.area()
+    by_block = {}
+    for instance in placements:
+        if instance.cell.name not in by_block:
+            by_block[instance.cell.name] = merged(instance.cell, index, [])
+        block = by_block[instance.cell.name].transformed(instance.cplx_trans)
+        total += block.area()
+        inside = own & pya.Region(instance.bbox())
+        if not inside.is_empty():
+            total -= (inside & block).area()
+    return total
+
+
 with open(report, "w") as output:
     output.write(f"{'layer':10} {'drawn_pct':>10} {'fill_pct':>10} {'total_pct':>10}\n")
     for name, number in LAYERS:
-        regions = []
-        for datatype in (0, 22):
-            index = layout.find_layer(number, datatype)
-            region = pya.Region() if index is None else pya.Region(top.begin_shapes_rec(index))
-            region.merge()
-            regions.append(region & outline)
-        drawn, fill = regions
-        total = (drawn + fill).merged()
-        line = (f"{name:10} {100.0 * drawn.area() / area:10.2f} {100.0 * fill.area() / area:10.2f} "
-                f"{100.0 * total.area() / area:10.2f}")
+        areas = []
+        indexes = [layout.find_layer(number, datatype) for datatype in (0, 22)]
+        for index in indexes:
+            areas.append(0 if index is None else layer_area(index))
+        both = layout.layer(number, 99)
+        for index in indexes:
+            if index is not None:
+                for cell in layout.each_cell():
+                    cell.shapes(both).insert(cell.shapes(index))
+        areas.append(layer_area(both))
+        layout.clear_layer(both)
+        drawn, fill, total = areas
+        line = (f"{name:10} {100.0 * drawn / area:10.2f} {100.0 * fill / area:10.2f} "
+                f"{100.0 * total / area:10.2f}")
         output.write(line + "\n")
         print(f"density: {line}", flush=True)
