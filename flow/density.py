@@ -15,17 +15,17 @@ top = layout.top_cell()
 # Take the outline from the placement boundary
 boundary = layout.find_layer(189, 4)
 if boundary is None:
-    raise SystemExit(f"density: no placement boundary (189/4) in {gds}")
+    raise RuntimeError(f"density: no placement boundary (189/4) in {gds}")
 outline = pya.Region(top.begin_shapes_rec(boundary))
 outline.merge()
 area = outline.area()
 if area == 0:
-    raise SystemExit(f"density: empty placement boundary in {gds}")
+    raise RuntimeError(f"density: empty placement boundary in {gds}")
 print(f"density: {gds}, top cell {top.name}, {area * layout.dbu ** 2:.0f} um2", flush=True)
 
 # Every shape must lie within the outline, which the figures divide by
 if not top.bbox().inside(outline.bbox()):
-    raise SystemExit(f"density: shapes reach beyond the placement boundary: {top.bbox()}")
+    raise RuntimeError(f"density: shapes reach beyond the placement boundary: {top.bbox()}")
 
 # Measure each layer with and without its fill
 # A hardened block's shapes are merged once in its own cell and counted at each placement, less

@@ -1,6 +1,5 @@
 # Metal and Activ fill of one level
 
-import sys
 import time
 
 import pya
@@ -28,6 +27,9 @@ RULES = {
 # the Activ fill rules (1.1 um to gate poly and contacts, 1.0 um to an n-well edge)
 ACTIV = dict(size=5.0, gap=1.0, minimum=1.0, cell=1.1, edge=1.0)
 GATPOLY = dict(size=5.0, gap=0.8, minimum=0.7, cell=1.1, edge=1.0, activ=1.1)
+
+# Stop on a bad input with an error, since KLayout ends a script that calls sys.exit with a message
+# with exit code 0
 
 # Settings from the command line
 gds_in = globals()["gds_in"]
@@ -77,11 +79,11 @@ with open(plan_file) as lines:
             target = pins if words[0] == "pin" else clocks
             target.setdefault(words[2], pya.Region()).insert(box)
         else:
-            sys.exit(f"fill: unknown line in {plan_file}: {line.strip()}")
+            raise RuntimeError(f"fill: unknown line in {plan_file}: {line.strip()}")
 if die is None:
-    sys.exit(f"fill: no outline in {plan_file}")
+    raise RuntimeError(f"fill: no outline in {plan_file}")
 if die != top.bbox() and not die.contains(top.bbox()):
-    sys.exit(f"fill: the GDS extends beyond the outline {die}: {top.bbox()}")
+    raise RuntimeError(f"fill: the GDS extends beyond the outline {die}: {top.bbox()}")
 log(f"{len(macros)} blocks, {sum(r.count() for r in pins.values())} pin shapes, "
     f"{sum(r.count() for r in clocks.values())} clock shapes")
 
@@ -93,7 +95,7 @@ for instance in top.each_inst():
         macro_boxes.setdefault(instance.cell.name, []).append(instance.bbox())
 for name, master, box, _ in macros:
     if master not in macro_boxes:
-        sys.exit(f"fill: block {name} ({master}) is not in {gds_in}")
+        raise RuntimeError(f"fill: block {name} ({master}) is not in {gds_in}")
 
 
 def blocked_by_macros(layer):
