@@ -660,6 +660,119 @@ The four flags are plain flops on no scan chain, so the scan chains and their pa
 of Release 1.1, and a scan test leaves the flags and their logic untested.
 
 
+Release 1.3
+===========
+
+Release 1.3 is the tape-out database of Release 1.2. The netlist, cells, wires and vias of both
+levels are those of Release 1.2, and the final DEFs are unchanged. Both GDS files now carry fill on
+Activ, GatPoly and Metal1 to TopMetal1, and the top's also on TopMetal2 (specification, section Fill).
+Fill changes the masks of every layer it touches, Activ and GatPoly included, so Release 1.3 is a
+full-mask release of the same design, not a metal-only one. ``make handoff-eco`` writes the filled
+GDS of both levels into ``build/handoff_mimetite_clip_flag/``. The LEF, Liberty, netlist, SPEF and
+SDC views are those of Release 1.2.
+
+The block's fill is final. Keep your fill out of its outline (section What the views leave out).
+The block's density per layer, over its whole outline with the partitions' fill, is given below so
+that you can work out the chip's global density (run M10, ``build/mimetite_clip_flag/fill/density.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Drawn
+     - Fill
+     - Total
+     - Kit's global limits
+   * - Activ
+     - 29.98%
+     - 6.32%
+     - 36.30%
+     - 35% to 55%
+   * - GatPoly
+     - 17.23%
+     - 0.08%
+     - 17.31%
+     - at least 15%
+   * - Metal1
+     - 25.86%
+     - 20.00%
+     - 45.86%
+     - 35% to 60%
+   * - Metal2
+     - 12.32%
+     - 29.92%
+     - 42.25%
+     - 35% to 60%
+   * - Metal3
+     - 14.76%
+     - 29.88%
+     - 44.64%
+     - 35% to 60%
+   * - Metal4
+     - 13.59%
+     - 35.41%
+     - 48.99%
+     - 35% to 60%
+   * - Metal5
+     - 17.93%
+     - 37.49%
+     - 55.42%
+     - 35% to 60%
+   * - TopMetal1
+     - 17.13%
+     - 26.00%
+     - 43.13%
+     - 25% to 70%
+   * - TopMetal2
+     - 31.51%
+     - 20.12%
+     - 51.63%
+     - 25% to 70%
+
+The release sign-off of the patched top ran the kit's density rules on this GDS, the 800 um windows
+included, and every rule passed.
+
+Fill and timing
+---------------
+
+The SPEF and timing views have no fill. ``make fill-parasitics`` bounds its effect: each level's
+fill is added to a copy of the database as a grounded net and extracted, and the same paths are
+timed with and without it (run M10). Floating fill adds less than this bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode and corner
+     - Setup without / with fill (ns)
+     - Hold without / with fill (ns)
+   * - ``amp_model``, ``func``, slow
+     - +0.285 / +0.181
+     - +0.424 / +0.425
+   * - ``amp_model``, ``func``, fast
+     - +2.989 / +2.936
+     - +0.115 / +0.143
+   * - ``amp_model``, ``shift``, slow
+     - +1.854 / +1.633
+     - +0.425 / +0.425
+   * - top, ``func``, slow
+     - +0.942 / +0.667
+     - +0.297 / +0.346
+   * - top, ``func``, fast
+     - +2.573 / +2.561
+     - +0.068 / +0.111
+   * - top, ``shift``, slow
+     - +0.913 / +0.688
+     - +0.297 / +0.346
+   * - flat, both levels, slow setup and fast hold
+     - +0.285 / +0.180
+     - +0.068 / +0.110
+
+The fill adds 9.6% to the partition's wire capacitance and 15.0% to the top's at the slow corner. It
+delays the clocks at the slow corner by about 50 ps inside the partition, 28 ps at the partitions'
+``clk`` pins, 67 ps at their ``ring_clk`` pins and 126 ps at the top's registers. Hold improves
+falls nowhere, and all 40 port budget rows of flat timing stay met with the fill. If you time the block
+with its views, allow for this in the setup margin of paths through its ports.
+
 Where the figures come from
 ===========================
 
@@ -688,6 +801,10 @@ Where the figures come from
        it hold only the worst paths of each group)
    * - flat hold
      - ``build/flat/func_fast/hold_end.txt``, written by ``make flat-timing``
+   * - density per layer, fill's effect on timing
+     - ``build/LEVEL/fill/density.txt`` (``make fill-density``), and
+       ``build/fill_parasitics/LEVEL/comparison.txt`` and ``build/flat_fill/`` (``make fill-parasitics
+       flat-timing-fill``)
    * - current density
      - ``make current-density-amp_model current-density-mimetite`` (``tests/check_current_density.py``)
    * - scan chains

@@ -1046,10 +1046,10 @@ Activ
 
 Filler cells take every free site of the rows, and they draw no Activ, so Activ fill can only go
 where no row is: the margin between the core and the outline, the halos of the SRAMs and the top's
-channels. That is 6.7% of the partition's area and 7.0% of the top's outside the partitions. With
-5 um squares, the partition's Activ rises from 31.89% to about 35.6% and the block's from 29.99% to
-about 36% (run F1). GatPoly fill goes in what Activ fill leaves, at 1.1 um from it, which is little.
-GatPoly needs no fill for its own rule, since the cells give 17.6% against 15% (GFil.g).
+channels. That is 6.7% of the partition's area and 7.0% of the top's outside the partitions (run
+F1). With 5 um squares, the partition's Activ rises from 31.89% to 35.86% and the block's from
+29.99% to 36.30% (run M10). GatPoly fill goes in what Activ fill leaves, at 1.1 um from it, which
+is little. GatPoly needs no fill for its own rule, since the cells give 17.6% against 15% (GFil.g).
 
 TopMetal2 of the partition
 --------------------------

@@ -406,3 +406,36 @@ does not reach are marked n/r.
      - 0
      - 456,149 um2 (partition), 391,978 um2 (top and patched top) of cells
      - release-6, paths-M8, handoff-manifest-M8
+   * - F1
+     - ee8f348 (layouts of Release 1.2)
+     - both
+     - fill trials: free area outside cells, Activ with the kit's and larger squares, Metal2 at four distances, and the flow's density fill in the layout tool, which leaves Metal2 at 17.5%
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - fill-1
+   * - F2
+     - 20e5559 to 9c5423e (layouts of Release 1.2)
+     - both, patched top
+     - fill stage on both levels; sign-off with the release bars on both filled levels, the top's DRC with the density rules; partition density run fails on TM2.c alone; the fill's timing effect and flat timing with fill
+     - +0.286 (partition), +0.915 (patched top); with fill +0.181, +0.667, +0.180 (flat)
+     - 0.00
+     - +0.115, +0.069 (fast); with fill +0.110 (flat)
+     - n/r
+     - 0 at the top with density rules; TM2.c at the partition alone
+     - n/r
+     - fill-2
+   * - M10
+     - 059bcb9
+     - both, patched top
+     - make signoff from a clean checkout of Release 1.3: SIGNOFF PASS with the release bars for ``amp_model`` and ``mimetite_clip_flag`` on their filled GDS, the top's DRC with the kit's density rules over the whole block, and ``mimetite``; the partition's density run fails on its pending TM2.c alone; own checks, flat timing, hand-offs, records, the fill's timing bound and flat timing with fill passed
+     - +0.286 (partition), +0.942 (top), +0.915 (patched top), +0.285 (flat); with fill +0.181, +0.667, +0.180 (flat)
+     - 0.00
+     - +0.115, +0.069, +0.069, +0.068 (fast); with fill +0.110 (flat)
+     - 0 (top), 0 (partition)
+     - 0, density rules included at the top
+     - 456,149 um2 (partition), 391,978 um2 (top and patched top) of cells
+     - release-7, fill-2, handoff-manifest-M10

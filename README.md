@@ -14,6 +14,87 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 cycle rules in [doc/interface.rst](doc/interface.rst), and the review table in
 [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/runs.rst).
 
+## Release 1.3
+
+Release 1.3 is the tape-out database of Release 1.2, with fill at both levels. It is commit
+059bcb9, checked by run M10 ([runs/release-7.rst](runs/release-7.rst)). A hardened block is a sealed
+GDS that the chip's fill does not enter, and run D1 showed that the unfilled block breaks 12 of the
+kit's density rules. The netlist, cells, wires and vias are those of Release 1.2, and the final DEFs
+of the partition and the patched top are unchanged. Fill changes the masks of every layer it
+touches, Activ and GatPoly included, so Release 1.3 is a full-mask release of the same design, not a
+metal-only one.
+
+Fill is a stage of its own after each level's final database (specification, section Fill).
+[flow/fill_query.tcl](flow/fill_query.tcl) lists the outline, the SRAMs and partitions with the
+layers that they use, the pins and the clock wires from the database, and
+[flow/fill.py](flow/fill.py) cuts the free area of each layer of a copy of the GDS into fill shapes
+(`make fill-amp_model`, `make fill-mimetite_clip_flag`). The partition fills Activ, GatPoly and
+Metal1 to TopMetal1 in its own GDS, so all four placements are alike. The top fills its own area
+outside the partitions, outside the SRAMs on Activ to Metal4, and TopMetal2 over everything. Fill
+keeps 0.6 um from any drawn metal, 2.0 um from clock wires, 1.0 um from pins and 3.0 um on the top
+metals, and Activ fill goes only where no cell stands, since filler cells take every free site of
+the rows. The fill of the patched top runs after the ECO's routing, so it keeps the same distance
+from the patch's wires as from all others.
+
+`signoff/mimetite_clip_flag.toml` now reads the filled GDS and runs the kit's density rules
+(`[decks] density = true`) within its release run. `signoff/amp_model.toml` reads the partition's
+filled GDS, and `make density-amp_model` runs the density rules on the partition alone, where only
+TopMetal2's global rule fails, as listed in `signoff/pending`: the partition draws no TopMetal2,
+which belongs to the top's grid. Release 1.1's `signoff/mimetite.toml` stays the ECO's start and has
+no fill of its own, but its GDS holds the filled partition view. `make signoff` fills both levels,
+runs all of these, and then measures the fill's effect on timing (`make fill-parasitics`, flat timing
+with the fill's parasitics in `make flat-timing-fill`) and the density of each layer
+(`make fill-density`).
+
+Run M10 ran `make signoff` in a fresh clone of 059bcb9 with an empty `build/`: **SIGNOFF PASS** with
+the release bars for `amp_model` and for `mimetite_clip_flag`, whose DRC ran the density rules over
+the whole block, and `mimetite` (Release 1.1). The partition's density run failed on its pending
+TopMetal2 row only, and every later step passed. Continuous integration passed on another fresh
+clone of 059bcb9, 11 of 11. A first start on 9c5423e (run M9) was stopped after the partition's
+sign-off to take two script fixes into the release. The commits after 059bcb9 add records and
+documents only.
+
+![Fill on Metal2 (red) and Metal3 (green) in a 60 by 40 um window of the partition; fill hatched, run M10](runs/amp_model_fill.png)
+
+| figure | Release 1.2 (M8; D1, D2) | Release 1.3 (M10) |
+|---|---|---|
+| block Activ, global (35% to 55%) | 29.99% | 36.30% |
+| block Metal1 to Metal5, global (35% to 60%) | 25.87, 12.32, 14.75, 13.58, 17.93% | 45.86, 42.25, 44.64, 48.99, 55.42% |
+| block TopMetal1, TopMetal2, global (25% to 70%) | 17.13%, 31.51% | 43.13%, 51.63% |
+| block GatPoly, global (at least 15%) | 17.23% | 17.31% |
+| 800 um windows below 25% on Metal1 to Metal5 | 5, 35, 30, 31, 35 | none |
+| partition Activ, Metal1 to Metal5, TopMetal1 | 31.89%; 27.02 to 9.58%; 15.48% | 35.86%; 45.13, 37.19, 39.89, 44.43, 50.40%; 46.30% |
+| partition TopMetal2 | 0.00% | 0.00% (pending: the top's layer) |
+| density rules failed, top / partition | 12 / 12 | 0 / 1 (TM2.c, pending) |
+| DRC and LVS, top and partition | clean | clean, with fill |
+| partition setup / hold, sign-off (ns) | +0.286 / +0.115 | unchanged |
+| partition setup / hold with fill, bound (ns) | none | +0.181 / +0.143 |
+| top setup / hold, sign-off (ns) | +0.915 / +0.069 | unchanged |
+| top `func` setup / hold with fill, bound (ns) | none | +0.667 / +0.111 |
+| flat setup (slow) / hold (fast) (ns) | +0.285 / +0.068 | unchanged; with fill +0.180 / +0.110, 40 of 40 budget rows met |
+| wire capacitance added by the fill, slow | none | partition +9.6%, top +15.0% |
+| power (sign-off, `func`) | 205.9 mW | 205.9 mW (fill not modelled) |
+
+The fill's effect is a bound: each level's fill is added to a copy of its database as a grounded
+net, extracted at the slow and fast corners and timed against the sign-off's constraints, and
+floating fill adds less (hand-off notes, section Release 1.3). The sign-off's own parasitics come
+from the DEF and do not see fill, so its slack figures are those of Release 1.2.
+
+What stays open for Release 1.3, besides the items of Releases 1.2 and 1.1 below:
+
+- the partition alone breaks TM2.c (TopMetal2 at 0.0% against 25%), listed in `signoff/pending`;
+  the top's density run covers the partitions' area and passes;
+- GatPoly fill goes only where Activ fill leaves room, 0.08% of the block, since GatPoly meets its
+  own rule without it;
+- the fill's timing effect is measured at the slow and fast corners only, and the clock keep-out
+  acts on the clock's own layer, so fill on the layers above and below still delays the top's clocks
+  by about 0.13 ns at the slow corner;
+- the timing views and SPEF have no fill, so a chip that times the block with its views must allow
+  for the bound above;
+- the flow's own routed extraction takes Via3's resistance from a comment of the technology LEF
+  (0.68 instead of 20 ohm); sign-off's extraction and this release's figures are not affected, and
+  the final databases were left as they are;
+
 ## Release 1.2
 
 Release 1.2 is commit 0abe937. It adds a sticky clip flag per port in bit 2 of `shift[p]`: it reads
@@ -77,9 +158,9 @@ errors).
 What stays open for Release 1.2, besides the items of Release 1.1 below:
 
 - the flags are on no scan chain;
-- the patched top has no fill, like Release 1.1: run D2 ([runs/density-2.rst](runs/density-2.rst),
-  `make density-mimetite_clip_flag`) ran the kit's density rules on it, and the same 12 rules fail
-  as in run D1, each marker within 0.1 point of its Release 1.1 figure;
+- the patched top had no fill, like Release 1.1: run D2 ([runs/density-2.rst](runs/density-2.rst))
+  ran the kit's density rules on it, and the same 12 rules failed as in run D1, each marker within
+  0.1 point of its Release 1.1 figure (Release 1.3 adds the fill);
 - `make eco-paths` compares register paths only; port paths, such as the `rst_n` recovery above, are
   judged by sign-off's slack items alone;
 - the top bench reports its verdict by a `BENCH FAIL` line, which sign-off reads, but a direct
@@ -240,6 +321,8 @@ Figures name their run; runs/runs.rst gives each run's commit and record.
 | Release 1.2 clip flag as a metal-only ECO: no base-layer change | `frozen`: 0 changes to base layers, pins, pin order and outline (0 cells added, removed, moved or resized, run K1, whose final DEF M8 repeats) | M8, 0abe937 |
 | sign-off of the patched top | SIGNOFF PASS with the release bars, DRC and LVS clean; flat timing and 40 of 40 budget rows met | M8, 0abe937 |
 | patched top: throughput and latency unchanged | 2.0 cycles a sample, 25 cycles | M8 (top bench `workload`), 0abe937 |
+| Release 1.3 fill: the kit's density rules on the whole block | every rule passes in the top's release DRC; the partition alone fails only TM2.c (TopMetal2, the top's layer; pending) | M10, 059bcb9 |
+| the margins cover the fill's effect at both corners | bound with grounded fill: partition setup +0.181 ns, top +0.667 ns, flat +0.180 ns at the slow corner; flat hold +0.110 ns at the fast corner; 40 of 40 budget rows met | M10, 059bcb9 |
 
 ## Building and testing
 
@@ -273,8 +356,10 @@ which rebuilds every level from a clean checkout to GDS, runs the
 sign-off command with its release bars, the project's own checks, flat timing, the hand-off and the
 run's path and clock records (`build/records/`). `make four-state-netlist` runs the four-state
 benches on both levels' final netlists with their data inputs at zero. It is outside `make signoff`
-and fails on the top (run X1). `make density-amp_model`, `make density-mimetite` and `make density-mimetite_clip_flag` run the
-sign-off's DRC with the kit's density rules, which the unfilled levels fail (runs D1 and D2).
+and fails on the top (run X1). `make density-amp_model` runs the sign-off's DRC with the kit's density rules on the filled
+partition, and `make density-mimetite` on Release 1.1's unfilled top, which fails them (run D1).
+`make fill-LEVEL`, `make fill-parasitics`, `make flat-timing-fill`, `make fill-density` and
+`make fill-picture` draw and measure the fill (Release 1.3).
 
 ## Layout of the repository
 
