@@ -732,6 +732,17 @@ that you can work out the chip's global density (run M10, ``build/mimetite_clip_
 The release sign-off of the patched top ran the kit's density rules on this GDS, the 800 um windows
 included, and every rule passed.
 
+Later ECOs
+----------
+
+A later metal-only ECO works on the final database, as the clip flag ECO did, since the fill is in
+the GDS alone and the router does not see it. After the ECO's routing, ``make fill-LEVEL`` draws the
+level's fill again from the changed database and GDS: the old fill is dropped with the old GDS, and
+the new fill keeps its distances from every new or moved wire, so the fill around the spare cells
+that the change uses is removed and restored in one step. The fill grid starts at the outline's
+corner, so the fill changes only around the changed wires. Activ and GatPoly fill depend only on the
+cells' outlines, which a metal-only ECO keeps, so those masks stay as they are.
+
 Fill and timing
 ---------------
 
