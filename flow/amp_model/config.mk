@@ -6,11 +6,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export VERILOG_FILES = $(RTL_FILES)
 
 # Outline
-# The core holds the first synthesis' cells (409,118 um2), their scan twins (1,915 flops at 14.5 um2
-# more each) and the SRAM (49,489 um2) at 56% utilization: about 868,600 um2. Its width and height are a
-# whole number of sites and rows, in the ratio that gives the top a 3:2 outline.
-export DIE_AREA = 0 0 981.6 926.1
-export CORE_AREA = 10.08 11.34 971.52 914.76
+# The core holds the placed cells of Release 2.0 (about 449,000 um2 with their scan flops, port and
+# repair buffers) and the SRAM (49,489 um2) at 56% utilization: about 888,300 um2. Its height is 18.9 um
+# (one Metal5 strap pair of the top) under Release 1.3's, so that the top's straps keep their places
+# against the partition edges, and the top comes out 3:2. The core lies one row and six sites inside
+# the outline, which carries nothing but the pins.
+export DIE_AREA = 0 0 993.12 907.2
+export CORE_AREA = 2.88 3.78 990.24 903.42
 
 # Floorplan hooks
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)amp_model/macros.tcl
@@ -29,6 +31,10 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PLACE_DENSITY = 0.70
+# Keep a site free beside each cell in global placement
+# Without it the global route of the array ended one to three tracks over its derated capacity at
+# scattered gcells in four placements, and detailed routing may only start from none.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 
 # Final report: IR estimate with the workload's activity and the kit's resistances
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)pre_final_report.tcl
