@@ -201,6 +201,25 @@ package mimetite_model_pkg;
     return result;
   endfunction
 
+  function automatic bit out_of_range(longint value, int width);
+    return saturate(value, width) != value;
+  endfunction
+
+  // whether sat12 changes the scaled sum of either component
+  function automatic bit combine_clamps(complex_t a, complex_t b, complex_t c, int shift);
+    return out_of_range(round_shift(longint'(a.i) + b.i + c.i, shift), 12)
+        || out_of_range(round_shift(longint'(a.q) + b.q + c.q, shift), 12);
+  endfunction
+
+  // larger magnitude of the two component sums, before the shift
+  function automatic int sum_magnitude(complex_t a, complex_t b, complex_t c);
+    int sum_i = a.i + b.i + c.i;
+    int sum_q = a.q + b.q + c.q;
+    sum_i = (sum_i < 0) ? -sum_i : sum_i;
+    sum_q = (sum_q < 0) ? -sum_q : sum_q;
+    return (sum_i > sum_q) ? sum_i : sum_q;
+  endfunction
+
   // One partition at its own pins. A set_register() call between the
   // tick() of edge w-1 and the tick() of edge w is a write landing at edge w.
   class amp_model_ref;
@@ -513,6 +532,7 @@ package mimetite_model_pkg;
     logic [15:0] step_length [NUM_TABLES];
     logic [2:0] fade_enable;
     logic [1:0] combiner_shift [NUM_PORTS];
+    logic clip_flag [NUM_PORTS];
     logic [63:0] table_memory [NUM_TABLES][256];
     logic [3:0] table_valid [NUM_TABLES][256];
     register_write_t pending_writes [$];
@@ -556,6 +576,9 @@ package mimetite_model_pkg;
     complex_t faded_sample [NUM_LANES];
 
     // combiners and transport
+    logic clamp_held [NUM_PORTS];
+    longint clamp_count [NUM_PORTS];
+    int sum_peak [NUM_PORTS];
     logic [23:0] transport_data [3][NUM_PORTS];
     logic transport_valid [3][NUM_PORTS];
     logic [23:0] partition_out_data [NUM_PORTS];
@@ -617,6 +640,10 @@ package mimetite_model_pkg;
       fade_enable = '0;
       for (int port = 0; port < NUM_PORTS; port++) begin
         combiner_shift[port] = 2'd2;
+        clip_flag[port] = 1'b0;
+        clamp_held[port] = 1'b0;
+        clamp_count[port] = 0;
+        sum_peak[port] = 0;
         for (int stage = 0; stage < 3; stage++) begin
           transport_data[stage][port] = '0;
           transport_valid[stage][port] = 1'b0;
@@ -681,6 +708,7 @@ package mimetite_model_pkg;
         table_valid[t][s][g] = 1'b1;
       end else if (address >= ADDRESS_COMBINER_SHIFT) begin
         combiner_shift[address - ADDRESS_COMBINER_SHIFT] = data[1:0];
+        if (data[2]) clip_flag[address - ADDRESS_COMBINER_SHIFT] = 1'b0;
       end else if (address == ADDRESS_FADE_ENABLE) begin
         fade_enable = data[2:0];
       end else if (address >= ADDRESS_STEP_LENGTH) begin
@@ -701,7 +729,8 @@ package mimetite_model_pkg;
         g = address & 3;
         return {16'd0, table_memory[t][s][16*g +: 16]};
       end
-      if (address >= ADDRESS_COMBINER_SHIFT) return {30'd0, combiner_shift[address - ADDRESS_COMBINER_SHIFT]};
+      if (address >= ADDRESS_COMBINER_SHIFT)
+        return {29'd0, clip_flag[address - ADDRESS_COMBINER_SHIFT], combiner_shift[address - ADDRESS_COMBINER_SHIFT]};
       if (address == ADDRESS_FADE_ENABLE) return {29'd0, fade_enable};
       if (address >= ADDRESS_STEP_LENGTH) return {16'd0, step_length[address - ADDRESS_STEP_LENGTH]};
       return {25'd0, carrier_delay[address - ADDRESS_CARRIER_DELAY]};
@@ -718,7 +747,16 @@ package mimetite_model_pkg;
         preview.apply_write(preview.pending_writes[0].address, preview.pending_writes[0].data);
         void'(preview.pending_writes.pop_front());
       end
+      preview.load_clip_flags();
       return preview.read_top(address);
+    endfunction
+
+    // A clamp loaded at the edge of a clearing write leaves the flag set, so this
+    // runs after the writes of the edge have landed.
+    function void load_clip_flags();
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (clamp_held[port]) clip_flag[port] = 1'b1;
+      end
     endfunction
 
     function void tick(input logic [143:0] car_data, input logic car_valid,
@@ -734,6 +772,8 @@ package mimetite_model_pkg;
       logic amp_out_valid;
       logic phase;
       logic [6:0] word;
+      logic clamp_next [NUM_PORTS];
+      int magnitude;
 
       // run the partitions on the hub registers held before this edge
       for (port = 0; port < NUM_PORTS; port++) begin
@@ -762,12 +802,18 @@ package mimetite_model_pkg;
         transport_valid[0][port] = 1'b0;
       end
 
-      // combine three faded carriers per port
+      // Combine three faded carriers per port. The clamp reaches the flag one edge
+      // later, when the combiner's sample register loads.
+      for (port = 0; port < NUM_PORTS; port++) clamp_next[port] = 1'b0;
       if (faded_valid) begin
         for (int side = 0; side < 2; side++) begin
           port = side + 2 * int'(faded_phase);
           sum_sample = combine(faded_sample[3*side], faded_sample[3*side + 1], faded_sample[3*side + 2],
                                int'(combiner_shift[port]));
+          clamp_next[port] = combine_clamps(faded_sample[3*side], faded_sample[3*side + 1], faded_sample[3*side + 2],
+                                            int'(combiner_shift[port]));
+          magnitude = sum_magnitude(faded_sample[3*side], faded_sample[3*side + 1], faded_sample[3*side + 2]);
+          if (magnitude > sum_peak[port]) sum_peak[port] = magnitude;
           transport_data[0][port] = pack_sample(sum_sample);
           transport_valid[0][port] = 1'b1;
         end
@@ -867,6 +913,13 @@ package mimetite_model_pkg;
       while (pending_writes.size() > 0) begin
         apply_write(pending_writes[0].address, pending_writes[0].data);
         void'(pending_writes.pop_front());
+      end
+
+      // set the clip flags of the clamps loaded at this edge
+      load_clip_flags();
+      for (port = 0; port < NUM_PORTS; port++) begin
+        if (clamp_held[port]) clamp_count[port]++;
+        clamp_held[port] = clamp_next[port];
       end
 
       out_data = port_out_data;

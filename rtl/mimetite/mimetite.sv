@@ -39,6 +39,9 @@ module mimetite (
   logic [2:0][15:0] step_length;
   logic [2:0] fade_enable;
   logic [3:0][1:0] port_shift;
+  logic [3:0] port_clamped;
+  logic [1:0] north_clamped;
+  logic [1:0] south_clamped;
   logic [2:0] table_start;
   logic [2:0] table_done;
   logic [2:0][15:0] table_read_data;
@@ -122,6 +125,7 @@ module mimetite (
     .step_length(step_length),
     .fade_enable(fade_enable),
     .port_shift(port_shift),
+    .port_clamped(port_clamped),
     .table_start(table_start),
     .table_done(table_done),
     .table_read_data(table_read_data)
@@ -295,7 +299,8 @@ module mimetite (
     .shift_phase1(port_shift[2]),
     .sample(north_sample),
     .sample_valid(north_valid),
-    .sample_phase(north_phase)
+    .sample_phase(north_phase),
+    .clamped(north_clamped)
   );
 
   port_combiner u_south (
@@ -310,8 +315,12 @@ module mimetite (
     .shift_phase1(port_shift[3]),
     .sample(south_sample),
     .sample_valid(south_valid),
-    .sample_phase(south_phase)
+    .sample_phase(south_phase),
+    .clamped(south_clamped)
   );
+
+  // Order the clamps by port
+  assign port_clamped = {south_clamped[1], north_clamped[1], south_clamped[0], north_clamped[0]};
 
   // reference streams at the south pins
   reference_inputs u_references (

@@ -15,6 +15,7 @@ module mimetite_registers (
   output logic [2:0][15:0] step_length,
   output logic [2:0] fade_enable,
   output logic [3:0][1:0] port_shift,
+  input  logic [3:0] port_clamped,
   output logic [2:0] table_start,
   input  logic [2:0] table_done,
   input  logic [2:0][15:0] table_read_data
@@ -38,6 +39,7 @@ module mimetite_registers (
   logic [3:0][15:0] step_entries;
   logic [3:0] done_entries;
   logic [3:0][15:0] table_entries;
+  logic [3:0] clip_flag;
 
   // decode the address map
   assign delay_hit = bus_address[15:4] == 12'h000 && bus_address[3:0] < 4'd12;
@@ -120,6 +122,21 @@ module mimetite_registers (
     end
 
     assign port_shift[p] = shift_value;
+
+    // Hold the port's clip flag
+    // A clamp at the edge of a clearing write sets the flag, so that the clamp is not lost.
+    logic clip_value;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clip_value <= 1'b0;
+      end else begin
+        clip_value <= port_clamped[p]
+          | (clip_value & ~(access & bus_write & shift_hit & (bus_address[1:0] == 2'(p)) & bus_write_data[2]));
+      end
+    end
+
+    assign clip_flag[p] = clip_value;
   end
 
   // Pad the register arrays to a power of two so that every address bit pattern selects an entry.
@@ -138,7 +155,7 @@ module mimetite_registers (
     end else if (enable_hit) begin
       read_value[2:0] = fade_enable;
     end else if (shift_hit) begin
-      read_value[1:0] = port_shift[bus_address[1:0]];
+      read_value[2:0] = {clip_flag[bus_address[1:0]], port_shift[bus_address[1:0]]};
     end
   end
 

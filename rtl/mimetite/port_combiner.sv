@@ -12,7 +12,8 @@ module port_combiner (
   input  logic [1:0] shift_phase1,
   output logic [23:0] sample,
   output logic sample_valid,
-  output logic sample_phase
+  output logic sample_phase,
+  output logic [1:0] clamped
 );
 
   logic [1:0] shift;
@@ -22,6 +23,13 @@ module port_combiner (
   logic [1:0] sum_shift;
   logic sum_valid;
   logic sum_phase;
+
+  // Detect a clamp of the shift and saturation
+  function automatic logic clamps(input logic signed [14:0] sum, input logic [1:0] amount);
+    logic signed [14:0] scaled;
+    scaled = sum >>> amount;
+    return (scaled > 15'sd2047) || (scaled < -15'sd2048);
+  endfunction
 
   // Shift right and saturate to 12 bits.
   function automatic logic [11:0] scale(input logic signed [14:0] sum, input logic [1:0] amount);
@@ -70,5 +78,9 @@ module port_combiner (
       sample_phase <= sum_phase;
     end
   end
+
+  // Mark a clamped valid sum for the port of its phase
+  assign clamped[0] = sum_valid & ~sum_phase & (clamps(sum_i, sum_shift) | clamps(sum_q, sum_shift));
+  assign clamped[1] = sum_valid & sum_phase & (clamps(sum_i, sum_shift) | clamps(sum_q, sum_shift));
 
 endmodule
