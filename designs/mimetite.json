@@ -53,7 +53,7 @@
       "+test=ring_status",
       "+test=ring_framing",
       "+test=reset_traffic",
-      "+test=delay_fill",
+      "+test=delay_fill,clip_flag",
       "+test=fading_reload",
       "+test=reset_minimum +seed=1",
       "+test=reset_minimum +seed=2",
