@@ -119,7 +119,7 @@ write_stamp = mkdir -p $(@D) && { $(hash_inputs) && printf '%s\n' '$(1)'; } > $@
 FORCE:
 
 .PHONY: signoff check-layout lms-latency four-state scan-shift flat-timing
-.PHONY: all synth floorplan place cts grt route final gds abstract views pictures timing check ci clean \
+.PHONY: all synth floorplan place cts grt route final gds fill abstract views pictures timing check ci clean \
 	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) congestion-$(level) \
 	  route-$(level) final-$(level) gds-$(level) fill-$(level) picture-$(level) timing-$(level) check-$(level))
 all: gds views pictures
@@ -132,6 +132,7 @@ grt: $(foreach level,$(LEVELS),grt-$(level))
 route: $(foreach level,$(LEVELS),route-$(level))
 final: $(foreach level,$(LEVELS),final-$(level))
 gds: $(foreach level,$(LEVELS),gds-$(level))
+fill: $(foreach level,$(LEVELS),fill-$(level))
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 abstract: $(ABSTRACT)
 views: $(VIEWS)
@@ -142,7 +143,7 @@ check: $(foreach level,$(LEVELS),check-$(level))
 # held to the floorplan and scan targets. It builds in a folder of its own, so that it leaves the
 # routed levels alone.
 CI_BUILD = $(BUILD)/ci
-CI_STEPS = function-amp_model function-mimetite function-mimetite_clip_flag ring-crossing lms-latency four-state \
+CI_STEPS = function-amp_model function-mimetite ring-crossing lms-latency four-state \
 	check scan-shift equivalence-amp_model early-amp_model early-mimetite
 ci:
 	@passed=0; failed=0; \
@@ -158,7 +159,7 @@ ci:
 	test $$failed -eq 0
 
 # The top's sign-off reads the partition's views of this build
-views_option = $(if $(filter $(1),$(TOP) $(ECO)),-D views=$(TOP_VIEWS_DIR))
+views_option = $(if $(filter $(1),$(TOP)),-D views=$(TOP_VIEWS_DIR))
 
 # Function checks of sign-off: the bench, coverage and mutants of one level
 SIGNOFF_JOBS ?= 8
@@ -217,16 +218,12 @@ scan-shift: $(call results_dir,$(PARTITION))/3_place.odb $(call results_dir,$(TO
 	BUILD=$(BUILD) bash tools/scan_shift.sh --work $(BUILD)/scan_shift/$(PARTITION) $(PARTITION)
 	BUILD=$(BUILD) bash tools/scan_shift.sh --work $(BUILD)/scan_shift/$(TOP) $(TOP)
 
-# DRC of a routed level with the kit's density rules
-# The partition's run reads its filled GDS alone, where only the top's grid and fill can meet the
-# TopMetal2 rule, which is pending for that reason. Release 1.1's top has no fill of its own and
-# fails the rules (run D1), so its run is not part of make signoff. The top's run takes the
-# partition's drc and lvs from its last sign-off run in build/signoff/amp_model.
-.PHONY: density-amp_model density-mimetite
+# DRC of the filled partition alone with the kit's density rules
+# Only the top's grid and fill can meet the TopMetal2 rule there, which is pending for that reason.
+# The top's own sign-off runs the density rules over the whole block.
+.PHONY: density-amp_model
 density-amp_model: $(BUILD)/amp_model/filled.gds
-density-mimetite: $(BUILD)/mimetite/final.gds
-density-amp_model density-mimetite: density-%:
-	signoff run signoff/$*.density.toml --only drc -j 4 --out $(BUILD)/density/$*
+	signoff run signoff/amp_model.density.toml --only drc -j 4 --out $(BUILD)/density/amp_model
 
 # The project's own checks of the routed top: outline, and no top wire over a partition
 check-layout: $(BUILD)/$(TOP)/final.def $(TOP_VIEWS)
@@ -240,14 +237,14 @@ current-density-%: $(BUILD)/%/final.def
 	  $(foreach sram,$(call srams,$*),--lef $(SRAM_DIR)/lef/$(sram).lef) \
 	  $(if $(filter $*,$(TOP)),--lef $(TOP_VIEWS_DIR)/$(PARTITION).lef) $(BUILD)/signoff/$*
 
-# Release sign-off: every level from a clean build to GDS and its views, the command with the release
-# bars (its figures within 2% of the committed record), then the project's own checks (the partition's
-# context among them), flat timing, the hand-off and the run's records, and the same for the ECO of
-# Release 1.2 on the routed top (eco/eco.mk). Last come the fill's effect on timing and the density
-# of the filled GDS. RELEASE_RUN names the run in the records.
+# Release sign-off: every level from a clean build to its filled GDS and its views, the command with
+# the release bars (its figures within 2% of the committed record), then the project's own checks
+# (the partition's context among them), flat timing, the hand-off and the run's records. Last come
+# the fill's effect on timing and the density of the filled GDS. RELEASE_RUN names the run in the
+# records.
 RELEASE_RUN ?= unnamed
 signoff:
-	$(MAKE) gds views pictures handoff-views
+	$(MAKE) gds fill views pictures handoff-views
 	$(MAKE) signoff-$(PARTITION) SIGNOFF_FLAGS=--release
 	$(MAKE) density-$(PARTITION)
 	$(MAKE) signoff-$(TOP) SIGNOFF_FLAGS=--release
@@ -255,7 +252,6 @@ signoff:
 	  four-state flat-timing
 	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN)
 	$(MAKE) path-records clock-report RUN_NAME=$(RELEASE_RUN)
-	$(MAKE) eco-signoff
 	$(MAKE) fill-parasitics
 	$(MAKE) flat-timing-fill fill-density fill-picture
 
@@ -451,7 +447,6 @@ FLAT_PARTITIONS = u_amp0 u_amp1 u_amp2 u_amp3
 FLAT_MODES = func shift
 flat_db_amp_model ?= $(call results_dir,amp_model)/6_final.odb
 flat_db_mimetite ?= $(call results_dir,mimetite)/6_final.odb
-FLAT_TOP_CONFIG ?= $(TOP)
 FLAT_CORNERS ?= slow typ fast
 
 # Parasitics from a sign-off run of each level, or SPEFs already in place in FLAT_DIR/so_LEVEL
@@ -473,9 +468,8 @@ flat-timing:
 	  FLAT_STEP=netlist FLAT_DIR=$(FLAT_DIR) FLAT_NETLIST=$(FLAT_DIR)/$$level.v \
 	    FLAT_DB=$$([ $$level = $(TOP) ] && echo $(flat_db_mimetite) || echo $(flat_db_amp_model)) \
 	    $(LAYOUT_TOOL) -exit -no_init flow/flat_timing.tcl || exit 1; \
-	  config=$$([ $$level = $(TOP) ] && echo $(FLAT_TOP_CONFIG) || echo $$level); \
 	  if [ $(FLAT_PARASITICS) = signoff ]; then \
-	    signoff run signoff/$$config.toml --only parasitics -j 3 --out $(FLAT_DIR)/so_$$level || exit 1; \
+	    signoff run signoff/$$level.toml --only parasitics -j 3 --out $(FLAT_DIR)/so_$$level || exit 1; \
 	  fi; \
 	done
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
@@ -524,9 +518,9 @@ partition-context-check:
 	diff <(grep -v '^#' signoff/$(PARTITION).context.toml) <(grep -v '^#' $(BUILD)/context/context.toml) && \
 	echo "partition context: the committed context covers the routed top"
 
-# Density of each layer of the filled partition and patched top, for the hand-off notes
+# Density of each layer of the filled partition and top, for the hand-off notes
 .PHONY: fill-density
-fill-density: $(BUILD)/$(PARTITION)/fill/density.txt $(BUILD)/mimetite_clip_flag/fill/density.txt
+fill-density: $(BUILD)/$(PARTITION)/fill/density.txt $(BUILD)/$(TOP)/fill/density.txt
 $(BUILD)/%/fill/density.txt: $(BUILD)/%/filled.gds flow/density.py
 	klayout -zz -r flow/density.py -rd gds=$< -rd report=$@ -rd blocks="$(filter-out $*,$(PARTITION))"
 
@@ -541,8 +535,4 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 include tests/records.mk
 include flow/handoff.mk
-include eco/eco.mk
 include flow/fill_parasitics.mk
-
-# The ECO's checks read its patched sources
-function-$(ECO) signoff-$(ECO) record-$(ECO): $(ECO_SRC)/patched.txt

@@ -5,7 +5,7 @@
 # ground, so the figures are a bound: floating fill adds less capacitance.
 FILL_PARASITICS_DIR = $(BUILD)/fill_parasitics
 FILL_SIGNOFF_DIR ?= $(BUILD)/signoff
-FILL_LEVELS = $(PARTITION) $(ECO)
+FILL_LEVELS = $(PARTITION) $(TOP)
 FILL_CORNERS = slow fast
 FILL_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
@@ -18,21 +18,17 @@ FILL_EXTRACTOR = openroad -no_init -no_splash -threads $(FILL_THREADS) -exit
 FILL_CAPACITANCE_SCALES = slow 1.12 fast 0.88
 
 # Inputs of each level
-fill_rects_$(PARTITION) ?= $(BUILD)/$(PARTITION)/fill/fill_rects.txt
-fill_rects_$(ECO) ?= $(ECO_BUILD)/fill/fill_rects.txt
-fill_def_$(PARTITION) = $(BUILD)/$(PARTITION)/final.def
-fill_def_$(ECO) = $(ECO_BUILD)/final.def
-fill_db_$(PARTITION) = $(call results_dir,$(PARTITION))/6_final.odb
-fill_db_$(ECO) = $(ECO_RESULTS)/6_final.odb
-fill_lefs = $(TECH_LEF) $(SC_LEF) $(foreach sram,$(call srams,$(2)),$(SRAM_DIR)/lef/$(sram).lef) \
-	$(if $(filter $(1),$(ECO)),$(TOP_VIEWS_DIR)/$(PARTITION).lef)
-fill_libs = $(flat_libs_$(2)) $(if $(filter $(1),$(ECO)),$(TOP_VIEWS_DIR)/$(PARTITION)_$(2).lib)
-fill_partitions = $(if $(filter $(1),$(ECO)),$(FLAT_PARTITIONS))
-fill_design = $(if $(filter $(1),$(ECO)),$(TOP),$(1))
+fill_rects = $(BUILD)/$(1)/fill/fill_rects.txt
+fill_def = $(BUILD)/$(1)/final.def
+fill_db = $(call results_dir,$(1))/6_final.odb
+fill_lefs = $(TECH_LEF) $(SC_LEF) $(foreach sram,$(call srams,$(1)),$(SRAM_DIR)/lef/$(sram).lef) \
+	$(if $(filter $(1),$(TOP)),$(TOP_VIEWS_DIR)/$(PARTITION).lef)
+fill_libs = $(flat_libs_$(2)) $(if $(filter $(1),$(TOP)),$(TOP_VIEWS_DIR)/$(PARTITION)_$(2).lib)
+fill_partitions = $(if $(filter $(1),$(TOP)),$(FLAT_PARTITIONS))
 
 # One timing session: level, variant, mode and corner
 fill_timing_session = FILL_STEP=timing FILL_DIR=$(FILL_PARASITICS_DIR)/$(1) FILL_VARIANT=$(2) FILL_MODE=$(3) \
-	FILL_CORNER=$(4) FILL_LIBS="$(call fill_libs,$(1),$(4))" FILL_DB=$(fill_db_$(1)) \
+	FILL_CORNER=$(4) FILL_LIBS="$(call fill_libs,$(1),$(4))" FILL_DB=$(call fill_db,$(1)) \
 	FILL_SPEF=$(FILL_PARASITICS_DIR)/$(1)/$(2)/$(4).spef \
 	FILL_SDC=$(FILL_SIGNOFF_DIR)/$(1)/timing/$(3)/$(flat_spef_$(4))/effective.sdc \
 	FILL_PARTITIONS="$(call fill_partitions,$(1))" \
@@ -45,16 +41,16 @@ fill_timing_session = FILL_STEP=timing FILL_DIR=$(FILL_PARASITICS_DIR)/$(1) FILL
 fill-parasitics: $(addprefix fill-parasitics-,$(FILL_LEVELS))
 
 # Each level's routed DEF and database are only tested for, so that no layout stage is started from
-# here. This file must be included after eco/eco.mk, which names the patched top.
+# here.
 define fill_parasitics_rules
-fill-parasitics-$(1): $(fill_rects_$(1))
+fill-parasitics-$(1): $(call fill_rects,$(1))
 	@echo "== fill parasitics of $(1)"
-	test -s $(fill_def_$(1)) && test -s $(fill_db_$(1))
+	test -s $(call fill_def,$(1)) && test -s $(call fill_db,$(1))
 	mkdir -p $(FILL_PARASITICS_DIR)/$(1)/logs
 	@echo "== extraction with and without fill"
-	FILL_STEP=extract FILL_DIR=$(FILL_PARASITICS_DIR)/$(1) FILL_DEF=$(fill_def_$(1)) \
-	FILL_LEFS="$(call fill_lefs,$(1),$(call fill_design,$(1)))" FILL_TECH_LEF=$(TECH_LEF) FILL_RULES=$(FILL_RULES) \
-	FILL_RECTS=$(fill_rects_$(1)) FILL_CAPACITANCE_SCALES="$(FILL_CAPACITANCE_SCALES)" \
+	FILL_STEP=extract FILL_DIR=$(FILL_PARASITICS_DIR)/$(1) FILL_DEF=$(call fill_def,$(1)) \
+	FILL_LEFS="$(call fill_lefs,$(1))" FILL_TECH_LEF=$(TECH_LEF) FILL_RULES=$(FILL_RULES) \
+	FILL_RECTS=$(call fill_rects,$(1)) FILL_CAPACITANCE_SCALES="$(FILL_CAPACITANCE_SCALES)" \
 	  /usr/bin/time -f "Extraction took %e s" $(FILL_EXTRACTOR) flow/fill_parasitics.tcl \
 	  > $(FILL_PARASITICS_DIR)/$(1)/logs/extract.log 2>&1 \
 	  || { tail -20 $(FILL_PARASITICS_DIR)/$(1)/logs/extract.log; exit 1; }
@@ -69,3 +65,19 @@ fill-parasitics-$(1): $(fill_rects_$(1))
 	  --partitions "$(call fill_partitions,$(1))" --output $(FILL_PARASITICS_DIR)/$(1)/comparison.txt
 endef
 $(foreach level,$(FILL_LEVELS),$(eval $(call fill_parasitics_rules,$(level))))
+
+# Flat timing across both levels with the fill's parasitics, which make fill-parasitics extracts at
+# the slow and fast corners
+FILL_FLAT_DIR = $(BUILD)/flat_fill
+.PHONY: flat-timing-fill
+flat-timing-fill:
+	for level in $(LEVELS); do \
+	  mkdir -p $(FILL_FLAT_DIR)/so_$$level/parasitics; \
+	  for corner in $(FILL_CORNERS); do \
+	    spef=$(FILL_PARASITICS_DIR)/$$level/fill/$$corner.spef; \
+	    test -s $$spef || { echo "missing $$spef"; exit 1; }; \
+	    name=$$([ $$corner = slow ] && echo $(flat_spef_slow) || echo $(flat_spef_fast)); \
+	    ln -sfn $(abspath $(FILL_PARASITICS_DIR))/$$level/fill/$$corner.spef $(FILL_FLAT_DIR)/so_$$level/parasitics/$$name.spef; \
+	  done; \
+	done
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FILL_FLAT_DIR) FLAT_PARASITICS=given FLAT_CORNERS="$(FILL_CORNERS)"

@@ -22,21 +22,14 @@ HANDOFF_CONSTRAINTS ?= constraints
 # Committed copies of the abstracts and timing views, which sign-off holds to the hand-off
 COMMITTED_VIEWS_DIR = views
 
-# Build of the top that is handed off, with its sign-off run and its flow session: by default the
-# routed top, and for an ECO its patched top (make handoff-eco)
-HANDOFF_TOP_FROM ?= $(TOP)
-HANDOFF_TOP_BUILD = $(BUILD)/$(HANDOFF_TOP_FROM)
-HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_BUILD)/final.gds
-HANDOFF_TOP_SIGNOFF = $(BUILD)/signoff/$(HANDOFF_TOP_FROM)
-HANDOFF_TOP_LAYOUT = $(LAYOUT_$(HANDOFF_TOP_FROM))
-handoff_build = $(if $(filter $(1),$(TOP)),$(HANDOFF_TOP_BUILD),$(BUILD)/$(1))
-handoff_signoff = $(if $(filter $(1),$(TOP)),$(HANDOFF_TOP_SIGNOFF),$(BUILD)/signoff/$(1))
+# GDS of the top that is handed off, with its fill
+HANDOFF_TOP_GDS = $(BUILD)/$(TOP)/filled.gds
 
 # Sign-off's parasitics of each corner
 signoff_corner_slow = slow_1p08V_125C
 signoff_corner_typ = typ_1p20V_25C
 signoff_corner_fast = fast_1p32V_m40C
-signoff_spef = $(call handoff_signoff,$(1))/parasitics/$(signoff_corner_$(2)).spef
+signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(signoff_corner_$(2)).spef
 
 # Files of one level
 # A timing view of mode func keeps the name that the committed views have, and one of another mode
@@ -54,7 +47,7 @@ handoff_readbacks = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_C
 	$(HANDOFF_WORK)/readback/$(1)_$(mode)_$(corner).log))
 
 # A session of the flow on one level's final database, with its logs and scratch files in the work folder
-handoff_session = $(if $(filter $(1),$(TOP)),$(HANDOFF_TOP_LAYOUT),$(LAYOUT_$(1))) run NUM_CORES=$(HANDOFF_THREADS) \
+handoff_session = $(LAYOUT_$(1)) run NUM_CORES=$(HANDOFF_THREADS) \
 	LOG_DIR=$(abspath $(HANDOFF_WORK)/$(1)) OBJECTS_DIR=$(abspath $(HANDOFF_WORK)/$(1)) \
 	REPORTS_DIR=$(abspath $(HANDOFF_WORK)/$(1))
 
@@ -78,7 +71,7 @@ handoff_lib_headers = for mode in $(2); do for corner in $(HANDOFF_CORNERS); do 
 
 # Top abstract and timing views, each mode and corner in a session of its own and from constraints
 # without driving cells, as the partition's views are written
-$(call handoff_views,$(TOP)) &: $(HANDOFF_TOP_BUILD)/final.def $(TOP_VIEWS) flow/views.tcl \
+$(call handoff_views,$(TOP)) &: $(BUILD)/$(TOP)/final.def $(TOP_VIEWS) flow/views.tcl \
 		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CONSTRAINTS)/$(TOP)/$(mode).sdc)
 	@echo "== hand-off views of $(TOP)"
 	rm -f $(call handoff_views,$(TOP))
@@ -125,12 +118,12 @@ $(call handoff_mode_libs,$(PARTITION),shift) &: $(BUILD)/$(PARTITION)/final.def 
 $(HANDOFF_DIR)/$(PARTITION)/$(PARTITION).gds: $(VIEWS_DIR)/$(PARTITION).gds
 	mkdir -p $(dir $@)
 	cp $< $@
-$(HANDOFF_DIR)/$(TOP)/$(TOP).gds: $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_BUILD)/final.def $(VIEWS_DIR)/$(PARTITION).gds \
+$(HANDOFF_DIR)/$(TOP)/$(TOP).gds: $(HANDOFF_TOP_GDS) $(BUILD)/$(TOP)/final.def $(VIEWS_DIR)/$(PARTITION).gds \
 		tests/check_gds_blocks.py
 	@echo "== GDS of $(TOP)"
 	mkdir -p $(dir $@)
 	cp $(HANDOFF_TOP_GDS) $@.part
-	klayout -zz -r tests/check_gds_blocks.py -rd gds=$@.part -rd def_file=$(HANDOFF_TOP_BUILD)/final.def \
+	klayout -zz -r tests/check_gds_blocks.py -rd gds=$@.part -rd def_file=$(BUILD)/$(TOP)/final.def \
 	  -rd design_name=$(TOP) -rd block=$(PARTITION) -rd block_gds=$(VIEWS_DIR)/$(PARTITION).gds
 	mv $@.part $@
 
@@ -146,7 +139,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 # Netlists and constraints of one level, each mode and corner in a session of its own
 # The netlists are written once, in the session of mode func at the slow corner.
 define handoff_level_rules
-$(call handoff_netlists,$(1)) $(call handoff_sdcs,$(1)) &: $(call handoff_build,$(1))/final.def \
+$(call handoff_netlists,$(1)) $(call handoff_sdcs,$(1)) &: $(BUILD)/$(1)/final.def \
 		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CONSTRAINTS)/$(1)/$(mode).sdc) $(call handoff_spefs,$(1)) \
 		flow/handoff.tcl $(if $(filter $(1),$(TOP)),$(TOP_VIEWS))
 	@echo "== hand-off netlists and constraints of $(1)"
@@ -223,7 +216,7 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_fi
 		$(call handoff_readbacks,$(level))) $(handoff_scan_enable) flow/manifest.py
 	@echo "== hand-off manifest"
 	python3 flow/manifest.py $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" --output $@ \
-	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(call handoff_signoff,$(level))/report.json \
+	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(BUILD)/signoff/$(level)/report.json \
 	    $(addprefix --source ,$(call handoff_origins,$(level))))
 
 # Copy the abstracts and timing views into the committed folders
