@@ -2,12 +2,10 @@
 # Four-state reset check in poppy
 set -euo pipefail
 
-usage="usage: tools/four_state.sh [--netlist LIST] [--known-data] [--design FILE] [LEVEL ...]
+usage="usage: tools/four_state.sh [--netlist LIST] [--known-data] [LEVEL ...]
 
 Runs the four-state reset bench of each LEVEL (default: amp_model mimetite) on
-its RTL. With --design, the one LEVEL given takes its RTL and SRAMs from the
-design description FILE instead of designs/LEVEL.json (an ECO's patched RTL),
-and its work folder from that file's name. With --netlist, the one LEVEL given runs on the netlist files that LIST
+its RTL. With --netlist, the one LEVEL given runs on the netlist files that LIST
 names instead (for the top, the partition's netlist too), with the PDK's cell
 models and no specify blocks. Paths in LIST are absolute or relative to the
 repository root. With --known-data, the bench holds its data inputs at zero
@@ -17,7 +15,6 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 
 netlist_list=
 known_data=0
-design=
 levels=()
 while [ $# -gt 0 ]; do
   case $1 in
@@ -28,10 +25,6 @@ while [ $# -gt 0 ]; do
     --known-data)
       known_data=1
       shift
-      ;;
-    --design)
-      design=${2:?$usage}
-      shift 2
       ;;
     -h|--help)
       echo "$usage"
@@ -50,8 +43,8 @@ done
 if [ ${#levels[@]} -eq 0 ]; then
   levels=(amp_model mimetite)
 fi
-if { [ -n "$netlist_list" ] || [ -n "$design" ]; } && [ ${#levels[@]} -ne 1 ]; then
-  echo "four_state: --netlist and --design need exactly one level"
+if [ -n "$netlist_list" ] && [ ${#levels[@]} -ne 1 ]; then
+  echo "four_state: --netlist needs exactly one level"
   exit 2
 fi
 cd "$root"
@@ -69,7 +62,7 @@ done
 
 status=0
 for level in "${levels[@]}"; do
-  description=${design:-designs/$level.json}
+  description=designs/$level.json
   bench=tests/four_state_${level}_tb.sv
   if [ ! -f "$description" ] || [ ! -f "$bench" ]; then
     echo "four_state: no design description or bench for $level"
@@ -81,7 +74,7 @@ for level in "${levels[@]}"; do
   else
     view=rtl
   fi
-  work=build/four_state/$(basename "$description" .json)-$view
+  work=build/four_state/$level-$view
   if [ $known_data -eq 1 ]; then
     work=$work-known-data
   fi
