@@ -300,3 +300,9 @@ exactly 2047 or -2048), the port of each combiner phase, the clamp taking preced
 write at one edge, reads returning the flag from before their edge, and bit 2 of every other register
 unchanged from Release 1.1. It drove the register bus directly rather than through the ring, used unity
 gains in the top, and proved nothing formally.
+
+From Release 2.0 the clip flags are registers of the base RTL, and the flow's scan swap and stitch
+put them on the top's ``clk`` chains like every other flop, so C5's fix holds for Release 1.2 alone.
+The scan shift simulation (``make scan-shift``) and the floorplan and scan check now cover the flags
+as scan flops. ``make scan-shift-mimetite_clip_flag`` exists only at the commits of Releases 1.2 and
+1.3.

@@ -471,7 +471,8 @@ These items stand open:
 * The sign-off does not time ``scan_en``, which is constant in both modes. Only the project's own
   run in section Scan enable does, and the tester rule there rests on it.
 * Release 1.2 uses 40 of the top's spare cells for the clip flags, and the four flags are on no
-  scan chain (see Release 1.2 below).
+  scan chain (see Release 1.2 below). From Release 2.0 the flags are base-layer registers on the
+  top's scan chains.
 * Two Metal1 rail stretches of 48 um in the partition are fed from one end (run I1). Their drop is
   a fortieth of the partition's share.
 
@@ -610,8 +611,9 @@ and splice it into a chain of the same clock.
 An ECO on the frozen design leaves the frozen RTL and scripts as they are, so that make still rebuilds
 the signed-off database. It is a script of its own on that database, with any RTL or test change as
 a patch in ``eco/`` that make applies to a copy, and it has a sign-off configuration of its own with
-the same locked limits, a ``[frozen]`` table and its own targets. Release 1.2 is the first such ECO,
-described below.
+the same locked limits, a ``[frozen]`` table and its own targets. Release 1.2 was the first such ECO,
+described below. Its change is in the base RTL from Release 2.0 on, and its make rules and
+configuration are gone from later commits, so you rebuild it from its own commit, 0abe937.
 
 The sign-off compares an ECO's result with its start through the ``[frozen]`` table (see ``signoff
 help logic`` and ``signoff help settings``). Its ``start`` names the database, DEF or netlist that
@@ -628,11 +630,11 @@ Release 1.2
 ===========
 
 Release 1.2 hands off the partition of Release 1.1 unchanged and the top patched by the clip flag
-ECO (specification, section Release 1.2: clip flags). ``make handoff-eco`` writes the same views as
-``make handoff`` into ``build/handoff_mimetite_clip_flag/``, from the patched top's database and its
-sign-off run, and the committed abstract and timing views are in ``views/mimetite_clip_flag/``. The
-top's pins, abstract and outline are those of Release 1.1, and its timing views change only in their
-figures. Register ``shift[p]`` gains bit 2, the port's clip flag (interface, section Registers).
+ECO (specification, section Release 1.2: clip flags). At its commit, ``make handoff-eco`` writes the
+same views as ``make handoff`` into ``build/handoff_mimetite_clip_flag/``, from the patched top's
+database and its sign-off run. The top's pins, abstract and outline are those of Release 1.1, and its
+timing views change only in their figures. Register ``shift[p]`` gains bit 2, the port's clip flag
+(interface, section Registers).
 
 The patch used 40 of the top's 340 spares (run K1), so 300 are left at the top and 500 in each
 placement of the partition:
@@ -657,7 +659,9 @@ placement of the partition:
      - 80
 
 The four flags are plain flops on no scan chain, so the scan chains and their patterns are those
-of Release 1.1, and a scan test leaves the flags and their logic untested.
+of Release 1.1, and a scan test leaves the flags and their logic untested. Release 2.0 has the flags
+in its base RTL as ordinary registers on the top's ``clk`` chains, uses no spare cell for them, and
+so changes the chains' contents and patterns.
 
 
 Release 1.3
@@ -667,13 +671,14 @@ Release 1.3 is the tape-out database of Release 1.2. The netlist, cells, wires a
 levels are those of Release 1.2, and the final DEFs are unchanged. Both GDS files now carry fill on
 Activ, GatPoly and Metal1 to TopMetal1, and the top's also on TopMetal2 (specification, section Fill).
 Fill changes the masks of every layer it touches, Activ and GatPoly included, so Release 1.3 is a
-full-mask release of the same design, not a metal-only one. ``make handoff-eco`` writes the filled
-GDS of both levels into ``build/handoff_mimetite_clip_flag/``. The LEF, Liberty, netlist, SPEF and
-SDC views are those of Release 1.2.
+full-mask release of the same design, not a metal-only one. At its commit, 059bcb9, ``make
+handoff-eco`` writes the filled GDS of both levels into ``build/handoff_mimetite_clip_flag/``. The
+LEF, Liberty, netlist, SPEF and SDC views are those of Release 1.2. From Release 2.0 on, ``make
+handoff`` hands off the top's own filled GDS into ``build/handoff/``.
 
 The block's fill is final. Keep your fill out of its outline (section What the views leave out).
 The block's density per layer, over its whole outline with the partitions' fill, is given below so
-that you can work out the chip's global density (run M10, ``build/mimetite_clip_flag/fill/density.txt``).
+that you can work out the chip's global density (run M10, ``make fill-density`` on the patched top).
 
 .. list-table::
    :header-rows: 1

@@ -729,8 +729,8 @@ first stage of a synchronizer.
    * - partition
      - ``scan_in[c]`` to ``scan_out[c]``, ``c`` = 0 to 3
      - ``clk``
-     - the partition's 1,868 ``clk`` flops, split by location into four equal chains
-     - 467 each
+     - the partition's 2,012 ``clk`` flops, split by location into four equal chains
+     - 503 each
    * - partition
      - ``scan_in[4]`` to ``scan_out[4]``
      - ``ring_clk``
@@ -740,8 +740,8 @@ first stage of a synchronizer.
      - ``scan_in[c]`` to ``scan_out[c]``, ``c`` = 0 to 7
      - ``clk``
      - chains ``2(c mod 2)`` and ``2(c mod 2)+1`` of the partition that serves port ``floor(c/2)``,
-       then 323 or 324 top ``clk`` flops
-     - 1,257 or 1,258
+       then 324 or 325 top ``clk`` flops, the four clip flags among them
+     - 1,330 or 1,331
    * - top
      - ``scan_in[8]`` to ``scan_out[8]``
      - ``ring_clk``
@@ -777,8 +777,9 @@ sizes nor removes them. The flops are not, because the tree step stops at a dont
 The spare flops are plain flops. A spare with a tied clock cannot shift, so it could not stand on a
 chain, and a scan flop on no chain would break the chain count of the scan shift test. A fix that uses
 a spare flop can put the cluster's mux in front of its data pin as its scan mux and splice it into a
-chain of its clock. The ECO of Release 1.2 leaves its four flops off the chains instead, so that the
-chains keep the lengths and contents of Release 1.1 (see Release 1.2: clip flags).
+chain of its clock. The ECO of Release 1.2 left its four flops off the chains instead, so that the
+chains kept the lengths and contents of Release 1.1. The flags are now in the base RTL and on the
+chains (see Release 1.2: clip flags).
 
 The clusters are shared among regions that the script finds by query: in the partition the
 multiply-accumulate array (``u_mac_array``, share 2), the LMS updater and the tap line (share 1 each);
@@ -821,102 +822,31 @@ sticky clip flag per port in bit 2 of ``shift[p]``, set when the port's combiner
 a valid combined sample and cleared by a write of 1 to that bit. The interface document gives the rule
 (Clip flags), with the outcome where a clamp and a clearing write meet at one edge.
 
-The change came after Release 1.1 was handed off, so it is made as a metal-only ECO on the routed top
-of Release 1.1, and the partition is untouched. The frozen RTL and scripts of Release 1.1 stay as they
-are, and make still rebuilds that database. The RTL, reference model and testbench changes are the
-patch ``eco/clip_flag.patch``, which make applies to a copy of the sources in
-``build/mimetite_clip_flag/src``. In the patched RTL each combiner gives a clamp strobe for each of its
-two phases, taken from its sum registers, and the register block holds the four flags and returns
-them in bit 2 of the shift registers' read data.
-
-``eco/clip_flag.tcl`` wires the patch into spare cells of the top's routed database, on the metal
-layers alone. It taps nets of the frozen netlist that carry what the patch needs.
-``eco/find_taps.py`` finds them (``make eco-taps``): it simulates the frozen netlist on random
-register values and compares every net with the patch's signals, written in
-``eco/clip_flag_taps.txt`` as functions of the frozen registers. The equivalence check then proves
-the patched netlist.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Signal of the patch
-     - Tapped in the frozen top
-   * - clamp of I or Q at either limit, per combiner
-     - the inverted high and low limit selects of the combiner's saturation, four nets per combiner
-   * - valid and phase of a combined sum
-     - the combiner's ``sum_valid`` and ``sum_phase`` registers, which stand at the hub
-   * - write to ``shift[p]``, and data bit 2
-     - the inverted write enable of each shift register, and an inverted copy of the bus write data
-       bit 2
-   * - read of a shift register
-     - the bus access strobe and the decode of the shift registers' address
-   * - address bits 1:0
-     - a buffered copy of address bit 0 and the bridge's address bit 1 register
-   * - bit 2 of the read data
-     - the input of the read data register's bit 2, which the patch joins with the addressed flag
-
-Per combiner, one cluster beside the saturation logic forms the overflow of I and of Q and their
-OR. Per port, a cluster's mux at the hub passes the combiner's valid in the port's phase, and a
-cluster beside the register block holds the flag, whose next state is the clamp, else the held flag
-unless a clearing write, in one ``sg13g2_o21ai_1`` fed by the flop's inverted output. The read path
-selects the addressed flag with three muxes beside the bus address registers, gates it with the
-access to the shift registers, and joins it to bit 2 of the read data register's input with a NOR and
-an inverter beside that register. The flags keep their reset on the register block's reset net, so that
-``rst_n`` clears them.
-
-Each flag is clocked like the register block's flops. Where the leaf of the clock tree nearest to it
-has room for a sink, the flag takes it. Otherwise the cluster's buffer becomes a new leaf beside the
-nearest one, fed from the net that feeds that leaf's buffer, so that the flag's clock arrives with
-its neighbours'. At the slow corner the flags' clocks arrive between 0.039 ns before and 0.007 ns
-after the flops of the leaf beside them (run K1). All four flags needed a new leaf, because every
-leaf near the register block drives eight flops, the kit's fanout limit.
-
-The four flags are on no scan chain. The spare flops are plain flops, and splicing them into chains
-would change the chain lengths and contents that Release 1.1's scan patterns rely on. Keeping the
-chains as they are keeps those patterns valid for the patched top. The flags and the other 36 cells
-of the patch are therefore tested through the register reads only, not by scan.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Treatment of the patch
-   * - sign-off ``frozen``
-     - ``base_layers``, ``pins``, ``pin_order`` and ``outline`` are held to the routed top of
-       Release 1.1, copied to ``build/mimetite_clip_flag/start.def`` before the ECO.
-   * - sign-off ``equiv``
-     - The patched top's netlist is compared with the synthesized patched RTL. The flags pair with
-       the synthesized ``clip_value`` registers, whose names their output nets take.
-   * - sign-off ``rtl``, ``bench``, ``coverage``, ``mutants``, ``gatesim``
-     - They run on the patched RTL and testbench.
-   * - sign-off ``clocks``, ``slack``, ``electrical``
-     - The flags are registers of ``clk`` like any other. Each tapped net stays within the fanout limit
-       of 8.
-   * - scan shift simulation
-     - It runs on the patched top's final database with the chain reports of Release 1.1, since the
-       chains are unchanged. The flags are not scan flops, and the test counts scan flops only.
-   * - four-state reset simulation
-     - It runs on the patched RTL.
-   * - floorplan and scan check
-     - It holds the placed database, which the ECO does not change, so it is not run again.
+Release 1.2 made the change as a metal-only ECO on the routed top of Release 1.1, wired into 40 of
+the top's spare cells, and left the flags on no scan chain so that Release 1.1's scan patterns held
+(run K1). Release 2.0 takes the change into the base RTL. Each combiner gives a clamp strobe for each
+of its two phases, taken from its sum registers, and the register block holds the four flags and
+returns them in bit 2 of the shift registers' read data. The flags are ordinary ``clk`` registers on
+the register block's reset, so ``rst_n`` clears them, the scan swap and stitch put them on the top's
+``clk`` chains like every other flop, and every check treats them as it treats other registers. The
+top's bench runs the ``clip_flag`` test inside its ``delay_fill`` run, since the sign-off command takes
+at most twelve runs of a bench.
 
 
 Fill
 ====
 
-Release 1.3 is the tape-out database. Both levels get fill in their GDS, so that the block meets the
-kit's density rules by itself, since a hardened block is a sealed GDS that the chip's own fill does
-not enter. Fill is drawn after the final database of each level and only into a copy of its GDS
-(``build/LEVEL/filled.gds``). The cells, wires and vias stay those of Release 1.2, and the final DEF
-of the partition and of the patched top do not change. Fill does change the masks of every layer it
-touches, Activ and GatPoly included, so Release 1.3 is a full-mask release of the same netlist and
-routing.
+Both levels get fill in their GDS (since Release 1.3), so that the block meets the kit's density
+rules by itself, because a hardened block is a sealed GDS that the chip's own fill does not enter. Fill is
+drawn after the final database of each level and only into a copy of its GDS
+(``build/LEVEL/filled.gds``). The cells, wires and vias stay as routed, and the final DEF does not
+change. Fill does change the masks of every layer it touches, Activ and GatPoly included.
 
 The fill stage has two steps. ``flow/fill_query.tcl`` reads the final database and lists the
 outline, each macro and partition with the routing layers that its abstract uses, the block's pins
 and the wires and vias of every clock net. ``flow/fill.py`` reads that list and the level's GDS, works
 out the free area of each layer and cuts it into fill shapes on the layer's fill datatype (22), in
-the level's own cell. ``make fill-amp_model`` and ``make fill-mimetite_clip_flag`` run it, and the
+the level's own cell. ``make fill-amp_model`` and ``make fill-mimetite`` run it, and the
 partition's hand-off GDS is the filled one, so all four placements carry the same fill.
 
 What each level fills
@@ -932,7 +862,7 @@ What each level fills
      - Activ, GatPoly, Metal1 to Metal5, TopMetal1
      - Metal1 to Metal4 and the device layers over its SRAM. TopMetal2, which belongs to the top's
        grid above the partition.
-   * - ``mimetite`` (the patched top)
+   * - ``mimetite``
      - Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2
      - Every layer of a partition, from Activ to TopMetal1, inside its outline. Activ to Metal4 over
        each SRAM. TopMetal2 is filled over the partitions too.
@@ -1056,8 +986,8 @@ TopMetal2 of the partition
 
 The partition draws no TopMetal2 and fills none, because the top's supply straps run there over
 every placement. Alone, the partition therefore breaks TM2.c (25% of TopMetal2). Its density
-configuration lists that rule as pending, and the top's density run covers the partition's area
-with the top's straps and TopMetal2 fill.
+configuration lists that rule as pending, and the top's sign-off DRC runs the density rules over the
+whole block, the partitions' area with the top's straps and TopMetal2 fill included.
 
 Fill and timing
 ---------------
