@@ -14,6 +14,72 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 cycle rules in [doc/interface.rst](doc/interface.rst), and the review table in
 [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/runs.rst).
 
+## Release 2.0, in development
+
+The main branch is Release 2.0 in development, and it is not signed off. No routed layout and no
+sign-off run of it has been made yet. The figures of the release tables in this file, and of the
+targets table below, come from the runs and commits that they name, which are those of Releases 1.0
+to 1.3, not from main. Only the table of checks in this section comes from main.
+
+Release 2.0 starts by taking the clip flag of Release 1.2 into the base design. The four flags are
+ordinary registers of the top's RTL, so the flow's scan swap and stitch put them on the top's `clk`
+chains like every other flop (specification, section Release 1.2: clip flags). That closes Release
+1.2's open item that the flags were on no scan chain. The top's bench runs the `clip_flag` test inside
+its `delay_fill` run.
+
+The clip flag ECO (`eco/`, `signoff/mimetite_clip_flag.toml` and their make rules) applied only to the
+routed database of Release 1.1, so it is retired. What it did for Release 1.3 now belongs to the top
+itself: `make fill-mimetite` fills the top, `signoff/mimetite.toml` reads `build/mimetite/filled.gds`
+and runs the kit's density rules over the whole block (`[decks] density = true`), and the hand-off
+takes the top's filled GDS. `make fill-density`, `make fill-parasitics` and `make flat-timing-fill`
+measure the top. `make density-mimetite`, which checked the unfilled top of Release 1.1, is gone,
+because the top's own release DRC runs the same rules.
+
+What was checked on the first commits of Release 2.0 (no release run):
+
+| check | result |
+|---|---|
+| `signoff lock` | LOCK PASS, the bench and model are the locked ones |
+| `make function-mimetite` (bench, coverage, mutants) | pass: 16 of 16 bench items, lines and branches 100%, mutants 28 or 29 of 30 and 18 of 20 in control |
+| `make function-amp_model` | pass: 16 of 16 bench items, lines and branches 100%, mutants 28 of 30 and 20 of 20 in control |
+| `make ci`, both levels through placement | 10 passed, 0 failed |
+| scan shift on the placed top | 11,436 scan flops on nine chains, the four flags among them, every bit intact |
+| floorplan and scan check of the top | every flop but the spares is a scan flop (2,760 scan, 0 plain) |
+| four-state reset, RTL | pass at both levels |
+
+The top's mutant count varies between 28 and 29 of 30 because the check's proof of one mutant does
+not always finish in its time (mutant notes, section Reference pin register reset).
+
+What stays open for Release 2.0:
+
+- no routed layout of the top with the flags has been made. The committed record
+  `runs/signoff.csv` and the committed views in `views/mimetite/` are those of Release 1.1's top,
+  which a release run compares with, so after the first routed run `make record` and `make
+  handoff-copies` must renew them;
+- the top bench reports its verdict by a `BENCH FAIL` line, which sign-off reads, but a direct
+  simulator run of it exits 0 even when it fails (unchanged since Release 1.1).
+
+## Rebuilding a release
+
+Each release is rebuilt from its own commit, not from main. Clone the repository into a clean folder,
+check out the release's commit and run that commit's `make signoff` with an empty `build/`:
+
+    git clone REPOSITORY mimetite-1.2
+    cd mimetite-1.2
+    git checkout 0abe937
+    make signoff RELEASE_RUN=rebuild-1.2
+
+| release | commit | release run and record |
+|---|---|---|
+| 1.0 | 0e6e44d | M2, [runs/release-2.rst](runs/release-2.rst) |
+| 1.1 | a1b07f0 | M6, [runs/release-5.rst](runs/release-5.rst) |
+| 1.2 | 0abe937 | M8, [runs/release-6.rst](runs/release-6.rst) |
+| 1.3 | 059bcb9 | M10, [runs/release-7.rst](runs/release-7.rst) |
+
+At 0abe937 and 059bcb9, `make signoff` rebuilds Release 1.1 from the RTL and then makes the clip flag
+ECO on it, as runs M8 and M10 did. The rebuild uses the tools installed on the machine, and the
+tools notes of each commit list the versions that its release run used.
+
 ## Release 1.3
 
 Release 1.3 is the tape-out database of Release 1.2, with fill at both levels. It is commit
@@ -28,20 +94,20 @@ Fill is a stage of its own after each level's final database (specification, sec
 [flow/fill_query.tcl](flow/fill_query.tcl) lists the outline, the SRAMs and partitions with the
 layers that they use, the pins and the clock wires from the database, and
 [flow/fill.py](flow/fill.py) cuts the free area of each layer of a copy of the GDS into fill shapes
-(`make fill-amp_model`, `make fill-mimetite_clip_flag`). The partition fills Activ, GatPoly and
-Metal1 to TopMetal1 in its own GDS, so all four placements are alike. The top fills its own area
-outside the partitions, outside the SRAMs on Activ to Metal4, and TopMetal2 over everything. Fill
+(`make fill-amp_model`, and at 059bcb9 `make fill-mimetite_clip_flag`). The partition fills Activ,
+GatPoly and Metal1 to TopMetal1 in its own GDS, so all four placements are alike. The top fills its
+own area outside the partitions, outside the SRAMs on Activ to Metal4, and TopMetal2 over everything. Fill
 keeps 0.6 um from any drawn metal, 2.0 um from clock wires, 1.0 um from pins and 3.0 um on the top
 metals, and Activ fill goes only where no cell stands, since filler cells take every free site of
 the rows. The fill of the patched top runs after the ECO's routing, so it keeps the same distance
 from the patch's wires as from all others.
 
-`signoff/mimetite_clip_flag.toml` now reads the filled GDS and runs the kit's density rules
+At 059bcb9, `signoff/mimetite_clip_flag.toml` reads the filled GDS and runs the kit's density rules
 (`[decks] density = true`) within its release run. `signoff/amp_model.toml` reads the partition's
 filled GDS, and `make density-amp_model` runs the density rules on the partition alone, where only
 TopMetal2's global rule fails, as listed in `signoff/pending`: the partition draws no TopMetal2,
-which belongs to the top's grid. Release 1.1's `signoff/mimetite.toml` stays the ECO's start and has
-no fill of its own, but its GDS holds the filled partition view. `make signoff` fills both levels,
+which belongs to the top's grid. Release 1.1's `signoff/mimetite.toml` stayed the ECO's start and had
+no fill of its own, but its GDS held the filled partition view. `make signoff` fills both levels,
 runs all of these, and then measures the fill's effect on timing (`make fill-parasitics`, flat timing
 with the fill's parasitics in `make flat-timing-fill`) and the density of each layer
 (`make fill-density`).
@@ -100,22 +166,22 @@ What stays open for Release 1.3, besides the items of Releases 1.2 and 1.1 below
 Release 1.2 is commit 0abe937. It adds a sticky clip flag per port in bit 2 of `shift[p]`: it reads
 1 once the port's combiner has clamped a component of a combined sample, and a write with bit 2 at 1
 clears it (interface, section Clip flags). The change came after hand-off, so it is a metal-only
-ECO on the routed top of Release 1.1, and the partition is untouched. The frozen RTL and scripts of
-Release 1.1 stay as they are, and `make` still rebuilds the 1.1 database. The RTL, reference model
-and testbench changes are the patch [eco/clip_flag.patch](eco/clip_flag.patch), which make applies
-to a copy in `build/mimetite_clip_flag/src`. [eco/clip_flag.tcl](eco/clip_flag.tcl) wires the patch
-into 40 of the top's spare cells on the routed database and routes it, with no base-layer cell
-added, removed, moved or resized (specification, section Release 1.2: clip flags; record of run K1
-in [runs/eco-1.rst](runs/eco-1.rst)). The change was reviewed before the ECO, and the seven faults
+ECO on the routed top of Release 1.1, and the partition is untouched. At 0abe937 the frozen RTL and
+scripts of Release 1.1 stay as they are, and `make` still rebuilds the 1.1 database. The RTL,
+reference model and testbench changes are the patch `eco/clip_flag.patch`, which make applies to a
+copy in `build/mimetite_clip_flag/src`. `eco/clip_flag.tcl` wires the patch into 40 of the top's
+spare cells on the routed database and routes it, with no base-layer cell added, removed, moved or
+resized (record of run K1 in [runs/eco-1.rst](runs/eco-1.rst)). Release 2.0 takes the change into
+the base RTL and removes these files. The change was reviewed before the ECO, and the seven faults
 found, all in the documents, are in the design review document, section Release 1.2 change review.
 
 The ECO has its own sign-off configuration, `signoff/mimetite_clip_flag.toml`, with the same locked
 limits, the patched RTL and its synthesized netlist, and a `[frozen]` table that holds `base_layers`,
-`pins`, `pin_order` and `outline` to Release 1.1's routed top. `make signoff` builds Release 1.1 and
-then the ECO (`make eco-signoff`): `signoff run --release` on the ECO, the project's checks of the
-patched top (layout, current density, scan shift with Release 1.1's chains, four-state reset of the
-patched RTL), the worst paths through the patch (`make eco-paths`), flat timing, the hand-off of
-Release 1.2 in `build/handoff_mimetite_clip_flag/` (`make handoff-eco`) and its records.
+`pins`, `pin_order` and `outline` to Release 1.1's routed top. At 0abe937, `make signoff` builds
+Release 1.1 and then the ECO (`make eco-signoff`): `signoff run --release` on the ECO, the project's
+checks of the patched top (layout, current density, scan shift with Release 1.1's chains, four-state
+reset of the patched RTL), the worst paths through the patch (`make eco-paths`), flat timing, the
+hand-off of Release 1.2 in `build/handoff_mimetite_clip_flag/` (`make handoff-eco`) and its records.
 
 Run M8 checked it ([runs/release-6.rst](runs/release-6.rst)): `make signoff` in a fresh clone of
 0abe937 with an empty `build/` rebuilt Release 1.1 from the RTL, made the ECO on it, and gave
@@ -149,23 +215,24 @@ path: the recovery check from port `rst_n` in mode `shift`, which loses 0.031 ns
 pins tap reset nets of the register block, and the buffers upstream carry up to 5.9 fF more (record
 of run M8). Mode `func` keeps its worst path and slack.
 
-The four flags are plain flops on no scan chain, so that Release 1.1's chains and scan patterns stay
-valid. A scan test leaves the flags and the patch's 36 other cells untested, and only register reads
-test them. The new test `mimetite_tb +test=clip_flag` runs inside the `delay_fill` run, since the
+In Release 1.2 the four flags are plain flops on no scan chain, so that Release 1.1's chains and
+scan patterns stay valid. A scan test leaves the flags and the patch's 36 other cells untested, and
+only register reads test them. The new test `mimetite_tb +test=clip_flag` runs inside the `delay_fill` run, since the
 sign-off command takes at most 12 runs of a bench, and it fails on the RTL of Release 1.1 (118
 errors).
 
 What stays open for Release 1.2, besides the items of Release 1.1 below:
 
-- the flags are on no scan chain;
+- the flags are on no scan chain (closed in Release 2.0, whose flags are on the chains);
 - the patched top had no fill, like Release 1.1: run D2 ([runs/density-2.rst](runs/density-2.rst))
   ran the kit's density rules on it, and the same 12 rules failed as in run D1, each marker within
   0.1 point of its Release 1.1 figure (Release 1.3 adds the fill);
 - `make eco-paths` compares register paths only; port paths, such as the `rst_n` recovery above, are
-  judged by sign-off's slack items alone;
+  judged by sign-off's slack items alone (Release 2.0 has no ECO and no such report);
 - the top bench reports its verdict by a `BENCH FAIL` line, which sign-off reads, but a direct
   simulator run of it exits 0 even when it fails (unchanged since Release 1.1);
-- the four-state reset simulation of the ECO runs on the patched RTL, not on the final netlist.
+- the four-state reset simulation of the ECO runs on the patched RTL, not on the final netlist (in
+  Release 2.0 it runs on the top's RTL, which holds the flags, as for every other register).
 
 ## Release 1.1
 
@@ -250,7 +317,7 @@ What stays open:
 - the size: 31,310 cells in the partition against its estimate of 18,000, so both levels hold
   about 140,000 logic cells against the planned 85,000. Both levels meet the die-area goals;
 - neither level has fill, and the release's DRC left the density rules out. Run D1
-  ([runs/density-1.rst](runs/density-1.rst), `make density-LEVEL`) ran them on the unfilled
+  ([runs/density-1.rst](runs/density-1.rst), `make density-LEVEL` of its time) ran them on the unfilled
   layouts: the block is below the lower limits on Activ (30.0% against 35%), Metal1 to Metal5
   (12.3% to 25.9% against 35%) and TopMetal1 (17.1% against 25%), globally and in up to 35 of the
   800 um windows. A release run of the top leaves out the kit's extra rules too, as the sign-off
@@ -345,21 +412,22 @@ Each stage depends on a stamp of its inputs' content (sources, constraints, hook
 the top, the partition's views) in `build/<level>/stamps/`, so a stage is redone exactly when what it
 reads has changed, and a fresh checkout over an existing `build/` redoes nothing.
 
-Other targets: `make place` (both levels through placement), `make route`, `make gds` and `make views`
-for the layout stages, `make handoff` for the hand-off views of both levels in `build/handoff/`
-(see [doc/handoff.rst](doc/handoff.rst)), `make record`, which writes the routed levels' main figures
-into `runs/signoff.csv` (commit it after a layout change, since a release run compares with it), and
+Other targets: `make place` (both levels through placement), `make route`, `make gds`, `make fill`
+and `make views` for the layout stages, `make handoff` for the hand-off views of both levels in
+`build/handoff/` (see [doc/handoff.rst](doc/handoff.rst)), `make handoff-copies`, which copies the
+abstracts and timing views into `views/`, `make record`, which writes the routed levels' main figures
+into `runs/signoff.csv` (commit both after a layout change, since a release run compares with them),
 `make partition-context`, which writes the partition's port loads and drivers from the routed top
-(`make partition-context-check` tests that the committed ones still cover it), `make
-congestion-LEVEL`, which draws the global route's congestion, and `make signoff RELEASE_RUN=name`,
-which rebuilds every level from a clean checkout to GDS, runs the
-sign-off command with its release bars, the project's own checks, flat timing, the hand-off and the
-run's path and clock records (`build/records/`). `make four-state-netlist` runs the four-state
-benches on both levels' final netlists with their data inputs at zero. It is outside `make signoff`
-and fails on the top (run X1). `make density-amp_model` runs the sign-off's DRC with the kit's density rules on the filled
-partition, and `make density-mimetite` on Release 1.1's unfilled top, which fails them (run D1).
-`make fill-LEVEL`, `make fill-parasitics`, `make flat-timing-fill`, `make fill-density` and
-`make fill-picture` draw and measure the fill (Release 1.3).
+(`make partition-context-check` tests that the committed ones still cover it), and `make
+congestion-LEVEL`, which draws the global route's congestion. `make signoff RELEASE_RUN=name`
+rebuilds every level from a clean checkout to its filled GDS, runs the sign-off command with its
+release bars (the top's DRC with the kit's density rules over the whole block), the project's own
+checks, flat timing, the hand-off and the run's path and clock records (`build/records/`), and then
+measures the fill's effect on timing and the density of each layer. `make four-state-netlist` runs
+the four-state benches on both levels' final netlists with their data inputs at zero. It is outside
+`make signoff` and fails on the top (run X1). `make density-amp_model` runs the sign-off's DRC with
+the kit's density rules on the filled partition alone. `make fill-LEVEL`, `make fill-parasitics`,
+`make flat-timing-fill`, `make fill-density` and `make fill-picture` draw and measure the fill.
 
 ## Layout of the repository
 
