@@ -544,5 +544,8 @@ include flow/handoff.mk
 include eco/eco.mk
 include flow/fill_parasitics.mk
 
+# Area by unit of both levels (make area-units)
+include tools/area_units.mk
+
 # The ECO's checks read its patched sources
 function-$(ECO) signoff-$(ECO) record-$(ECO): $(ECO_SRC)/patched.txt
