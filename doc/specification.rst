@@ -64,6 +64,249 @@ connects both raw resets to the partition pins, and each level releases them thr
 two-stage synchronizers (``reset_synchronizer``), which ``test_mode`` bypasses.
 
 
+Area by unit
+============
+
+The tables give the standard-cell area of every unit of both levels, each unit synthesized as its own
+top (run A1, commit 679a106, on the RTL of Release 1.3). The SRAM macros are not counted. They take
+49,489 um2 in the partition and 857,141 um2 at the top. Each unit is built with its level's libraries,
+barred cells, technology LEF, register policy and clock: ``clk`` at 7.518 ns and ``ring_clk`` at 40 ns,
+with 0.23 ns of setup uncertainty and 5% derates, as in the level's functional constraints. Nearly
+every unit port is driven or taken by a register of the next unit, so each input of a unit alone
+arrives 0.5 ns after its clock edge and each output is due 0.5 ns before the next one
+(``constraints/units.sdc``). The level's own logic is synthesized with its units as black boxes, and
+the level whole with its own constraints, as for layout. Registers are flip-flops. Multipliers are the
+products of two non-constant operands that synthesis reports as built, with their operand widths after
+it drops constant bits, and the counts agree with the RTL. You can rebuild the tables with ``make
+area-units`` (``build/area/LEVEL.txt``).
+
+.. list-table:: Partition ``amp_model``, run A1
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Area (um2)
+     - Registers
+     - Multipliers (operand widths)
+     - Share
+   * - ``amp_mac_array``
+     - 1
+     - 18,362
+     - 195,931
+     - 506
+     - 18 (12 of 17 x 12, 6 of 16 x 13)
+     - 51.2%
+   * - ``amp_basis_generator``
+     - 1
+     - 3,383
+     - 39,443
+     - 166
+     - 7 (2 of 14 x 12, 2 of 13 x 12, 2 of 12 x 12, 1 of 13 x 13)
+     - 10.3%
+   * - ``amp_lms_updater``
+     - 1
+     - 3,504
+     - 38,756
+     - 146
+     - 4 (13 x 12)
+     - 10.1%
+   * - ``amp_tap_line``
+     - 1
+     - 1,080
+     - 35,497
+     - 650
+     - none
+     - 9.3%
+   * - ``ring_node`` (with ``ring_request``, ``ring_bus_bridge`` and three ``synchronizer``)
+     - 1
+     - 975
+     - 18,150
+     - 241
+     - none
+     - 4.7%
+   * - ``amp_reference_buffer``
+     - 1
+     - 836
+     - 15,923
+     - 197
+     - none
+     - 4.2%
+   * - ``amp_drive_scaling``
+     - 1
+     - 1,517
+     - 15,694
+     - 26
+     - 2 (16 x 12)
+     - 4.1%
+   * - ``amp_output_stage``, ``amp_alignment_line`` (with ``ram_1p_256x32``), ``amp_slot_scheduler``,
+       ``amp_register_block``, ``amp_run_counter``, two ``reset_synchronizer``
+     - 7
+     - 601
+     - 15,049
+     - 237
+     - none
+     - 3.9%
+   * - own logic of ``amp_model`` (tie cells)
+     - 1
+     - 5
+     - 36
+     - 0
+     - none
+     - 0.0%
+   * - sum of the above
+     -
+     - 30,263
+     - 374,480
+     - 2,169
+     - 31
+     - 97.8%
+   * - ``amp_model`` synthesized whole
+     - 1
+     - 31,310
+     - 383,023
+     - 2,169
+     - 31
+     - 100%
+   * - of that, the registers
+     -
+     - 2,169
+     - 106,400
+     -
+     -
+     - 27.8%
+
+.. list-table:: Top ``mimetite`` with the clip flags of Release 1.2, partitions as black boxes, run A1
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells, total (each)
+     - Area (um2), total (each)
+     - Registers, total (each)
+     - Multipliers, total (each)
+     - Share
+   * - ``carrier_lane``
+     - 6
+     - 12,870 (2,145)
+     - 170,574 (28,429)
+     - 1,230 (205)
+     - 24 (4 of 12 x 8)
+     - 62.0%
+   * - of that, ``fading_multiplier``
+     - 12
+     - 10,548 (879)
+     - 123,848 (10,321)
+     - 552 (46)
+     - 24 (2 of 12 x 8)
+     - 45.0%
+   * - ``fading_table``
+     - 3
+     - 1,812 (604)
+     - 35,031 (11,677)
+     - 474 (158)
+     - none
+     - 12.7%
+   * - ``ring_node``
+     - 1
+     - 975
+     - 18,150
+     - 241
+     - none
+     - 6.6%
+   * - ``partition_hub``
+     - 1
+     - 330
+     - 15,223
+     - 300
+     - none
+     - 5.5%
+   * - ``port_combiner``
+     - 2
+     - 886 (443)
+     - 13,582 (6,791)
+     - 120 (60)
+     - none
+     - 4.9%
+   * - ``mimetite_registers``
+     - 1
+     - 556
+     - 12,889
+     - 186
+     - none
+     - 4.7%
+   * - ``port_outputs``, ``reference_inputs``, ``carrier_ingest``, ``ring_tail``, two
+       ``reset_synchronizer``, 20 ``scan_lockup``
+     - 26
+     - 298
+     - 12,124
+     - 225
+     - none
+     - 4.4%
+   * - own logic of ``mimetite`` (tie cells)
+     - 1
+     - 5
+     - 36
+     - 0
+     - none
+     - 0.0%
+   * - sum of the above
+     -
+     - 17,732
+     - 277,608
+     - 2,776
+     - 24
+     - 100.9%
+   * - ``mimetite`` synthesized whole
+     - 1
+     - 17,449
+     - 275,047
+     - 2,760
+     - 24
+     - 100%
+   * - of that, the registers
+     -
+     - 2,760
+     - 135,256
+     -
+     -
+     - 49.2%
+   * - ``amp_model`` synthesized whole
+     - 4
+     - 125,240 (31,310)
+     - 1,532,092 (383,023)
+     - 8,676 (2,169)
+     - 124 (31)
+     - 557.0%
+   * - block, top and four partitions
+     -
+     - 142,689
+     - 1,807,139
+     - 11,436
+     - 148
+     -
+
+The four partitions hold 85% of the block's standard-cell area, and their multiply-accumulate arrays
+alone 43%. Of the array's 195,931 um2, only 24,788 um2 are registers, and synthesis plans 134,587 um2
+for its four sums of products. The tap line is the opposite case: 90% of its area is its 650 registers.
+The basis generator and the LMS updater take a tenth of the partition each, mostly in their 11
+products. Registers take 28% of the partition, 49% of the top and 31% of the block. At the top the
+twelve fading multipliers, each with two products of 12 by 8 bits, hold 45% of the level.
+
+Every unit meets its clock alone by the synthesis estimate, the array with 0.130 ns to spare, and so
+does the partition whole (+0.078 ns). The top whole misses it by 0.133 ns by the same estimate, which
+layout has closed in every release. The sum of the units differs from the level synthesized whole by
+port buffers, by the logic that the level leaves unread and by the timing of paths that cross a unit
+boundary, which a unit alone sees only through its port delays. The partition whole is 8,543 um2 (2.3%)
+larger than the sum, with the same 2,169 registers. How that difference splits among the units is not
+known, because the flat netlist names no unit on its gates. The top whole is 2,561 um2 (0.9%) smaller
+than the sum. It drops 16 registers, the upper half of the ring head's ``bus_write_data``, which no
+register of the top reads.
+
+Without the clip flags (Release 1.1's top) ``mimetite`` synthesizes whole to 17,408 cells, 274,354 um2
+and 2,756 registers. The flags add 41 cells and 693 um2, in ``mimetite_registers`` (537 cells, 12,538
+um2 without them) and ``port_combiner`` (440 cells, 6,789 um2 each without them).
+
 Data flow
 =========
 

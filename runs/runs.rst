@@ -439,3 +439,14 @@ does not reach are marked n/r.
      - 0, density rules included at the top
      - 456,149 um2 (partition), 391,978 um2 (top and patched top) of cells
      - release-7, fill-2, handoff-manifest-M10
+   * - A1
+     - 679a106 (RTL of Release 1.3)
+     - both, patched top
+     - synthesis only: every unit alone, each level's own logic and each level whole; trials of the synthesis settings on the partition and its array
+     - +0.078 (partition), -0.155 (top), -0.133 (patched top), by the synthesis estimate
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 383,023 um2 (partition), 274,354 um2 (top), 275,047 um2 (patched top) of cells at synthesis
+     - area-1

@@ -359,7 +359,10 @@ benches on both levels' final netlists with their data inputs at zero. It is out
 and fails on the top (run X1). `make density-amp_model` runs the sign-off's DRC with the kit's density rules on the filled
 partition, and `make density-mimetite` on Release 1.1's unfilled top, which fails them (run D1).
 `make fill-LEVEL`, `make fill-parasitics`, `make flat-timing-fill`, `make fill-density` and
-`make fill-picture` draw and measure the fill (Release 1.3).
+`make fill-picture` draw and measure the fill (Release 1.3). `make area-units` synthesizes every unit
+of both levels alone and writes the area table of each level into `build/area/` (specification, section
+Area by unit, run A1), and `make area-trials` tries the synthesis settings that may save area on the
+partition and its multiply-accumulate array.
 
 ## Layout of the repository
 
