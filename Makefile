@@ -536,3 +536,6 @@ clean:
 include tests/records.mk
 include flow/handoff.mk
 include flow/fill_parasitics.mk
+
+# Area by unit of both levels (make area-units)
+include tools/area_units.mk

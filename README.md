@@ -427,7 +427,10 @@ measures the fill's effect on timing and the density of each layer. `make four-s
 the four-state benches on both levels' final netlists with their data inputs at zero. It is outside
 `make signoff` and fails on the top (run X1). `make density-amp_model` runs the sign-off's DRC with
 the kit's density rules on the filled partition alone. `make fill-LEVEL`, `make fill-parasitics`,
-`make flat-timing-fill`, `make fill-density` and `make fill-picture` draw and measure the fill.
+`make flat-timing-fill`, `make fill-density` and `make fill-picture` draw and measure the fill. `make area-units` synthesizes every unit
+of both levels alone and writes the area table of each level into `build/area/` (specification, section
+Area by unit, run A1), and `make area-trials` tries the synthesis settings that may save area on the
+partition and its multiply-accumulate array.
 
 ## Layout of the repository
 
