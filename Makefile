@@ -121,7 +121,8 @@ FORCE:
 .PHONY: signoff check-layout lms-latency four-state scan-shift flat-timing
 .PHONY: all synth floorplan place cts grt route final gds abstract views pictures timing check ci clean \
 	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) congestion-$(level) \
-	  route-$(level) final-$(level) gds-$(level) fill-$(level) picture-$(level) timing-$(level) check-$(level))
+	  route-$(level) final-$(level) gds-$(level) fill-$(level) picture-$(level) timing-$(level) routed-timing-$(level) \
+	  check-$(level))
 all: gds views pictures
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
@@ -258,6 +259,10 @@ signoff:
 	$(MAKE) eco-signoff
 	$(MAKE) fill-parasitics
 	$(MAKE) flat-timing-fill fill-density fill-picture
+
+# Routed timing may take the cut resistances from another script, and names its report
+ROUTED_TIMING_RESISTANCES ?= flow/extraction_resistances.tcl
+ROUTED_TIMING_NAME ?= routed_timing
 
 # Stages of one level
 define level_rules
@@ -410,6 +415,14 @@ check-$(1): $(call results_dir,$(1))/3_place.odb
 # Placed timing at the slow corner alone
 timing-$(1): $(call results_dir,$(1))/3_place.odb
 	$$(LAYOUT_$(1)) run RUN_SCRIPT=$$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing_slow CORNERS=slow
+
+# Routed timing as the final report extracts it, setup at the slow corner and hold at the fast one
+routed-timing-$(1): $(call results_dir,$(1))/6_final.odb
+	$$(LAYOUT_$(1)) run RUN_SCRIPT=$$(abspath flow/routed_timing.tcl) RUN_LOG_NAME_STEM=$$(ROUTED_TIMING_NAME) \
+	  ROUTED_TIMING_RESISTANCES=$$(abspath $$(ROUTED_TIMING_RESISTANCES)) \
+	  ROUTED_TIMING_SPEF=$$(abspath $$(BUILD)/$(1)/$$(ROUTED_TIMING_NAME).spef) \
+	  ROUTED_TIMING_REPORT=$$(abspath $$(BUILD)/$(1)/$$(ROUTED_TIMING_NAME).txt)
+	cat $$(BUILD)/$(1)/$$(ROUTED_TIMING_NAME).txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
