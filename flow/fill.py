@@ -202,11 +202,32 @@ with open(rects_out, "w") as output:
             count += 1
 log(f"written {count} rectangles to {rects_out}")
 
+# Count the fill polygons of the written GDS that have more than four corners
+written = pya.Layout()
+written.read(gds_out)
+corners = {}
+for layer in fills:
+    corners[layer] = 0
+    index = written.find_layer(LAYERS[layer], FILL_DATATYPE)
+    if index is None:
+        continue
+    shape = written.top_cell().begin_shapes_rec(index)
+    while not shape.at_end():
+        if shape.shape().polygon.num_points() > 4:
+            corners[layer] += 1
+        shape.next()
+log(f"{sum(corners.values())} fill polygons with more than four corners in {gds_out}")
+
 # Report drawn and fill area per layer
 with open(report_file, "w") as output:
-    output.write(f"{'layer':10} {'drawn_pct':>10} {'fill_pct':>10} {'fill_um2':>12} {'shapes':>8}\n")
+    output.write(f"{'layer':10} {'drawn_pct':>10} {'fill_pct':>10} {'fill_um2':>12} {'shapes':>8} {'over_4_corners':>15}\n")
     for layer, drawn_area, fill_area, shapes in results:
         drawn_text = "-" if drawn_area is None else f"{100.0 * drawn_area / area:.2f}"
         output.write(f"{layer:10} {drawn_text:>10} {100.0 * fill_area / area:10.2f} "
-                     f"{fill_area * dbu * dbu:12.0f} {shapes:8d}\n")
+                     f"{fill_area * dbu * dbu:12.0f} {shapes:8d} {corners[layer]:15d}\n")
 log(f"written {report_file}")
+
+# Stop on any fill polygon that is not a rectangle
+if sum(corners.values()) > 0:
+    raise RuntimeError(f"fill: {sum(corners.values())} fill polygons with more than four corners "
+                       f"({', '.join(f'{layer} {count}' for layer, count in corners.items() if count)})")
