@@ -53,7 +53,7 @@ fill-parasitics-$(1): $(fill_rects_$(1))
 	mkdir -p $(FILL_PARASITICS_DIR)/$(1)/logs
 	@echo "== extraction with and without fill"
 	FILL_STEP=extract FILL_DIR=$(FILL_PARASITICS_DIR)/$(1) FILL_DEF=$(fill_def_$(1)) \
-	FILL_LEFS="$(call fill_lefs,$(1),$(call fill_design,$(1)))" FILL_TECH_LEF=$(TECH_LEF) FILL_RULES=$(FILL_RULES) \
+	FILL_LEFS="$(call fill_lefs,$(1),$(call fill_design,$(1)))" TECH_LEF=$(TECH_LEF) FILL_RULES=$(FILL_RULES) \
 	FILL_RECTS=$(fill_rects_$(1)) FILL_CAPACITANCE_SCALES="$(FILL_CAPACITANCE_SCALES)" \
 	  /usr/bin/time -f "Extraction took %e s" $(FILL_EXTRACTOR) flow/fill_parasitics.tcl \
 	  > $(FILL_PARASITICS_DIR)/$(1)/logs/extract.log 2>&1 \

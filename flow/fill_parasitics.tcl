@@ -21,25 +21,7 @@ if { $step eq "extract" } {
   puts "Read [$block getName] in [elapsed] s"
 
   # Set the cut resistances of the technology LEF, as sign-off's extraction does
-  # Commented lines of the LEF are skipped, since Via3 keeps an old value of 0.68 ohm in a comment.
-  set channel [open $::env(FILL_TECH_LEF)]
-  set layer ""
-  set cut 0
-  foreach line [split [read $channel] "\n"] {
-    set words [regexp -inline -all {[^\s;]+} [regsub {#.*} $line ""]]
-    switch -- [lindex $words 0] {
-      LAYER { lassign [list [lindex $words 1] 0] layer cut }
-      TYPE { set cut [expr { [lindex $words 1] eq "CUT" }] }
-      RESISTANCE {
-        if { $cut && $layer ne "" } {
-          [$tech findLayer $layer] setResistance [lindex $words 1]
-          puts "Cut $layer: [lindex $words 1] ohm"
-        }
-      }
-      END { set layer "" }
-    }
-  }
-  close $channel
+  source [file join [file dirname [info script]] extraction_resistances.tcl]
 
   # Write one SPEF per corner from a nominal extraction
   # Sign-off extracts the rules' only model and scales capacitance by corner in the SPEF header, with
