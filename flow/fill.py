@@ -13,10 +13,10 @@ FILL_DATATYPE = 22
 
 # Fill shapes and distances in um, as the specification derives them (section Fill)
 #   size, gap: largest fill square and the space between fill shapes
-#   minimum: narrowest fill shape
+#   minimum, area: narrowest fill shape, and smallest area where the kit gives one for the layer
 #   space: to any drawn shape of the layer; clock: to clock wires; pin: to the block's pins
 #   edge: to the outline of the level and of every block that uses the layer
-METAL = dict(size=5.0, gap=0.6, minimum=1.0, space=0.6, clock=2.0, pin=1.0, edge=0.5)
+METAL = dict(size=5.0, gap=0.6, minimum=1.0, area=0.144, space=0.6, clock=2.0, pin=1.0, edge=0.5)
 TOP_METAL = dict(size=10.0, gap=3.0, minimum=5.0, space=3.0, clock=3.0, pin=3.0, edge=3.0)
 RULES = {
     "Metal1": METAL, "Metal2": METAL, "Metal3": METAL, "Metal4": METAL, "Metal5": METAL,
@@ -25,8 +25,8 @@ RULES = {
 
 # Device layers fill only where no cell stands, and keep clear of every instance by the widest of
 # the Activ fill rules (1.1 um to gate poly and contacts, 1.0 um to an n-well edge)
-ACTIV = dict(size=5.0, gap=1.0, minimum=1.0, cell=1.1, edge=1.0)
-GATPOLY = dict(size=5.0, gap=0.8, minimum=0.7, cell=1.1, edge=1.0, activ=1.1)
+ACTIV = dict(size=5.0, gap=1.0, minimum=1.0, area=0.122, cell=1.1, edge=1.0)
+GATPOLY = dict(size=5.0, gap=0.8, minimum=0.7, area=0.09, cell=1.1, edge=1.0, activ=1.1)
 
 # Stop on a bad input with an error, since KLayout ends a script that calls sys.exit with a message
 # with exit code 0
@@ -119,24 +119,85 @@ def drawn(layer):
     return region
 
 
-def grid_fill(free, size, gap, minimum):
-    # Cut the free area into squares of the largest fill size, keep what is wide enough
+def largest_rectangle(polygon, minimum, least_area):
+    # Search the grid of the polygon's own coordinates for the largest rectangle inside it
+    xs = sorted({x for edge in polygon.each_edge() for x in (edge.x1, edge.x2)})
+    ys = sorted({y for edge in polygon.each_edge() for y in (edge.y1, edge.y2)})
+    column = {x: index for index, x in enumerate(xs)}
+    row = {y: index for index, y in enumerate(ys)}
+    inside = [[False] * (len(xs) - 1) for _ in range(len(ys) - 1)]
+    for slab in polygon.decompose_trapezoids(pya.Polygon.TD_htrapezoids):
+        box = slab.bbox()
+        for j in range(row[box.bottom], row[box.top]):
+            for i in range(column[box.left], column[box.right]):
+                inside[j][i] = True
+    best = None
+    best_area = 0
+    for bottom in range(len(ys) - 1):
+        open_columns = [True] * (len(xs) - 1)
+        for top in range(bottom, len(ys) - 1):
+            open_columns = [a and b for a, b in zip(open_columns, inside[top])]
+            if not any(open_columns):
+                break
+            height = ys[top + 1] - ys[bottom]
+            if height < minimum:
+                continue
+            start = None
+            for i, is_open in enumerate(open_columns + [False]):
+                if is_open and start is None:
+                    start = i
+                elif not is_open and start is not None:
+                    width = xs[i] - xs[start]
+                    if width >= minimum and width * height >= max(least_area, best_area + 1):
+                        best = pya.Box(xs[start], ys[bottom], xs[i], ys[top + 1])
+                        best_area = width * height
+                    start = None
+    return best
+
+
+def rectangles(piece, gap, minimum, least_area):
+    # Take the largest rectangle, clear the gap around it, and repeat on what is left
+    found = []
+    left = pya.Region(piece)
+    while not left.is_empty():
+        polygon = next(iter(left.each_merged()))
+        if polygon.is_box():
+            box = polygon.bbox()
+            if min(box.width(), box.height()) < minimum or box.area() < least_area:
+                box = None
+        else:
+            box = largest_rectangle(polygon, minimum, least_area)
+        if box is None:
+            left -= pya.Region(polygon)
+            continue
+        found.append(box)
+        left -= pya.Region(box.enlarged(gap, gap))
+    return found
+
+
+def grid_fill(free, rule):
+    # Cut the free area by a grid of gaps into squares of the largest fill size, then draw each
+    # piece as rectangles of at least the minimum width and area
     # The grid starts at the outline's corner, so that a later change of the wiring moves only the
-    # fill around it.
+    # fill around it. Rectangles let a later change remove and restore fill shape by shape.
     box = die
-    pitch = units(size + gap)
+    gap = units(rule["gap"])
+    pitch = units(rule["size"]) + gap
     cuts = pya.Region()
     x = box.left
     while x < box.right:
-        cuts.insert(pya.Box(x, box.bottom, x + units(gap), box.top))
+        cuts.insert(pya.Box(x, box.bottom, x + gap, box.top))
         x += pitch
     y = box.bottom
     while y < box.top:
-        cuts.insert(pya.Box(box.left, y, box.right, y + units(gap)))
+        cuts.insert(pya.Box(box.left, y, box.right, y + gap))
         y += pitch
-    pieces = free - cuts
-    half = units(minimum) // 2
-    return pieces.sized(-half).sized(half) & pieces
+    minimum = units(rule["minimum"])
+    least_area = int(round(rule.get("area", 0.0) / dbu / dbu))
+    boxes = []
+    for piece in (free - cuts).each_merged():
+        boxes += rectangles(piece, gap, minimum, least_area)
+    return boxes
 
 
 def instance_outlines():
@@ -147,6 +208,13 @@ def instance_outlines():
             outlines.insert(instance.bbox())
     outlines.merge()
     return outlines
+
+
+def region_of(boxes):
+    region = pya.Region()
+    for box in boxes:
+        region.insert(box)
+    return region
 
 
 area = die.width() * die.height()
@@ -164,9 +232,10 @@ for layer in [name for name in fill_layers if name in RULES]:
         keep_out |= pins[layer].sized(units(rule["pin"]))
     keep_out |= blocked_by_macros(layer).sized(units(rule["edge"]))
     free = pya.Region(die.enlarged(-units(rule["edge"]), -units(rule["edge"]))) - keep_out
-    fills[layer] = grid_fill(free, rule["size"], rule["gap"], rule["minimum"])
-    results.append((layer, shapes.area(), fills[layer].area(), fills[layer].count()))
-    log(f"{layer}: drawn {100.0 * shapes.area() / area:.2f} %, fill {100.0 * fills[layer].area() / area:.2f} %")
+    fills[layer] = grid_fill(free, rule)
+    fill_area = sum(box.area() for box in fills[layer])
+    results.append((layer, shapes.area(), fill_area, len(fills[layer])))
+    log(f"{layer}: drawn {100.0 * shapes.area() / area:.2f} %, fill {100.0 * fill_area / area:.2f} %")
 
 # Fill Activ, then gate poly in what Activ fill leaves
 if "Activ" in fill_layers or "GatPoly" in fill_layers:
@@ -177,26 +246,28 @@ for layer, rule in (("Activ", ACTIV), ("GatPoly", GATPOLY)):
         continue
     keep_out = outlines.sized(units(rule["cell"]))
     if layer == "GatPoly" and "Activ" in fills:
-        keep_out |= fills["Activ"].sized(units(rule["activ"]))
+        keep_out |= region_of(fills["Activ"]).sized(units(rule["activ"]))
     free = pya.Region(die.enlarged(-units(rule["edge"]), -units(rule["edge"]))) - keep_out
-    fills[layer] = grid_fill(free, rule["size"], rule["gap"], rule["minimum"])
-    results.append((layer, None, fills[layer].area(), fills[layer].count()))
-    log(f"{layer}: fill {100.0 * fills[layer].area() / area:.2f} %")
+    fills[layer] = grid_fill(free, rule)
+    fill_area = sum(box.area() for box in fills[layer])
+    results.append((layer, None, fill_area, len(fills[layer])))
+    log(f"{layer}: fill {100.0 * fill_area / area:.2f} %")
 
 # Put the fill into the level's own cell and write the GDS
-for layer, region in fills.items():
-    top.shapes(layout.layer(LAYERS[layer], FILL_DATATYPE)).insert(region)
+for layer, boxes in fills.items():
+    target = top.shapes(layout.layer(LAYERS[layer], FILL_DATATYPE))
+    for box in boxes:
+        target.insert(box)
 options = pya.SaveLayoutOptions()
 options.gds2_write_timestamps = False
 layout.write(gds_out, options)
 log(f"written {gds_out}")
 
-# Write the fill as rectangles for the parasitic comparison
+# Write the fill rectangles for the parasitic comparison
 count = 0
 with open(rects_out, "w") as output:
-    for layer, region in fills.items():
-        for box in region.decompose_trapezoids_to_region().each():
-            box = box.bbox()
+    for layer, boxes in fills.items():
+        for box in boxes:
             output.write(f"{layer} {int(round(box.left * dbu * plan_units))} {int(round(box.bottom * dbu * plan_units))} "
                          f"{int(round(box.right * dbu * plan_units))} {int(round(box.top * dbu * plan_units))}\n")
             count += 1
