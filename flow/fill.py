@@ -14,7 +14,8 @@ FILL_DATATYPE = 22
 # Fill shapes and distances in um, as the specification derives them (section Fill)
 #   size, gap: largest fill square and the space between fill shapes
 #   minimum, area: narrowest fill shape, and smallest area where the kit gives one for the layer
-#   space: to any drawn shape of the layer; clock: to clock wires; pin: to the block's pins
+#   space: to any drawn shape of the layer; clock: to clock wires on the layer and the metal layers
+#   above and below it; pin: to the block's pins
 #   edge: to the outline of the level and of every block that uses the layer
 METAL = dict(size=5.0, gap=0.6, minimum=1.0, area=0.144, space=0.6, clock=2.0, pin=1.0, edge=0.5)
 TOP_METAL = dict(size=10.0, gap=3.0, minimum=5.0, space=3.0, clock=3.0, pin=3.0, edge=3.0)
@@ -22,6 +23,7 @@ RULES = {
     "Metal1": METAL, "Metal2": METAL, "Metal3": METAL, "Metal4": METAL, "Metal5": METAL,
     "TopMetal1": TOP_METAL, "TopMetal2": TOP_METAL,
 }
+STACK = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # Device layers fill only where no cell stands, and keep clear of every instance by the widest of
 # the Activ fill rules (1.1 um to gate poly and contacts, 1.0 um to an n-well edge)
@@ -226,8 +228,14 @@ for layer in [name for name in fill_layers if name in RULES]:
     rule = RULES[layer]
     shapes = drawn(layer)
     keep_out = shapes.sized(units(rule["space"]))
-    if layer in clocks:
-        keep_out |= clocks[layer].sized(units(rule["clock"]))
+    # Keep fill off the clock wires of the metal layers above and below too. Fill over and under a
+    # clock wire delayed the clock more than the fill beside it.
+    level = STACK.index(layer)
+    near_clocks = pya.Region()
+    for other in STACK[max(level - 1, 0):level + 2]:
+        if other in clocks:
+            near_clocks += clocks[other]
+    keep_out |= near_clocks.sized(units(rule["clock"]))
     if layer in pins:
         keep_out |= pins[layer].sized(units(rule["pin"]))
     keep_out |= blocked_by_macros(layer).sized(units(rule["edge"]))
