@@ -157,10 +157,12 @@ def largest_rectangle(polygon, minimum, least_area):
     return best
 
 
-def rectangles(piece, gap, minimum, least_area):
+def rectangles(pieces, gap, minimum, least_area):
     # Take the largest rectangle, clear the gap around it, and repeat on what is left
     found = []
-    left = pya.Region(piece)
+    left = pya.Region()
+    for piece in pieces:
+        left.insert(piece)
     while not left.is_empty():
         polygon = next(iter(left.each_merged()))
         if polygon.is_box():
@@ -196,9 +198,15 @@ def grid_fill(free, rule):
         y += pitch
     minimum = units(rule["minimum"])
     least_area = int(round(rule.get("area", 0.0) / dbu / dbu))
-    boxes = []
+    # Cut the pieces of one square together, since two pieces that a keep-out separates can still
+    # come closer than the gap at their corners
+    squares = {}
     for piece in (free - cuts).each_merged():
-        boxes += rectangles(piece, gap, minimum, least_area)
+        corner = piece.bbox().p1
+        squares.setdefault(((corner.x - box.left) // pitch, (corner.y - box.bottom) // pitch), []).append(piece)
+    boxes = []
+    for pieces in squares.values():
+        boxes += rectangles(pieces, gap, minimum, least_area)
     return boxes
 
 
@@ -281,32 +289,36 @@ with open(rects_out, "w") as output:
             count += 1
 log(f"written {count} rectangles to {rects_out}")
 
-# Count the fill polygons of the written GDS that have more than four corners
+# Check the fill of the written GDS: polygons with more than four corners, and pairs of edges
+# closer than the gap or narrower than the minimum width
 written = pya.Layout()
 written.read(gds_out)
-corners = {}
+faults = {}
 for layer in fills:
-    corners[layer] = 0
+    rule = RULES.get(layer) or {"Activ": ACTIV, "GatPoly": GATPOLY}[layer]
     index = written.find_layer(LAYERS[layer], FILL_DATATYPE)
-    if index is None:
-        continue
-    shape = written.top_cell().begin_shapes_rec(index)
-    while not shape.at_end():
-        if shape.shape().polygon.num_points() > 4:
-            corners[layer] += 1
-        shape.next()
-log(f"{sum(corners.values())} fill polygons with more than four corners in {gds_out}")
+    region = pya.Region() if index is None else pya.Region(written.top_cell().begin_shapes_rec(index))
+    corners = 0
+    for polygon in region.each():
+        if polygon.num_points() > 4:
+            corners += 1
+    faults[layer] = (corners, region.space_check(units(rule["gap"])).count(),
+                     region.width_check(units(rule["minimum"])).count())
+log(f"{sum(sum(counts) for counts in faults.values())} fill faults in {gds_out}")
 
-# Report drawn and fill area per layer
+# Report drawn and fill area per layer, with the faults
 with open(report_file, "w") as output:
-    output.write(f"{'layer':10} {'drawn_pct':>10} {'fill_pct':>10} {'fill_um2':>12} {'shapes':>8} {'over_4_corners':>15}\n")
+    output.write(f"{'layer':10} {'drawn_pct':>10} {'fill_pct':>10} {'fill_um2':>12} {'shapes':>8} "
+                 f"{'over_4_corners':>15} {'below_gap':>10} {'below_width':>12}\n")
     for layer, drawn_area, fill_area, shapes in results:
         drawn_text = "-" if drawn_area is None else f"{100.0 * drawn_area / area:.2f}"
+        corners, close, narrow = faults[layer]
         output.write(f"{layer:10} {drawn_text:>10} {100.0 * fill_area / area:10.2f} "
-                     f"{fill_area * dbu * dbu:12.0f} {shapes:8d} {corners[layer]:15d}\n")
+                     f"{fill_area * dbu * dbu:12.0f} {shapes:8d} {corners:15d} {close:10d} {narrow:12d}\n")
 log(f"written {report_file}")
 
-# Stop on any fill polygon that is not a rectangle
-if sum(corners.values()) > 0:
-    raise RuntimeError(f"fill: {sum(corners.values())} fill polygons with more than four corners "
-                       f"({', '.join(f'{layer} {count}' for layer, count in corners.items() if count)})")
+# Stop on any fault of the fill
+bad = [f"{layer} {counts}" for layer, counts in faults.items() if sum(counts)]
+if bad:
+    raise RuntimeError(f"fill: polygons with more than four corners, edges closer than the gap or narrower "
+                       f"than the minimum width: {', '.join(bad)}")
