@@ -944,11 +944,15 @@ obstructions, so a change of macro or abstract carries through.
 Fill shapes
 -----------
 
-Each layer's free area is cut by a grid of gaps that starts at the outline's lower left corner. What
-is left of each grid square is kept where it is at least the minimum width wide. A square is at most
-the largest shape, so no fill shape exceeds the kit's maximum width, and neighbouring shapes are at
-least the gap apart. Because the grid is fixed to the outline, a later change of the wiring changes
-only the fill around it.
+Each layer's free area is cut by a grid of gaps that starts at the outline's lower left corner, so
+that every piece of it lies within one grid square. The pieces of each square are then drawn as
+rectangles, all of them together, because two pieces that a keep-out separates can still meet at a
+corner. The largest rectangle inside them is taken, the gap is cleared around that rectangle, and
+the search goes on in what is left. A rectangle is kept when both its sides are at least the minimum
+width and its area at least the minimum area. A square is at most the largest shape, so no fill
+shape exceeds the kit's maximum width, and any two fill shapes are at least the gap apart. Because
+the grid is fixed to the outline, a later change of the wiring changes only the fill around it, and
+because every fill shape is a rectangle, that change can remove and restore the fill shape by shape.
 
 .. list-table::
    :header-rows: 1
@@ -956,38 +960,58 @@ only the fill around it.
    * - Layer
      - Largest shape (um)
      - Minimum width (um)
+     - Minimum area (um2)
      - Gap (um)
      - Kit rules
    * - Activ
      - 5.0 x 5.0
      - 1.0
+     - 0.122
      - 1.0
-     - AFil.a, AFil.a1, AFil.b
+     - AFil.a, AFil.a1, AFil.b, Act.d
    * - GatPoly
      - 5.0 x 5.0
      - 0.7
+     - 0.09
      - 0.8
-     - GFil.a, GFil.b, GFil.c
+     - GFil.a, GFil.b, GFil.c, Gat.e
    * - Metal1 to Metal5
      - 5.0 x 5.0
      - 1.0
+     - 0.144
      - 0.6
-     - MFil.a1, MFil.a2, MFil.b (0.42)
+     - MFil.a1, MFil.a2, MFil.b (0.42), Mn.d
    * - TopMetal1, TopMetal2
      - 10.0 x 10.0
      - 5.0
+     - none
      - 3.0
      - TM1Fil.a, TM1Fil.a1, TM1Fil.b, and the same for TopMetal2
 
-Activ fill uses squares of 5.0 um with 1.0 um gaps (69% of a free square) instead of the kit's own
-3.4 um squares on a 5.0 um pitch (46%), because Activ has little free area (see below). The metal gap
-of 0.6 um is above the kit's 0.42 um so that the 5 um squares, which are wide metal, keep a margin to
-each other.
+The kit gives no minimum area for fill, so the fill takes the minimum area of the drawn layer
+(0.144 um2 is that of Metal2 to Metal5, above Metal1's 0.09 um2). The minimum width already keeps
+every rectangle above it. Activ fill uses squares of 5.0 um with 1.0 um gaps (69% of a free square)
+instead of the kit's own 3.4 um squares on a 5.0 um pitch (46%), because Activ has little free area
+(see below). The metal gap of 0.6 um is above the kit's 0.42 um so that the 5 um squares, which are
+wide metal, keep a margin to each other.
+
+A piece that a wire or via cuts into an L or a notched shape gives up the gap between its
+rectangles. Against the first fill, which drew such pieces whole, that cost the partition 0.3 to 1.3
+points of fill on Metal2 to Metal5 and gained 0.2 on Metal1 (run F4).
+
+The fill stage reads the written GDS back and stops on any fill polygon with more than four corners,
+any two fill edges closer than the gap and any place narrower than the minimum width. It reports the
+three counts of each layer in ``build/LEVEL/fill/fill.txt``. The first fill had 27,389 such polygons,
+539 such pairs and 737 such places in the partition (run F4). The sign-off's DRC checks fill against
+drawn metal and the largest fill width, but not the fill's own spacing and minimum width (MFil.b,
+MFil.a1), so it did not see them.
 
 Distances
 ---------
 
-Every distance is from the fill shape's edge to the nearest edge of the named shape on the same layer.
+Every distance is from the fill shape's edge to the nearest edge of the named shape, on the same
+layer unless the table says otherwise. On a neighbouring layer it is measured in the plane, so a fill
+shape keeps 2.0 um clear of the outline that the clock wire above or below it draws.
 
 .. list-table::
    :header-rows: 1
@@ -1000,7 +1024,7 @@ Every distance is from the fill shape's edge to the nearest edge of the named sh
      - 0.6
      - 3.0
      - not filled where cells stand
-   * - the wires and vias of a clock net
+   * - the wires and vias of a clock net on the layer or on the metal layer above or below it
      - 2.0
      - 3.0
      - not applicable
@@ -1026,9 +1050,15 @@ The reasons are these.
   the widest distance that leaves Metal2 clear of 35% with room for the clock and pin keep-outs. At
   0.6 um a fill strip beside a wire adds about as much sidewall capacitance as a neighbour wire at
   0.6 um would, which the fill's timing check below bounds.
-* **Clock wires, 2.0 um.** A clock net's delay sets the skew at every register. At 2.0 um the
-  sidewall coupling to fill on the same layer is about a third of that at 0.6 um, and clock wires are
-  a small share of each layer, so the wider distance costs little density.
+* **Clock wires, 2.0 um, on three layers.** A clock net's delay sets the skew at every register. At
+  2.0 um the sidewall coupling to fill on the same layer is about a third of that at 0.6 um. Fill on
+  the layers above and below a clock wire couples to it over its whole width, and with the keep-out
+  on the clock's own layer alone it still delayed the partition's ``clk`` registers by 50 ps on
+  average at the slow corner (grounded bound, run F4) and the top's clocks by about 0.13 ns (run
+  M10). With the keep-out on the neighbouring layers too, the partition's delay is 13 ps. That costs
+  0.4 to 5.0 points of fill per layer (run F4). TopMetal1 loses most, since one clock wire on
+  Metal5 below it clears a row of its 10 um squares, and then Metal4, which lies between the clock
+  wires of Metal3 and Metal5. The partition's Metal2 is left at 35.6% against the 35% limit.
 * **Pins, 1.0 um.** The wire that reaches a pin from outside may be wider than the pin, and the
   router ends it with a patch. 1.0 um keeps such an end at least 0.42 um from fill.
 * **Outlines, 0.5, 3.0 and 1.0 um.** The chip's fill must keep out of the block's outline, but may
@@ -1063,10 +1093,38 @@ Fill and timing
 ---------------
 
 The sign-off's parasitics come from the DEF, which has no fill. ``make fill-parasitics`` bounds what
-the fill does to timing. It adds every fill rectangle to a copy of each level's database as a
-grounded shape, extracts with and without it at the slow and fast corners, and compares the worst
-100 setup and hold paths of each mode, the clock arrivals and the slews. Grounded fill adds more
-capacitance than floating fill, so this is a bound. The results are in the run records.
+the fill does to timing. It adds every fill rectangle, exactly as the GDS draws it, to a copy of each
+level's database as a grounded shape, extracts with and without it at the slow and fast corners, and
+compares the worst 100 setup and hold paths of each mode, the clock arrivals and the slews. Grounded
+fill adds more capacitance than floating fill, so this is a bound. The extraction takes the cut
+resistances of the technology LEF through ``flow/extraction_resistances.tcl``, as every extraction
+of the flow does.
+
+On the partition, the bound with the fill of run F4 is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``func``)
+     - Without fill
+     - With fill
+   * - setup, slow (ns)
+     - +0.299
+     - +0.181
+   * - hold, fast (ns)
+     - +0.135
+     - +0.139
+   * - ``clk`` arrival at the registers, slow, mean and largest change (ps)
+     - none
+     - +13.3 and +23.7
+   * - ``ring_clk`` arrival at the registers, slow, mean change (ps)
+     - none
+     - +8.6
+
+Fill delays the top's clocks and the partitions' clocks by different amounts, and the difference
+moves their offset at the partitions' boundary, which the clock balance holds within 0.05 ns. Check
+that offset again in flat timing with fill (``make flat-timing-fill``) after any change of the
+keep-outs.
 
 Later ECOs
 ----------
