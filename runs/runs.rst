@@ -439,3 +439,14 @@ does not reach are marked n/r.
      - 0, density rules included at the top
      - 456,149 um2 (partition), 391,978 um2 (top and patched top) of cells
      - release-7, fill-2, handoff-manifest-M10
+   * - F4
+     - f1eac0a to 5399aaa
+     - amp_model (local build at six threads); mimetite stopped
+     - partition routed and filled with rectangles and the clock keep-out on three layers; routed timing with Via3 at 0.68 and 20 ohm; the fill's timing bound and the density DRC, which fails on its pending TM2.c alone; the top stopped at the global route check
+     - +0.300 (partition, sign-off); with fill +0.181
+     - 0.00
+     - +0.135 (fast); with fill +0.139
+     - 0 (partition), 1 (top)
+     - TM2.c alone (pending), density rules included
+     - n/r
+     - fill-3

@@ -95,6 +95,16 @@ What stays open for Release 1.3, besides the items of Releases 1.2 and 1.1 below
   (0.68 instead of 20 ohm); sign-off's extraction and this release's figures are not affected, and
   the final databases were left as they are;
 
+Three of these items are fixed after Release 1.3 and are in no release yet (run F4,
+[runs/fill-3.rst](runs/fill-3.rst)). The flow's extraction takes Via3's 20 ohm from the LEF's live
+line and stops on a cut layer or via that the LEF gives no resistance. The fill is drawn as
+rectangles, and the fill stage stops on a fill polygon with more than four corners, on fill closer
+than its gap and on fill narrower than its minimum width. The clock keep-out of the fill covers the
+metal layers above and below each clock wire too. On a local build of the partition, the fill's
+bound on its `clk` arrival at the slow corner fell from +49.6 to +13.3 ps, and Metal2 is left at
+35.6% against the 35% limit. The top has not been built with them: at six threads its global route
+stopped one track over the limit.
+
 ## Release 1.2
 
 Release 1.2 is commit 0abe937. It adds a sticky clip flag per port in bit 2 of `shift[p]`: it reads
@@ -359,7 +369,9 @@ benches on both levels' final netlists with their data inputs at zero. It is out
 and fails on the top (run X1). `make density-amp_model` runs the sign-off's DRC with the kit's density rules on the filled
 partition, and `make density-mimetite` on Release 1.1's unfilled top, which fails them (run D1).
 `make fill-LEVEL`, `make fill-parasitics`, `make flat-timing-fill`, `make fill-density` and
-`make fill-picture` draw and measure the fill (Release 1.3).
+`make fill-picture` draw and measure the fill (Release 1.3). `make routed-timing-LEVEL` reports a routed level's
+slack as the flow's final step extracts it, and `ROUTED_TIMING_RESISTANCES` can name another script
+of cut resistances to compare with.
 
 ## Layout of the repository
 
