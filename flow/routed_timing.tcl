@@ -58,7 +58,7 @@ foreach net $nets {
     }
     set via [$shape getTechVia]
     if { $via eq "NULL" } {
-      utl::error FLW 995 "Net [$net getName] has a via that is not in the technology LEF."
+      set via [$shape getVia]
     }
     set cut ""
     set cuts 0
@@ -73,7 +73,7 @@ foreach net $nets {
   }
 }
 if { $total <= 0.0 } {
-  utl::error FLW 996 "The worst setup path's nets have no extracted resistance."
+  utl::error FLW 995 "The worst setup path's nets have no extracted resistance."
 }
 puts $report [format "worst path's nets: %.1f ohm, vias %.1f ohm (%.1f%%); vias %s" $total $via_total \
   [expr { 100.0 * $via_total / $total }] [join [lmap { layer count } [lsort -stride 2 $counts] { string cat $layer " " $count }] {, }]]
