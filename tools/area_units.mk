@@ -1,20 +1,16 @@
 # Area by unit of both levels, and trials of the synthesis settings
-#
-# Include this after eco/eco.mk, since the patched top of Release 1.2 is measured too.
 
 AREA_DIR ?= $(BUILD)/area
 AREA_JOBS ?= 3
 
-# Levels and the design and settings of each: the patched top is synthesized as the top
-AREA_LEVELS = $(PARTITION) $(TOP) $(ECO)
+# Levels and the design and settings of each
+AREA_LEVELS = $(PARTITION) $(TOP)
 area_design_$(PARTITION) = $(PARTITION)
 area_design_$(TOP) = $(TOP)
-area_design_$(ECO) = $(TOP)
 
 # The top counts the partition's own table, times its instances
 area_partition_$(PARTITION) =
 area_partition_$(TOP) = $(AREA_DIR)/$(PARTITION).csv
-area_partition_$(ECO) = $(AREA_DIR)/$(PARTITION).csv
 
 .PHONY: area-units
 area-units: $(foreach level,$(AREA_LEVELS),$(AREA_DIR)/$(level).csv)
