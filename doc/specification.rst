@@ -64,6 +64,249 @@ connects both raw resets to the partition pins, and each level releases them thr
 two-stage synchronizers (``reset_synchronizer``), which ``test_mode`` bypasses.
 
 
+Area by unit
+============
+
+The tables give the standard-cell area of every unit of both levels, each unit synthesized as its own
+top (run A1, commit 679a106, on the RTL of Release 1.3). The SRAM macros are not counted. They take
+49,489 um2 in the partition and 857,141 um2 at the top. Each unit is built with its level's libraries,
+barred cells, technology LEF, register policy and clock: ``clk`` at 7.518 ns and ``ring_clk`` at 40 ns,
+with 0.23 ns of setup uncertainty and 5% derates, as in the level's functional constraints. Nearly
+every unit port is driven or taken by a register of the next unit, so each input of a unit alone
+arrives 0.5 ns after its clock edge and each output is due 0.5 ns before the next one
+(``constraints/units.sdc``). The level's own logic is synthesized with its units as black boxes, and
+the level whole with its own constraints, as for layout. Registers are flip-flops. Multipliers are the
+products of two non-constant operands that synthesis reports as built, with their operand widths after
+it drops constant bits, and the counts agree with the RTL. You can rebuild the tables with ``make
+area-units`` (``build/area/LEVEL.txt``).
+
+.. list-table:: Partition ``amp_model``, run A1
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Area (um2)
+     - Registers
+     - Multipliers (operand widths)
+     - Share
+   * - ``amp_mac_array``
+     - 1
+     - 18,362
+     - 195,931
+     - 506
+     - 18 (12 of 17 x 12, 6 of 16 x 13)
+     - 51.2%
+   * - ``amp_basis_generator``
+     - 1
+     - 3,383
+     - 39,443
+     - 166
+     - 7 (2 of 14 x 12, 2 of 13 x 12, 2 of 12 x 12, 1 of 13 x 13)
+     - 10.3%
+   * - ``amp_lms_updater``
+     - 1
+     - 3,504
+     - 38,756
+     - 146
+     - 4 (13 x 12)
+     - 10.1%
+   * - ``amp_tap_line``
+     - 1
+     - 1,080
+     - 35,497
+     - 650
+     - none
+     - 9.3%
+   * - ``ring_node`` (with ``ring_request``, ``ring_bus_bridge`` and three ``synchronizer``)
+     - 1
+     - 975
+     - 18,150
+     - 241
+     - none
+     - 4.7%
+   * - ``amp_reference_buffer``
+     - 1
+     - 836
+     - 15,923
+     - 197
+     - none
+     - 4.2%
+   * - ``amp_drive_scaling``
+     - 1
+     - 1,517
+     - 15,694
+     - 26
+     - 2 (16 x 12)
+     - 4.1%
+   * - ``amp_output_stage``, ``amp_alignment_line`` (with ``ram_1p_256x32``), ``amp_slot_scheduler``,
+       ``amp_register_block``, ``amp_run_counter``, two ``reset_synchronizer``
+     - 7
+     - 601
+     - 15,049
+     - 237
+     - none
+     - 3.9%
+   * - own logic of ``amp_model`` (tie cells)
+     - 1
+     - 5
+     - 36
+     - 0
+     - none
+     - 0.0%
+   * - sum of the above
+     -
+     - 30,263
+     - 374,480
+     - 2,169
+     - 31
+     - 97.8%
+   * - ``amp_model`` synthesized whole
+     - 1
+     - 31,310
+     - 383,023
+     - 2,169
+     - 31
+     - 100%
+   * - of that, the registers
+     -
+     - 2,169
+     - 106,400
+     -
+     -
+     - 27.8%
+
+.. list-table:: Top ``mimetite`` with the clip flags of Release 1.2, partitions as black boxes, run A1
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells, total (each)
+     - Area (um2), total (each)
+     - Registers, total (each)
+     - Multipliers, total (each)
+     - Share
+   * - ``carrier_lane``
+     - 6
+     - 12,870 (2,145)
+     - 170,574 (28,429)
+     - 1,230 (205)
+     - 24 (4 of 12 x 8)
+     - 62.0%
+   * - of that, ``fading_multiplier``
+     - 12
+     - 10,548 (879)
+     - 123,848 (10,321)
+     - 552 (46)
+     - 24 (2 of 12 x 8)
+     - 45.0%
+   * - ``fading_table``
+     - 3
+     - 1,812 (604)
+     - 35,031 (11,677)
+     - 474 (158)
+     - none
+     - 12.7%
+   * - ``ring_node``
+     - 1
+     - 975
+     - 18,150
+     - 241
+     - none
+     - 6.6%
+   * - ``partition_hub``
+     - 1
+     - 330
+     - 15,223
+     - 300
+     - none
+     - 5.5%
+   * - ``port_combiner``
+     - 2
+     - 886 (443)
+     - 13,582 (6,791)
+     - 120 (60)
+     - none
+     - 4.9%
+   * - ``mimetite_registers``
+     - 1
+     - 556
+     - 12,889
+     - 186
+     - none
+     - 4.7%
+   * - ``port_outputs``, ``reference_inputs``, ``carrier_ingest``, ``ring_tail``, two
+       ``reset_synchronizer``, 20 ``scan_lockup``
+     - 26
+     - 298
+     - 12,124
+     - 225
+     - none
+     - 4.4%
+   * - own logic of ``mimetite`` (tie cells)
+     - 1
+     - 5
+     - 36
+     - 0
+     - none
+     - 0.0%
+   * - sum of the above
+     -
+     - 17,732
+     - 277,608
+     - 2,776
+     - 24
+     - 100.9%
+   * - ``mimetite`` synthesized whole
+     - 1
+     - 17,449
+     - 275,047
+     - 2,760
+     - 24
+     - 100%
+   * - of that, the registers
+     -
+     - 2,760
+     - 135,256
+     -
+     -
+     - 49.2%
+   * - ``amp_model`` synthesized whole
+     - 4
+     - 125,240 (31,310)
+     - 1,532,092 (383,023)
+     - 8,676 (2,169)
+     - 124 (31)
+     - 557.0%
+   * - block, top and four partitions
+     -
+     - 142,689
+     - 1,807,139
+     - 11,436
+     - 148
+     -
+
+The four partitions hold 85% of the block's standard-cell area, and their multiply-accumulate arrays
+alone 43%. Of the array's 195,931 um2, only 24,788 um2 are registers, and synthesis plans 134,587 um2
+for its four sums of products. The tap line is the opposite case: 90% of its area is its 650 registers.
+The basis generator and the LMS updater take a tenth of the partition each, mostly in their 11
+products. Registers take 28% of the partition, 49% of the top and 31% of the block. At the top the
+twelve fading multipliers, each with two products of 12 by 8 bits, hold 45% of the level.
+
+Every unit meets its clock alone by the synthesis estimate, the array with 0.130 ns to spare, and so
+does the partition whole (+0.078 ns). The top whole misses it by 0.133 ns by the same estimate, which
+layout has closed in every release. The sum of the units differs from the level synthesized whole by
+port buffers, by the logic that the level leaves unread and by the timing of paths that cross a unit
+boundary, which a unit alone sees only through its port delays. The partition whole is 8,543 um2 (2.3%)
+larger than the sum, with the same 2,169 registers. How that difference splits among the units is not
+known, because the flat netlist names no unit on its gates. The top whole is 2,561 um2 (0.9%) smaller
+than the sum. It drops 16 registers, the upper half of the ring head's ``bus_write_data``, which no
+register of the top reads.
+
+Without the clip flags (Release 1.1's top) ``mimetite`` synthesizes whole to 17,408 cells, 274,354 um2
+and 2,756 registers. The flags add 41 cells and 693 um2, in ``mimetite_registers`` (537 cells, 12,538
+um2 without them) and ``port_combiner`` (440 cells, 6,789 um2 each without them).
+
 Data flow
 =========
 
@@ -729,8 +972,8 @@ first stage of a synchronizer.
    * - partition
      - ``scan_in[c]`` to ``scan_out[c]``, ``c`` = 0 to 3
      - ``clk``
-     - the partition's 1,868 ``clk`` flops, split by location into four equal chains
-     - 467 each
+     - the partition's 2,012 ``clk`` flops, split by location into four equal chains
+     - 503 each
    * - partition
      - ``scan_in[4]`` to ``scan_out[4]``
      - ``ring_clk``
@@ -740,8 +983,8 @@ first stage of a synchronizer.
      - ``scan_in[c]`` to ``scan_out[c]``, ``c`` = 0 to 7
      - ``clk``
      - chains ``2(c mod 2)`` and ``2(c mod 2)+1`` of the partition that serves port ``floor(c/2)``,
-       then 323 or 324 top ``clk`` flops
-     - 1,257 or 1,258
+       then 324 or 325 top ``clk`` flops, the four clip flags among them
+     - 1,330 or 1,331
    * - top
      - ``scan_in[8]`` to ``scan_out[8]``
      - ``ring_clk``
@@ -777,8 +1020,9 @@ sizes nor removes them. The flops are not, because the tree step stops at a dont
 The spare flops are plain flops. A spare with a tied clock cannot shift, so it could not stand on a
 chain, and a scan flop on no chain would break the chain count of the scan shift test. A fix that uses
 a spare flop can put the cluster's mux in front of its data pin as its scan mux and splice it into a
-chain of its clock. The ECO of Release 1.2 leaves its four flops off the chains instead, so that the
-chains keep the lengths and contents of Release 1.1 (see Release 1.2: clip flags).
+chain of its clock. The ECO of Release 1.2 left its four flops off the chains instead, so that the
+chains kept the lengths and contents of Release 1.1. The flags are now in the base RTL and on the
+chains (see Release 1.2: clip flags).
 
 The clusters are shared among regions that the script finds by query: in the partition the
 multiply-accumulate array (``u_mac_array``, share 2), the LMS updater and the tap line (share 1 each);
@@ -821,102 +1065,31 @@ sticky clip flag per port in bit 2 of ``shift[p]``, set when the port's combiner
 a valid combined sample and cleared by a write of 1 to that bit. The interface document gives the rule
 (Clip flags), with the outcome where a clamp and a clearing write meet at one edge.
 
-The change came after Release 1.1 was handed off, so it is made as a metal-only ECO on the routed top
-of Release 1.1, and the partition is untouched. The frozen RTL and scripts of Release 1.1 stay as they
-are, and make still rebuilds that database. The RTL, reference model and testbench changes are the
-patch ``eco/clip_flag.patch``, which make applies to a copy of the sources in
-``build/mimetite_clip_flag/src``. In the patched RTL each combiner gives a clamp strobe for each of its
-two phases, taken from its sum registers, and the register block holds the four flags and returns
-them in bit 2 of the shift registers' read data.
-
-``eco/clip_flag.tcl`` wires the patch into spare cells of the top's routed database, on the metal
-layers alone. It taps nets of the frozen netlist that carry what the patch needs.
-``eco/find_taps.py`` finds them (``make eco-taps``): it simulates the frozen netlist on random
-register values and compares every net with the patch's signals, written in
-``eco/clip_flag_taps.txt`` as functions of the frozen registers. The equivalence check then proves
-the patched netlist.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Signal of the patch
-     - Tapped in the frozen top
-   * - clamp of I or Q at either limit, per combiner
-     - the inverted high and low limit selects of the combiner's saturation, four nets per combiner
-   * - valid and phase of a combined sum
-     - the combiner's ``sum_valid`` and ``sum_phase`` registers, which stand at the hub
-   * - write to ``shift[p]``, and data bit 2
-     - the inverted write enable of each shift register, and an inverted copy of the bus write data
-       bit 2
-   * - read of a shift register
-     - the bus access strobe and the decode of the shift registers' address
-   * - address bits 1:0
-     - a buffered copy of address bit 0 and the bridge's address bit 1 register
-   * - bit 2 of the read data
-     - the input of the read data register's bit 2, which the patch joins with the addressed flag
-
-Per combiner, one cluster beside the saturation logic forms the overflow of I and of Q and their
-OR. Per port, a cluster's mux at the hub passes the combiner's valid in the port's phase, and a
-cluster beside the register block holds the flag, whose next state is the clamp, else the held flag
-unless a clearing write, in one ``sg13g2_o21ai_1`` fed by the flop's inverted output. The read path
-selects the addressed flag with three muxes beside the bus address registers, gates it with the
-access to the shift registers, and joins it to bit 2 of the read data register's input with a NOR and
-an inverter beside that register. The flags keep their reset on the register block's reset net, so that
-``rst_n`` clears them.
-
-Each flag is clocked like the register block's flops. Where the leaf of the clock tree nearest to it
-has room for a sink, the flag takes it. Otherwise the cluster's buffer becomes a new leaf beside the
-nearest one, fed from the net that feeds that leaf's buffer, so that the flag's clock arrives with
-its neighbours'. At the slow corner the flags' clocks arrive between 0.039 ns before and 0.007 ns
-after the flops of the leaf beside them (run K1). All four flags needed a new leaf, because every
-leaf near the register block drives eight flops, the kit's fanout limit.
-
-The four flags are on no scan chain. The spare flops are plain flops, and splicing them into chains
-would change the chain lengths and contents that Release 1.1's scan patterns rely on. Keeping the
-chains as they are keeps those patterns valid for the patched top. The flags and the other 36 cells
-of the patch are therefore tested through the register reads only, not by scan.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Treatment of the patch
-   * - sign-off ``frozen``
-     - ``base_layers``, ``pins``, ``pin_order`` and ``outline`` are held to the routed top of
-       Release 1.1, copied to ``build/mimetite_clip_flag/start.def`` before the ECO.
-   * - sign-off ``equiv``
-     - The patched top's netlist is compared with the synthesized patched RTL. The flags pair with
-       the synthesized ``clip_value`` registers, whose names their output nets take.
-   * - sign-off ``rtl``, ``bench``, ``coverage``, ``mutants``, ``gatesim``
-     - They run on the patched RTL and testbench.
-   * - sign-off ``clocks``, ``slack``, ``electrical``
-     - The flags are registers of ``clk`` like any other. Each tapped net stays within the fanout limit
-       of 8.
-   * - scan shift simulation
-     - It runs on the patched top's final database with the chain reports of Release 1.1, since the
-       chains are unchanged. The flags are not scan flops, and the test counts scan flops only.
-   * - four-state reset simulation
-     - It runs on the patched RTL.
-   * - floorplan and scan check
-     - It holds the placed database, which the ECO does not change, so it is not run again.
+Release 1.2 made the change as a metal-only ECO on the routed top of Release 1.1, wired into 40 of
+the top's spare cells, and left the flags on no scan chain so that Release 1.1's scan patterns held
+(run K1). Release 2.0 takes the change into the base RTL. Each combiner gives a clamp strobe for each
+of its two phases, taken from its sum registers, and the register block holds the four flags and
+returns them in bit 2 of the shift registers' read data. The flags are ordinary ``clk`` registers on
+the register block's reset, so ``rst_n`` clears them, the scan swap and stitch put them on the top's
+``clk`` chains like every other flop, and every check treats them as it treats other registers. The
+top's bench runs the ``clip_flag`` test inside its ``delay_fill`` run, since the sign-off command takes
+at most twelve runs of a bench.
 
 
 Fill
 ====
 
-Release 1.3 is the tape-out database. Both levels get fill in their GDS, so that the block meets the
-kit's density rules by itself, since a hardened block is a sealed GDS that the chip's own fill does
-not enter. Fill is drawn after the final database of each level and only into a copy of its GDS
-(``build/LEVEL/filled.gds``). The cells, wires and vias stay those of Release 1.2, and the final DEF
-of the partition and of the patched top do not change. Fill does change the masks of every layer it
-touches, Activ and GatPoly included, so Release 1.3 is a full-mask release of the same netlist and
-routing.
+Both levels get fill in their GDS (since Release 1.3), so that the block meets the kit's density
+rules by itself, because a hardened block is a sealed GDS that the chip's own fill does not enter. Fill is
+drawn after the final database of each level and only into a copy of its GDS
+(``build/LEVEL/filled.gds``). The cells, wires and vias stay as routed, and the final DEF does not
+change. Fill does change the masks of every layer it touches, Activ and GatPoly included.
 
 The fill stage has two steps. ``flow/fill_query.tcl`` reads the final database and lists the
 outline, each macro and partition with the routing layers that its abstract uses, the block's pins
 and the wires and vias of every clock net. ``flow/fill.py`` reads that list and the level's GDS, works
 out the free area of each layer and cuts it into fill shapes on the layer's fill datatype (22), in
-the level's own cell. ``make fill-amp_model`` and ``make fill-mimetite_clip_flag`` run it, and the
+the level's own cell. ``make fill-amp_model`` and ``make fill-mimetite`` run it, and the
 partition's hand-off GDS is the filled one, so all four placements carry the same fill.
 
 What each level fills
@@ -932,7 +1105,7 @@ What each level fills
      - Activ, GatPoly, Metal1 to Metal5, TopMetal1
      - Metal1 to Metal4 and the device layers over its SRAM. TopMetal2, which belongs to the top's
        grid above the partition.
-   * - ``mimetite`` (the patched top)
+   * - ``mimetite``
      - Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2
      - Every layer of a partition, from Activ to TopMetal1, inside its outline. Activ to Metal4 over
        each SRAM. TopMetal2 is filled over the partitions too.
@@ -944,11 +1117,15 @@ obstructions, so a change of macro or abstract carries through.
 Fill shapes
 -----------
 
-Each layer's free area is cut by a grid of gaps that starts at the outline's lower left corner. What
-is left of each grid square is kept where it is at least the minimum width wide. A square is at most
-the largest shape, so no fill shape exceeds the kit's maximum width, and neighbouring shapes are at
-least the gap apart. Because the grid is fixed to the outline, a later change of the wiring changes
-only the fill around it.
+Each layer's free area is cut by a grid of gaps that starts at the outline's lower left corner, so
+that every piece of it lies within one grid square. The pieces of each square are then drawn as
+rectangles, all of them together, because two pieces that a keep-out separates can still meet at a
+corner. The largest rectangle inside them is taken, the gap is cleared around that rectangle, and
+the search goes on in what is left. A rectangle is kept when both its sides are at least the minimum
+width and its area at least the minimum area. A square is at most the largest shape, so no fill
+shape exceeds the kit's maximum width, and any two fill shapes are at least the gap apart. Because
+the grid is fixed to the outline, a later change of the wiring changes only the fill around it, and
+because every fill shape is a rectangle, that change can remove and restore the fill shape by shape.
 
 .. list-table::
    :header-rows: 1
@@ -956,38 +1133,58 @@ only the fill around it.
    * - Layer
      - Largest shape (um)
      - Minimum width (um)
+     - Minimum area (um2)
      - Gap (um)
      - Kit rules
    * - Activ
      - 5.0 x 5.0
      - 1.0
+     - 0.122
      - 1.0
-     - AFil.a, AFil.a1, AFil.b
+     - AFil.a, AFil.a1, AFil.b, Act.d
    * - GatPoly
      - 5.0 x 5.0
      - 0.7
+     - 0.09
      - 0.8
-     - GFil.a, GFil.b, GFil.c
+     - GFil.a, GFil.b, GFil.c, Gat.e
    * - Metal1 to Metal5
      - 5.0 x 5.0
      - 1.0
+     - 0.144
      - 0.6
-     - MFil.a1, MFil.a2, MFil.b (0.42)
+     - MFil.a1, MFil.a2, MFil.b (0.42), Mn.d
    * - TopMetal1, TopMetal2
      - 10.0 x 10.0
      - 5.0
+     - none
      - 3.0
      - TM1Fil.a, TM1Fil.a1, TM1Fil.b, and the same for TopMetal2
 
-Activ fill uses squares of 5.0 um with 1.0 um gaps (69% of a free square) instead of the kit's own
-3.4 um squares on a 5.0 um pitch (46%), because Activ has little free area (see below). The metal gap
-of 0.6 um is above the kit's 0.42 um so that the 5 um squares, which are wide metal, keep a margin to
-each other.
+The kit gives no minimum area for fill, so the fill takes the minimum area of the drawn layer
+(0.144 um2 is that of Metal2 to Metal5, above Metal1's 0.09 um2). The minimum width already keeps
+every rectangle above it. Activ fill uses squares of 5.0 um with 1.0 um gaps (69% of a free square)
+instead of the kit's own 3.4 um squares on a 5.0 um pitch (46%), because Activ has little free area
+(see below). The metal gap of 0.6 um is above the kit's 0.42 um so that the 5 um squares, which are
+wide metal, keep a margin to each other.
+
+A piece that a wire or via cuts into an L or a notched shape gives up the gap between its
+rectangles. Against the first fill, which drew such pieces whole, that cost the partition 0.3 to 1.3
+points of fill on Metal2 to Metal5 and gained 0.2 on Metal1 (run F4).
+
+The fill stage reads the written GDS back and stops on any fill polygon with more than four corners,
+any two fill edges closer than the gap and any place narrower than the minimum width. It reports the
+three counts of each layer in ``build/LEVEL/fill/fill.txt``. The first fill had 27,389 such polygons,
+539 such pairs and 737 such places in the partition (run F4). The sign-off's DRC checks fill against
+drawn metal and the largest fill width, but not the fill's own spacing and minimum width (MFil.b,
+MFil.a1), so it did not see them.
 
 Distances
 ---------
 
-Every distance is from the fill shape's edge to the nearest edge of the named shape on the same layer.
+Every distance is from the fill shape's edge to the nearest edge of the named shape, on the same
+layer unless the table says otherwise. On a neighbouring layer it is measured in the plane, so a fill
+shape keeps 2.0 um clear of the outline that the clock wire above or below it draws.
 
 .. list-table::
    :header-rows: 1
@@ -1000,7 +1197,7 @@ Every distance is from the fill shape's edge to the nearest edge of the named sh
      - 0.6
      - 3.0
      - not filled where cells stand
-   * - the wires and vias of a clock net
+   * - the wires and vias of a clock net on the layer or on the metal layer above or below it
      - 2.0
      - 3.0
      - not applicable
@@ -1026,9 +1223,15 @@ The reasons are these.
   the widest distance that leaves Metal2 clear of 35% with room for the clock and pin keep-outs. At
   0.6 um a fill strip beside a wire adds about as much sidewall capacitance as a neighbour wire at
   0.6 um would, which the fill's timing check below bounds.
-* **Clock wires, 2.0 um.** A clock net's delay sets the skew at every register. At 2.0 um the
-  sidewall coupling to fill on the same layer is about a third of that at 0.6 um, and clock wires are
-  a small share of each layer, so the wider distance costs little density.
+* **Clock wires, 2.0 um, on three layers.** A clock net's delay sets the skew at every register. At
+  2.0 um the sidewall coupling to fill on the same layer is about a third of that at 0.6 um. Fill on
+  the layers above and below a clock wire couples to it over its whole width, and with the keep-out
+  on the clock's own layer alone it still delayed the partition's ``clk`` registers by 50 ps on
+  average at the slow corner (grounded bound, run F4) and the top's clocks by about 0.13 ns (run
+  M10). With the keep-out on the neighbouring layers too, the partition's delay is 13 ps. That costs
+  0.4 to 5.0 points of fill per layer (run F4). TopMetal1 loses most, since one clock wire on
+  Metal5 below it clears a row of its 10 um squares, and then Metal4, which lies between the clock
+  wires of Metal3 and Metal5. The partition's Metal2 is left at 35.6% against the 35% limit.
 * **Pins, 1.0 um.** The wire that reaches a pin from outside may be wider than the pin, and the
   router ends it with a patch. 1.0 um keeps such an end at least 0.42 um from fill.
 * **Outlines, 0.5, 3.0 and 1.0 um.** The chip's fill must keep out of the block's outline, but may
@@ -1056,17 +1259,45 @@ TopMetal2 of the partition
 
 The partition draws no TopMetal2 and fills none, because the top's supply straps run there over
 every placement. Alone, the partition therefore breaks TM2.c (25% of TopMetal2). Its density
-configuration lists that rule as pending, and the top's density run covers the partition's area
-with the top's straps and TopMetal2 fill.
+configuration lists that rule as pending, and the top's sign-off DRC runs the density rules over the
+whole block, the partitions' area with the top's straps and TopMetal2 fill included.
 
 Fill and timing
 ---------------
 
 The sign-off's parasitics come from the DEF, which has no fill. ``make fill-parasitics`` bounds what
-the fill does to timing. It adds every fill rectangle to a copy of each level's database as a
-grounded shape, extracts with and without it at the slow and fast corners, and compares the worst
-100 setup and hold paths of each mode, the clock arrivals and the slews. Grounded fill adds more
-capacitance than floating fill, so this is a bound. The results are in the run records.
+the fill does to timing. It adds every fill rectangle, exactly as the GDS draws it, to a copy of each
+level's database as a grounded shape, extracts with and without it at the slow and fast corners, and
+compares the worst 100 setup and hold paths of each mode, the clock arrivals and the slews. Grounded
+fill adds more capacitance than floating fill, so this is a bound. The extraction takes the cut
+resistances of the technology LEF through ``flow/extraction_resistances.tcl``, as every extraction
+of the flow does.
+
+On the partition, the bound with the fill of run F4 is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``func``)
+     - Without fill
+     - With fill
+   * - setup, slow (ns)
+     - +0.299
+     - +0.181
+   * - hold, fast (ns)
+     - +0.135
+     - +0.139
+   * - ``clk`` arrival at the registers, slow, mean and largest change (ps)
+     - none
+     - +13.3 and +23.7
+   * - ``ring_clk`` arrival at the registers, slow, mean change (ps)
+     - none
+     - +8.6
+
+Fill delays the top's clocks and the partitions' clocks by different amounts, and the difference
+moves their offset at the partitions' boundary, which the clock balance holds within 0.05 ns. Check
+that offset again in flat timing with fill (``make flat-timing-fill``) after any change of the
+keep-outs.
 
 Later ECOs
 ----------
