@@ -6,13 +6,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export VERILOG_FILES = $(RTL_FILES)
 
 # Outline
-# The core holds the placed cells of Release 2.0 (about 449,000 um2 with their scan flops, port and
-# repair buffers) and the SRAM (49,489 um2) at 56% utilization: about 888,300 um2. Its height is 18.9 um
-# (one Metal5 strap pair of the top) under Release 1.3's, so that the top's straps keep their places
-# against the partition edges, and the top comes out 3:2. The core lies one row and six sites inside
-# the outline, which carries nothing but the pins.
-export DIE_AREA = 0 0 993.12 907.2
-export CORE_AREA = 2.88 3.78 990.24 903.42
+# The outline is that of Release 1.3, which the top's floorplan is built around. The core holds the
+# placed cells of Release 2.0 (about 454,000 um2 with their scan flops, port and repair buffers) and the
+# SRAM (49,489 um2) at 56% utilization: it lies one row and six sites inside the outline, which carries
+# nothing but the pins, and is 896,300 um2, where 868,600 um2 left the cells at 57.4%.
+export DIE_AREA = 0 0 981.6 926.1
+export CORE_AREA = 2.88 3.78 978.72 922.32
 
 # Floorplan hooks
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)amp_model/macros.tcl
