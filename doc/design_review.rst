@@ -306,3 +306,88 @@ put them on the top's ``clk`` chains like every other flop, so C5's fix holds fo
 The scan shift simulation (``make scan-shift``) and the floorplan and scan check now cover the flags
 as scan flops. ``make scan-shift-mimetite_clip_flag`` exists only at the commits of Releases 1.2 and
 1.3.
+
+
+Release 2.0 change review
+=========================
+
+Release 2.0 recovers area at the same function. Its one change of the partition's architecture that
+was worth a study is a schedule of the multiply-accumulate array that forms only the products that a
+sweep can use (specification, section Release 2.0: area recovery). That analysis was reviewed before
+any RTL by a reviewer who had no part in it and got only the requirements, the architecture plan and
+the changed sections of the specification. The review worked cases edge by edge (a ring write to a
+coefficient in mid-sweep, ``rst_n`` in mid-sweep, reference gaps and both reference parities, a
+change of ``align_delay``, ``MEMORY_DEPTH`` 3, the first sample after reset) and enumerated sample
+sequences and sweep phases with small scripts. It confirmed the decision to keep the array's
+schedule and showed seven faults in the argument, G1 to G7. No RTL was changed, so each fix is in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The draft let a product of coefficient k for a slot at edge ``E`` be formed from ``E`` until
+       k's next write. At depth 2 with a sweep at 0 and a slot A at -2, k5's product would be formed at
+       +3, so ``out_data`` would slip from +5 to +10 (carrier latency 30 against 26), and a slot B at -3
+       would reach ``y_hat`` after the reference at +5 that pairs with it.
+     - medium
+     - A product is formed from k's last write at or before ``E``, once its basis term is in the tap
+       line, until ``E``. The older tap's products can be formed a sample period ahead for four of six
+       coefficients.
+     - Specification text only, as the schedule is not built. The release keeps the array, whose
+       latencies the top testbench's ``workload`` run and ``tests/lms_latency`` measure.
+   * - G2
+     - The draft's burst (samples at -16, -14, -12 and -8, sweep at 0) needed six lanes. Counted
+       again, at most five slots are in flight, and an earliest-deadline-first schedule meets every
+       deadline on five lanes in 93,750 enumerated cases for each coefficient order, with no copy of
+       old coefficient values.
+     - medium
+     - The specification states that five lanes suffice at depth 2 with products formed ahead, and
+       that this needs the newest basis term one edge before ``E``.
+     - The reviewer's enumeration. Not built, so no simulation covers it.
+   * - G3
+     - The draft gave depth 3 6.5 products a cycle. The sweep period of nine edges is odd, so sweeps
+       alternate between two estimates and one: 6.0 a cycle in steady traffic, while bursts need seven
+       lanes with the specified coefficient order.
+     - low
+     - 6.0 in steady traffic and seven lanes from bursts.
+     - Specification text only.
+   * - G4
+     - The draft's cost left out the partial sums of slot A, of which up to two are open at once when
+       a slot spreads over several cycles. With them, the claimed gain of about 14,000 um2 all but
+       disappears.
+     - low
+     - Added to the cost. The decision stands with a wider margin.
+     - Specification text only.
+   * - G5
+     - Slot B comes at ``t + 9``, or at ``t + 10`` when the next sample follows at ``t + 3``. At a
+       spacing of two, a reference at ``t + 14`` pairs with sample ``t``; at a spacing of three
+       ``y_hat`` loads at ``t + 15``, so the same reference pairs with the sample before. The lag in
+       samples is not fixed.
+     - low
+     - The specification gives the pairing in edges: a reference sampled at ``T`` pairs with the
+       estimate in ``y_hat`` at ``T``. The model and the RTL already pair this way.
+     - ``amp_model_tb +test=gaps`` (bursts and gaps of samples) and ``+test=align`` (pairing at
+       ``align_delay`` 0 and 255), which compare every output and coefficient read with the model.
+   * - G6
+     - With ``align_delay`` changed from 10 to 4 between samples n and n+1, the aligned taps become
+       (n-3, n-10), both from the current run, so the set is trainable although its older tap should
+       be n-4. One sweep applies a wrong step.
+     - low
+     - None in Release 2.0. The trainable rule is the run count alone in the specified model, which
+       the release keeps unchanged, and the next sweeps correct the step. The README lists it.
+     - ``amp_model_tb +test=align_reset`` lowers ``align_delay`` in traffic with the LMS on and matches
+       the model, which applies the same rule.
+   * - G7
+     - The architecture plan gives 32,086 partition cells at depth 2 and the specification 32,012.
+       5,560,000 um2 is not exactly 10% below 6,175,180 um2 (that is 5,557,662 um2).
+     - low
+     - The specification says "about 10%" and gives the goal as stated. The cell counts come from two
+       different first syntheses, and the specification keeps its own run P1.
+     - Not a test item.

@@ -516,6 +516,13 @@ run P1), which bring the placed design to the 56% target. The clock tree and rou
 more, so the floorplan check allows the placed utilization to lie up to 2 points under or 5 points
 over 56%. Beyond that the outline must be derived again.
 
+By Release 1.3 the placed cells had grown to 57.4% of that core. Release 2.0 keeps the outline and
+moves the core out to 2.88 um inside the east and west edges and 3.78 um inside the north and south
+edges (one row and six sites), where nothing but the pins lies. The core is then 975.84 by 918.54 um
+(896,347 um2), and the placed cells and the SRAM (505,327 um2 in run R1) stand at 56.4%. Global
+placement keeps one site free beside each cell, which cleared the last tracks of global route
+overflow in the array (run L1).
+
 The SRAM lies flush with the north and west core edges of the master (the outer corner) in R0, so
 that its pins, which are all on its lower edge on Metal2, face south into the logic. It blocks
 Metal1 to Metal4. The rows are cut under the SRAM, under a 20 um halo on its east side and under a
@@ -1345,6 +1352,154 @@ at both.
    * - partition cells (synthesis)
      - 32,012
      - 42,364 (trial)
+
+
+Release 2.0: area recovery
+==========================
+
+Release 2.0 keeps the function, throughput, latencies and sign-off of Release 1.3 and aims at a die
+of at most 5,560,000 um2, about 10% below the 6,175,180 um2 of Release 1.3. The die is set by the
+partitions (section Die), so the partition's own area comes first. Every idea below was judged at
+synthesis, and the kept ones at placement with timing, before any routing.
+
+Schedule of the multiply-accumulate array
+-----------------------------------------
+
+The array forms the ``3 * MEMORY_DEPTH`` complex products of one slot in one cycle, with three real
+products each and one lane wired to each coefficient. Slot A comes once per sample and slot B once
+per sample, so in steady traffic the array is busy in every cycle. Slot A's products are always
+used, because each one reaches ``out_data``. Only the slot B estimates that a sweep can take are
+needed.
+
+A sample that the ``in_data`` boundary register takes at edge ``t`` reaches the array as slot A at
+edge ``t + 6``, and its result loads ``out_data`` at ``t + 13``. The alignment SRAM is written at
+``t + 1`` and read at ``t + 2``, and the aligned sample enters the pipeline as slot B at ``t + 4``
+(``t + 5`` when the next sample follows at ``t + 3``), so it reaches the array at ``t + 9`` or
+``t + 10``. Samples are at least two edges apart, so slot A and slot B each come at most every
+second edge. Because of the extra edge at a spacing of three, the reference that pairs with a sample
+is fixed in edges, not in samples: a reference sampled at edge ``T`` pairs with the estimate that
+stood in ``y_hat`` at ``T``.
+
+A slot B estimate reaches ``y_hat`` five edges after the slot's array edge, and a sweep that starts
+at edge ``c`` takes the reference sampled at ``c``, or else the one sampled at ``c - 1``, with the
+estimate that stood in ``y_hat`` at that edge. Two estimates can therefore reach a sweep: the last one
+of a slot B at or before ``c - 5`` (for a reference at ``c``) and the last one at or before ``c - 6``
+(for a reference at ``c - 1``). Which of the two is taken is known only at edge ``c``, after the
+products of both are due, so both must be formed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic (one sample every two cycles)
+     - Slot B estimates a sweep can take
+     - Complex products a cycle, depth 2
+   * - slot B on even offsets from ``c``
+     - one in three samples (``c - 6``)
+     - 3 + 1 = 4
+   * - slot B on odd offsets from ``c``
+     - two in three samples (``c - 7``, ``c - 5``)
+     - 3 + 2 = 5
+   * - present array
+     - every one
+     - 6
+
+The worst case sets the size, so a schedule that forms only the products that can be used needs at
+least five lanes at depth 2 (15 real products instead of 18). At depth 3 the sweep period of nine
+edges is odd, so the two cases of the table alternate from sweep to sweep, and steady traffic needs
+4.5 + 1.5 = 6.0 products a cycle. Bursts of traffic need seven lanes there (21 real products instead
+of 27). No sample moves, so neither latency changes, and the alignment SRAM keeps its port use (write
+in slot A, read one edge later).
+
+Such a schedule spreads each slot over several cycles, and three things come with it.
+
+- Coefficient k changes only at the edges at which the updater writes index k, because a ring write
+  is held for that cycle. A product of coefficient k for a slot at edge ``E`` must use the value that
+  k holds at ``E``, so it can be formed from k's last write at or before ``E``, once its basis term is
+  in the tap line, until ``E``. Formed later, it would delay the slot's result. The older tap's
+  products can therefore be formed up to a sample period ahead, for four of the six coefficients at
+  depth 2 and seven of the nine at depth 3, and the newest tap's from the edge before ``E``, when the
+  basis register holds it.
+- Slot B usage comes in bursts. With a gap in the samples, the estimates at ``c - 7``, ``c - 5`` and
+  ``c - 3`` can all be taken (the last by the next sweep, when no slot B falls between ``c - 2`` and
+  ``c``), while forward slots run at ``c - 10``, ``c - 8``, ``c - 6`` and ``c - 2``. An exhaustive
+  enumeration of sample sequences and sweep phases found that five lanes meet every deadline at depth
+  2 when a scheduler forms each product ahead, earliest deadline first, with no copy of old
+  coefficient values. It needs the newest basis term one edge before ``E``, which the tap line gives.
+- A shared lane takes its coefficient (50 bits in the present form) and its basis term (24 bits)
+  through a multiplexer, and the partial sums of a slot spread over several cycles must be held: up to
+  two slot A sums and the slot B sums are open at once.
+
+In run A1 the array is 195,931 um2 with 506 registers, so one lane of six is about 28,500 um2 of
+multipliers and sum tree. The multiplexers of five lanes with fixed coefficient sets (about 520
+two-input multiplexers, 4,700 um2), the slot B accumulators (124 scan flops and their adders, about
+9,400 um2) and as many again for the open slot A sums take nearly all of it back, before the
+scheduler's control. The array therefore keeps its schedule, and the three-product form that it has
+(616 partial-product bits a coefficient, about 20% fewer than four real products).
+
+Floorplan
+---------
+
+The die is the partition block, the SRAM column in the west and the edge strips (section Die), at
+3:2. The partitions hold their placed cells at 56%, which made their core 3% larger than Release
+1.3's, and a core one row and six sites inside the outline gives about as much back. A smaller die
+therefore needs a narrower SRAM column. Run L1 (``runs/outline-1.rst``) tried a partition 18.9 um
+lower, one pitch of the top's Metal5 strap pair, with the column narrowed to keep 3:2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die (um)
+     - Area
+     - SRAM column
+     - Global route of the top
+   * - 3,038.4 by 2,032.38 (Release 1.3)
+     - 6,175,180 um2
+     - 945.12 um
+     - no overflow
+   * - 3,013.44 by 1,994.58
+     - 6,010,500 um2 (-2.7%)
+     - 897.12 um
+     - 363 tracks over
+   * - 2,988.0 by 1,994.58
+     - 5,959,800 um2 (-3.5%)
+     - 871.68 um
+     - 3,247 tracks over
+
+The strip between the column and the partitions carries every vertical route between the lane
+channels, the fading multipliers' outputs and the port sums into the horizontal channel, and both
+narrower columns overflowed where the port sums leave it. Strips narrower than 50 um left room for one
+supply strap. Release 2.0 keeps the die of Release 1.3, and the die-area goal of 5,560,000 um2 stays
+open with that figure (``signoff/pending``).
+
+Arithmetic and synthesis settings
+---------------------------------
+
+The other arithmetic forms were synthesized alone (run A2, records in ``runs/area-2.rst``), with the
+whole partition for the settings (run A1). None is kept, because each gains less than the spread that
+synthesis itself shows between two equal netlists, or loses area after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idea
+     - Figure
+     - Kept
+   * - array with the sum on the basis side, ``(a_i + a_q)(p_i + p_q)``, and the coefficients stored as
+       ``i`` and ``q`` (32 bits instead of 50)
+     - 398 registers instead of 500 and the same cell area (191,225 against 191,264 um2), about
+       1,500 um2 less after the scan swap, with 0.06 ns less slack
+     - no
+   * - LMS updater with three real products, sharing ``phi_i (e_i + e_q)``
+     - 38,659 against 39,756 um2 (2.8% of the updater, 0.3% of the partition)
+     - no
+   * - array fed from the tap lines through a select, without the operand register
+     - 144 registers fewer, but 439,346 against 432,511 um2 for the partition, as the multipliers grow
+       to meet the clock
+     - no
+   * - synthesis at high effort
+     - 1.1% less cell area at synthesis, 0.6% less after placement, and one to three more tracks of
+       global route overflow in the array
+     - no
 
 
 Known risks

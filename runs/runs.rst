@@ -461,3 +461,36 @@ does not reach are marked n/r.
      - TM2.c alone (pending), density rules included
      - n/r
      - fill-3
+   * - A2
+     - 152aa02 with one file changed at a time
+     - amp_model and two of its units
+     - synthesis only: the array with the sum on the basis side, the updater with three real products, the partition without the tap line's operand register, the array at high effort and at longer periods; none kept
+     - +0.07 (array), +0.06 (updater), +0.01 (partition), by the synthesis estimate
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 191,225 against 191,264 um2 (array), 38,659 against 39,756 um2 (updater), 439,346 against 432,511 um2 (partition)
+     - area-2
+   * - L1
+     - 29d5037 to dcac64c, outline settings changed
+     - both
+     - partition outlines through placement and global route, two routed; top dies of 3,013.44 and 2,988.0 by 1,994.58 um through global route; none smaller than Release 1.3's kept
+     - +0.32 to +0.35 (routed partitions, flow's estimate)
+     - 0.00
+     - +0.10 (top, global route)
+     - partition 0 to 10; top 363 to 3,247
+     - 0 (routed partitions)
+     - 496,185 to 505,327 um2 placed (partition with SRAM)
+     - outline-1
+   * - R1
+     - 84ca64e, 99b4790
+     - both
+     - partition routed and signed off whole (29 checks passed, ``rebuilt`` after the views were renewed); the top stopped before detailed routing in seven builds of its global route
+     - +0.296 (partition, sign-off); top +0.58 to +0.87 at global route
+     - 0.00
+     - +0.113 (partition, fast); top +0.100 at global route
+     - partition 0; top 1 to 181
+     - 0 (partition)
+     - 454,772 um2 (partition cells)
+     - layout-1

@@ -16,46 +16,81 @@ cycle rules in [doc/interface.rst](doc/interface.rst), and the review table in
 
 ## Release 2.0, in development
 
-The main branch is Release 2.0 in development, and it is not signed off. No routed layout and no
-sign-off run of it has been made yet. The figures of the release tables in this file, and of the
-targets table below, come from the runs and commits that they name, which are those of Releases 1.0
-to 1.3, not from main. Only the table of checks in this section comes from main.
+The main branch is Release 2.0 in development, and it is not signed off: the top has no routed
+layout yet, and no release run has been made. Release 2.0 is an area-recovery spin of the block at
+the same function, throughput, latencies and sign-off as Release 1.3, with the clip flag of Release
+1.2 in the base design. The figures of the release sections and of the targets table below come
+from the runs and commits that they name, which are those of Releases 1.0 to 1.3, unless this
+section gives them.
 
-Release 2.0 starts by taking the clip flag of Release 1.2 into the base design. The four flags are
-ordinary registers of the top's RTL, so the flow's scan swap and stitch put them on the top's `clk`
-chains like every other flop (specification, section Release 1.2: clip flags). That closes Release
-1.2's open item that the flags were on no scan chain. The top's bench runs the `clip_flag` test inside
-its `delay_fill` run.
+**Clip flags in the base design.** The four flags are ordinary registers of the top's RTL, so the
+flow's scan swap and stitch put them on the top's `clk` chains like every other flop (specification,
+section Release 1.2: clip flags), which closes Release 1.2's open item. The top's bench runs the
+`clip_flag` test inside its `delay_fill` run. The clip flag ECO (`eco/` and its configuration and make
+rules) applied only to the routed database of Release 1.1 and is retired: `make fill-mimetite` fills
+the top itself, `signoff/mimetite.toml` reads `build/mimetite/filled.gds` with the kit's density
+rules (`[decks] density = true`), and the hand-off takes the top's filled GDS.
 
-The clip flag ECO (`eco/`, `signoff/mimetite_clip_flag.toml` and their make rules) applied only to the
-routed database of Release 1.1, so it is retired. What it did for Release 1.3 now belongs to the top
-itself: `make fill-mimetite` fills the top, `signoff/mimetite.toml` reads `build/mimetite/filled.gds`
-and runs the kit's density rules over the whole block (`[decks] density = true`), and the hand-off
-takes the top's filled GDS. `make fill-density`, `make fill-parasitics` and `make flat-timing-fill`
-measure the top. `make density-mimetite`, which checked the unfilled top of Release 1.1, is gone,
-because the top's own release DRC runs the same rules.
+**Fixes from the review of Release 1.3** (run F4, [runs/fill-3.rst](runs/fill-3.rst)). The flow's
+extraction takes Via3's 20 ohm from the technology LEF's live line instead of 0.68 ohm from a comment,
+and stops on any cut layer without a value. On one routed partition this moved the flow's worst setup
+slack from +0.3358 to +0.3344 ns. Fill is drawn as rectangles only (27,389 polygons with more than four
+corners before, 0 now, a check that the fill stage applies), and the clock keep-out of the fill acts
+on the metal layers above and below each clock wire as well. That cut the fill's bound on the
+partition's `clk` arrival at the slow corner from +49.6 to +13.3 ps (mean) and cost 0.4 to 5.0 points
+of fill density per layer. The top's figure of 0.13 ns has not been measured again.
 
-What was checked on the first commits of Release 2.0 (no release run):
+**Area by unit** (run A1, specification, section Area by unit). The four multiply-accumulate arrays
+are 43% of the block's standard-cell area and registers 31%. Synthesis settings save about 1% of the
+partition (high effort), and no multiplier or adder setting changes the result.
 
-| check | result |
-|---|---|
-| `signoff lock` | LOCK PASS, the bench and model are the locked ones |
-| `make function-mimetite` (bench, coverage, mutants) | pass: 16 of 16 bench items, lines and branches 100%, mutants 28 or 29 of 30 and 18 of 20 in control |
-| `make function-amp_model` | pass: 16 of 16 bench items, lines and branches 100%, mutants 28 of 30 and 20 of 20 in control |
-| `make ci`, both levels through placement | 10 passed, 0 failed |
-| scan shift on the placed top | 11,436 scan flops on nine chains, the four flags among them, every bit intact |
-| floorplan and scan check of the top | every flop but the spares is a scan flop (2,760 scan, 0 plain) |
-| four-state reset, RTL | pass at both levels |
+**Where the area could come from** (specification, section Release 2.0: area recovery). The
+multiply-accumulate array is busy in every cycle, because it forms every slot B estimate. A sweep can
+take two estimates (those in `y_hat` at the edge of its start and the edge before), so a schedule that
+forms only the products that can be used needs five lanes of six at depth 2. The operand multiplexers
+and held partial sums take nearly all of that lane back, so the array keeps its schedule. The analysis
+was reviewed before any RTL (design review, section Release 2.0 change review): the review confirmed
+the decision and showed seven faults in the argument, all fixed in the text. Other arithmetic forms
+and removing the tap line's operand register were synthesized and not kept (run A2,
+[runs/area-2.rst](runs/area-2.rst)), and high effort lost its gain at placement.
 
-The top's mutant count varies between 28 and 29 of 30 because the check's proof of one mutant does
-not always finish in its time (mutant notes, section Reference pin register reset).
+**Floorplan** (run L1, [runs/outline-1.rst](runs/outline-1.rst)). The partition's placed cells now
+set its core at 56%, as the specification asks: Release 1.3's core held them at 57.4%. Release 2.0
+keeps the partition's outline of 981.6 by 926.1 um and moves its core out to one row and six sites
+from the outline (896,347 um2, 56.4% placed), and global placement keeps a site free beside each
+cell. Dies 2.7% and 3.5% smaller, with a lower partition and a narrower SRAM column, overflowed the
+top's global route by 363 and 3,247 tracks where the port sums leave the column, so the die stays at
+3,038.4 by 2,032.38 um.
+
+Figures of main (local runs, not a release run):
+
+| check | result | run |
+|---|---|---|
+| `signoff lock` | LOCK PASS, the bench and model are the locked ones | merge of the clip flags |
+| `make function-mimetite` (bench, coverage, mutants) | 16 of 16 bench items, lines and branches 100%, mutants 28 or 29 of 30 and 18 of 20 in control | merge of the clip flags |
+| `make function-amp_model` | 16 of 16 bench items, lines and branches 100%, mutants 28 of 30 and 20 of 20 in control | merge of the clip flags |
+| scan shift on the placed top | 11,436 scan flops on the chains, the four flags among them, every bit intact | merge of the clip flags |
+| four-state reset, RTL | pass at both levels | merge of the clip flags |
+| partition sign-off, whole (not `--release`) | 29 checks passed, `rebuilt` failed on Release 1.3's committed views; after they were renewed, `rebuilt` passed 7 of 7 | R1, [runs/layout-1.rst](runs/layout-1.rst) |
+| partition figures | setup +0.296 ns (slow), hold +0.113 ns (fast), 454,772 um2 of cells, 56.4% placed, 30.18 mW | R1 |
+| top layout | stops before detailed routing: the global route ends one track over its derated capacity at the hub's north-west corner | R1 |
 
 What stays open for Release 2.0:
 
-- no routed layout of the top with the flags has been made. The committed record
-  `runs/signoff.csv` and the committed views in `views/mimetite/` are those of Release 1.1's top,
-  which a release run compares with, so after the first routed run `make record` and `make
-  handoff-copies` must renew them;
+- the top's global route ends one to five tracks over its derated capacity, at places that move with
+  small changes (the hub's north-west corner, the horizontal channel's west mouth beside `u_amp1`),
+  while the router reports free tracks there. Release 1.3's top, with the same floorplan, ended with
+  none. Detailed routing starts only from none, so the top has no routed layout, no sign-off run and
+  no hand-off views, and `make signoff` stops at the top's detailed route;
+- the die-area goal of 5,560,000 um2 (`signoff/mimetite.toml`) is missed with the die of Release 1.3,
+  6,175,180 um2, after the three attempts above, and stands in `signoff/pending`;
+- the top's rows of the committed record `runs/signoff.csv` and its committed views in
+  `views/mimetite/` are those of Release 1.1's top, and must be renewed (`make record`, `make
+  handoff-copies`) from the first routed Release 2.0 top. The partition's were renewed in run R1;
+- power on the sustained workload, the latencies, throughput and flat timing of Release 2.0 are not
+  measured yet;
+- a change of `align_delay` in traffic leaves one set trainable whose older tap comes from before the
+  change, so one sweep applies a wrong step (design review G6), as the specified model does;
 - the top bench reports its verdict by a `BENCH FAIL` line, which sign-off reads, but a direct
   simulator run of it exits 0 even when it fails (unchanged since Release 1.1).
 
@@ -383,6 +418,8 @@ Figures name their run; runs/runs.rst gives each run's commit and record.
 | hold at the fast corner | partition +0.115 ns, top +0.069 ns, flat +0.068 ns | M6, a1b07f0 |
 | partition port budgets in all four placed contexts | all 40 rows met | M6 (flat timing), a1b07f0 |
 | partition utilization 56% | 54% after the scan swap, 56% placed; 58.2% routed (cells and SRAM over the core) | P1, 622fa5f; M6 |
+| Release 2.0: partition outline from its placed cells at 56% | 56.4% placed (core one row and six sites inside the outline of Release 1.3) | R1, 99b4790 |
+| Release 2.0: die at most 5,560,000 um2 | 6,175,180 um2, open after three attempts (`signoff/pending`) | A2, L1 |
 | channels between partitions at most 80 um | 79.68 and 79.80 um | P1, 622fa5f |
 | top outline about 3:2 | 1.495 | M6 (tests/check_top_layout.tcl), a1b07f0 |
 | partition static IR drop within its 2.0% share | 0.12% (1.43 mV) | M6, a1b07f0 |
