@@ -6,12 +6,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export VERILOG_FILES = $(RTL_FILES)
 
 # Outline
-# The outline is that of Release 1.3, which the top's floorplan is built around. The core holds the
-# placed cells of Release 2.0 (about 454,000 um2 with their scan flops, port and repair buffers) and the
-# SRAM (49,489 um2) at 56% utilization: it lies one row and six sites inside the outline, which carries
-# nothing but the pins, and is 896,300 um2, where 868,600 um2 left the cells at 57.4%.
+# The core holds the first synthesis' cells (409,118 um2), their scan twins (1,915 flops at 14.5 um2
+# more each) and the SRAM (49,489 um2) at 56% utilization: about 868,600 um2. Its width and height are a
+# whole number of sites and rows, in the ratio that gives the top a 3:2 outline. The placed cells of
+# Release 2.0 stand at 57.4%, inside the floorplan check's tolerance. A core that held them at 56%
+# within this outline took the margin where the fill brings Activ, Metal2 and Metal3 to their global
+# minimum of 35%, and those rules then failed (run V1).
 export DIE_AREA = 0 0 981.6 926.1
-export CORE_AREA = 2.88 3.78 978.72 922.32
+export CORE_AREA = 10.08 11.34 971.52 914.76
 
 # Floorplan hooks
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)amp_model/macros.tcl
@@ -30,10 +32,6 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PLACE_DENSITY = 0.70
-# Keep a site free beside each cell in global placement
-# Without it the global route of the array ended one to three tracks over its derated capacity at
-# scattered gcells in four placements, and detailed routing may only start from none.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 
 # Final report: IR estimate with the workload's activity and the kit's resistances
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)pre_final_report.tcl
