@@ -1,18 +1,18 @@
 name,figure,value
 amp_model,bench_partition_cycles_per_sample,2
-amp_model,cell_area_um2,454772
-amp_model,core_area_um2,896348
+amp_model,cell_area_um2,456162
+amp_model,core_area_um2,868584
 amp_model,die_area_um2,909060
 amp_model,excepted_endpoints,4554
 amp_model,exceptions,16
-amp_model,hold_slack_ns,0.112601
+amp_model,hold_slack_ns,0.134862
 amp_model,max_delays_ns,7.518
 amp_model,period_ns,7.518
-amp_model,power_mw,30.1823
-amp_model,setup_slack_ns,0.295575
+amp_model,power_mw,29.9057
+amp_model,setup_slack_ns,0.299972
 amp_model,synth_cells,31310
 amp_model,timed_endpoints,13024
-amp_model,wire_length_um,1.43775e+06
+amp_model,wire_length_um,1.35075e+06
 mimetite,bench_carrier_latency_cycles,25
 mimetite,bench_cycles,16549
 mimetite,bench_port_cycles_per_sample,2
