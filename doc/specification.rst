@@ -516,12 +516,13 @@ run P1), which bring the placed design to the 56% target. The clock tree and rou
 more, so the floorplan check allows the placed utilization to lie up to 2 points under or 5 points
 over 56%. Beyond that the outline must be derived again.
 
-By Release 1.3 the placed cells had grown to 57.4% of that core. Release 2.0 keeps the outline and
-moves the core out to 2.88 um inside the east and west edges and 3.78 um inside the north and south
-edges (one row and six sites), where nothing but the pins lies. The core is then 975.84 by 918.54 um
-(896,347 um2), and the placed cells and the SRAM (505,327 um2 in run R1) stand at 56.4%. Global
-placement keeps one site free beside each cell, which cleared the last tracks of global route
-overflow in the array (run L1).
+By Release 1.3 the placed cells had grown to 57.4% of that core, inside the check's tolerance.
+Release 2.0 keeps this outline and core. Run V1 moved the core out to one row and six sites inside
+the outline (975.84 by 918.54 um), which put the placed cells at 56.4%, and needed one site of
+padding in global placement to clear the array's global route. That core took the margin where the
+fill brings the partition's Activ, Metal2 and Metal3 to their global minimum of 35%, and the density
+rules AFil.g, M2.j and M3.j then failed, so the change was taken back (``runs/layout-1.rst``). A core
+that holds the placed cells at 56% with the margin kept needs an outline about 3% larger.
 
 The SRAM lies flush with the north and west core edges of the master (the outer corner) in R0, so
 that its pins, which are all on its lower edge on Metal2, face south into the logic. It blocks
@@ -1440,9 +1441,8 @@ Floorplan
 ---------
 
 The die is the partition block, the SRAM column in the west and the edge strips (section Die), at
-3:2. The partitions hold their placed cells at 56%, which made their core 3% larger than Release
-1.3's, and a core one row and six sites inside the outline gives about as much back. A smaller die
-therefore needs a narrower SRAM column. Run L1 (``runs/outline-1.rst``) tried a partition 18.9 um
+3:2. The partitions' placed cells are as large as in Release 1.3 and already stand at 57.4% of
+their core, so a smaller die needs a narrower SRAM column. Run U1 (``runs/outline-1.rst``) tried a partition 18.9 um
 lower, one pitch of the top's Metal5 strap pair, with the column narrowed to keep 3:2.
 
 .. list-table::

@@ -69,7 +69,7 @@ select in front of every multiplier, and synthesis then spends 6,800 um2 more on
 than the 144 registers save.
 
 The synthesis settings were tried on the whole partition in run A1 (``runs/area-1.rst``). High effort
-was also taken through placement at the outline of Release 2.0 (run L1, ``runs/outline-1.rst``).
+was also taken through placement at the outline of Release 2.0 (run U1, ``runs/outline-1.rst``).
 
 Not run: none of these forms went through layout, and the three-product updater and the basis-side
 array were not simulated, as neither was kept.

@@ -1,8 +1,8 @@
-============================================
-L1: outlines for a smaller die at placement
-============================================
+===========================================
+U1: outlines for a smaller die at placement
+===========================================
 
-Run L1 tried smaller dies for Release 2.0 through placement and global route, and took the
+Run U1 tried smaller dies for Release 2.0 through placement and global route, and took the
 partitions through detailed routing where the global route allowed it. It ran in a private build on
 commits after 29d5037 with the flow's eight threads, and each trial changed only the outline settings
 named below. The die of Release 1.3 is 3,038.4 by 2,032.38 um (6,175,180 um2). Its partition
@@ -12,8 +12,8 @@ core, above the specification's 56%.
 Partition
 =========
 
-The partition's own placed cells set its core at 56%. A core one row and six sites inside the
-outline, where the outline carries only the pins, gives about 1.5% of the die back. Every trial kept
+The partition's own placed cells should set its core at 56%. A core one row and six sites inside
+the outline, where the outline carries only the pins, would give about 1.5% of the die back. Every trial kept
 the array's schedule and the released synthesis settings unless noted.
 
 .. list-table::
@@ -74,23 +74,23 @@ cells.
      - Die (um)
      - Change
      - Result
-   * - T1
+   * - die 1
      - 2,972.16 by 1,976.94
      - north and south strips of 30 um, strap offsets moved with the partitions
      - power grid not built: a strip of 15 um of rows holds one TopMetal2 and one Metal5 strap, one
        supply
-   * - T2
+   * - die 2
      - 2,988.0 by 1,994.58
      - SRAM column 871.68 um wide (945.12 in Release 1.3)
      - power grid not built until row pieces under 30 um, beside the fading tables, were removed; then
        3,247 tracks of global route overflow at the horizontal channel's west mouth, beside fading
        table 1, and in the 33 um beside fading table 0
-   * - T3
+   * - die 3
      - 3,013.44 by 1,994.58
      - SRAM column 897.12 um wide
      - 363 tracks of overflow at the channel's west mouth and at the hub
-   * - T4
-     - as T3
+   * - die 4
+     - as die 3
      - lane channel 2 centred on the horizontal channel (channels 118 and 178 um high instead of 142)
      - 1,184 tracks of overflow, at the same places
 
@@ -100,9 +100,10 @@ the fading multipliers' outputs and the port sums into the horizontal channel, a
 two thirds of its width. The 56% rule set the partition's core larger than Release 1.3's, so the die
 could only shrink by the column's width, and that fails at global route.
 
-Release 2.0 therefore keeps the die of Release 1.3, with the partition's core moved out to one row and
-six sites from its outline so that the placed cells stand at 56%. The die-area goal stays open
-(``signoff/pending``).
+Release 2.0 therefore keeps the die of Release 1.3. The partition's core moved out to one row and six
+sites from its outline, which put the placed cells at 56%, was routed in run V1 and then taken back,
+because the fill could no longer meet the density rules (``runs/layout-1.rst``). The die-area goal
+stays open (``signoff/pending``).
 
 Not run: no top trial went to detailed routing, since each overflowed, and the strips were not tried
 apart from the strap positions.

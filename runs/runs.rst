@@ -472,7 +472,7 @@ does not reach are marked n/r.
      - n/r
      - 191,225 against 191,264 um2 (array), 38,659 against 39,756 um2 (updater), 439,346 against 432,511 um2 (partition)
      - area-2
-   * - L1
+   * - U1
      - 29d5037 to dcac64c, outline settings changed
      - both
      - partition outlines through placement and global route, two routed; top dies of 3,013.44 and 2,988.0 by 1,994.58 um through global route; none smaller than Release 1.3's kept
@@ -483,14 +483,25 @@ does not reach are marked n/r.
      - 0 (routed partitions)
      - 496,185 to 505,327 um2 placed (partition with SRAM)
      - outline-1
-   * - R1
+   * - V1
      - 84ca64e, 99b4790
      - both
-     - partition routed and signed off whole (29 checks passed, ``rebuilt`` after the views were renewed); the top stopped before detailed routing in seven builds of its global route
+     - partition with its core moved out, routed and signed off whole (29 checks passed, ``rebuilt`` after the views were renewed), then its density DRC failed AFil.g, M2.j and M3.j; the top stopped before detailed routing in seven builds of its global route
      - +0.296 (partition, sign-off); top +0.58 to +0.87 at global route
      - 0.00
      - +0.113 (partition, fast); top +0.100 at global route
      - partition 0; top 1 to 181
      - 0 (partition)
      - 454,772 um2 (partition cells)
+     - layout-1
+   * - V2
+     - cf4b2b3, 70ae890
+     - amp_model
+     - partition on Release 1.3's core routed; whole sign-off SIGNOFF PASS (30 checks, ``rebuilt`` again after the views were renewed); density DRC fails the pending TM2.c alone; the top's global route with it ended 3 tracks over
+     - +0.300 (sign-off)
+     - 0.00
+     - +0.135 (fast)
+     - 0 (partition); top 3
+     - 0, density rules included (TM2.c pending)
+     - 456,162 um2 (partition cells)
      - layout-1

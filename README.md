@@ -54,13 +54,13 @@ the decision and showed seven faults in the argument, all fixed in the text. Oth
 and removing the tap line's operand register were synthesized and not kept (run A2,
 [runs/area-2.rst](runs/area-2.rst)), and high effort lost its gain at placement.
 
-**Floorplan** (run L1, [runs/outline-1.rst](runs/outline-1.rst)). The partition's placed cells now
-set its core at 56%, as the specification asks: Release 1.3's core held them at 57.4%. Release 2.0
-keeps the partition's outline of 981.6 by 926.1 um and moves its core out to one row and six sites
-from the outline (896,347 um2, 56.4% placed), and global placement keeps a site free beside each
-cell. Dies 2.7% and 3.5% smaller, with a lower partition and a narrower SRAM column, overflowed the
-top's global route by 363 and 3,247 tracks where the port sums leave the column, so the die stays at
-3,038.4 by 2,032.38 um.
+**Floorplan** (run U1, [runs/outline-1.rst](runs/outline-1.rst)). Dies 2.7% and 3.5% smaller, with a
+lower partition and a narrower SRAM column, overflowed the top's global route by 363 and 3,247 tracks
+where the port sums leave the column, so the die stays at 3,038.4 by 2,032.38 um. The partition keeps
+Release 1.3's outline and core, where its placed cells stand at 57.4%, inside the floorplan check's
+tolerance. A core one row and six sites inside the outline put them at 56.4% (run V1), but it took
+the margin that the fill needs, and the partition's density rules for Activ, Metal2 and Metal3
+failed, so it was taken back.
 
 Figures of main (local runs, not a release run):
 
@@ -71,9 +71,10 @@ Figures of main (local runs, not a release run):
 | `make function-amp_model` | 16 of 16 bench items, lines and branches 100%, mutants 28 of 30 and 20 of 20 in control | merge of the clip flags |
 | scan shift on the placed top | 11,436 scan flops on the chains, the four flags among them, every bit intact | merge of the clip flags |
 | four-state reset, RTL | pass at both levels | merge of the clip flags |
-| partition sign-off, whole (not `--release`) | 29 checks passed, `rebuilt` failed on Release 1.3's committed views; after they were renewed, `rebuilt` passed 7 of 7 | R1, [runs/layout-1.rst](runs/layout-1.rst) |
-| partition figures | setup +0.296 ns (slow), hold +0.113 ns (fast), 454,772 um2 of cells, 56.4% placed, 30.18 mW | R1 |
-| top layout | stops before detailed routing: the global route ends one track over its derated capacity at the hub's north-west corner | R1 |
+| partition sign-off, whole (not `--release`), core inside the outline | 29 checks passed, `rebuilt` passed after the views were renewed; the density rules failed on Activ, Metal2 and Metal3 | V1, [runs/layout-1.rst](runs/layout-1.rst) |
+| partition sign-off, whole (not `--release`), Release 1.3's core | **SIGNOFF PASS**, 30 checks (`rebuilt` passed again after the views were renewed); setup +0.300 ns, hold +0.135 ns, 456,162 um2 of cells, 29.91 mW | V2, [runs/layout-1.rst](runs/layout-1.rst) |
+| partition density DRC (`make density-amp_model`) | every rule passes but the pending TopMetal2 row | V2 |
+| top layout | stops before detailed routing: the global route ends one to five tracks over its derated capacity at the hub's north-west corner or beside `u_amp1`'s north-west corner, with either partition | V1, V2 |
 
 What stays open for Release 2.0:
 
@@ -86,7 +87,10 @@ What stays open for Release 2.0:
   6,175,180 um2, after the three attempts above, and stands in `signoff/pending`;
 - the top's rows of the committed record `runs/signoff.csv` and its committed views in
   `views/mimetite/` are those of Release 1.1's top, and must be renewed (`make record`, `make
-  handoff-copies`) from the first routed Release 2.0 top. The partition's were renewed in run R1;
+  handoff-copies`) from the first routed Release 2.0 top. The partition's were renewed in run V2;
+- the partition's placed cells stand at 57.4% of its core, not the 56% that the outline should follow
+  from. Holding them at 56% needs an outline about 3% larger, or fill that reaches the density
+  minimums with a smaller margin;
 - power on the sustained workload, the latencies, throughput and flat timing of Release 2.0 are not
   measured yet;
 - a change of `align_delay` in traffic leaves one set trainable whose older tap comes from before the
@@ -418,8 +422,8 @@ Figures name their run; runs/runs.rst gives each run's commit and record.
 | hold at the fast corner | partition +0.115 ns, top +0.069 ns, flat +0.068 ns | M6, a1b07f0 |
 | partition port budgets in all four placed contexts | all 40 rows met | M6 (flat timing), a1b07f0 |
 | partition utilization 56% | 54% after the scan swap, 56% placed; 58.2% routed (cells and SRAM over the core) | P1, 622fa5f; M6 |
-| Release 2.0: partition outline from its placed cells at 56% | 56.4% placed (core one row and six sites inside the outline of Release 1.3) | R1, 99b4790 |
-| Release 2.0: die at most 5,560,000 um2 | 6,175,180 um2, open after three attempts (`signoff/pending`) | A2, L1 |
+| Release 2.0: partition outline from its placed cells at 56% | 57.4% placed in Release 1.3's core (open); 56.4% with the core moved out, which failed the density rules | V1, V2 |
+| Release 2.0: die at most 5,560,000 um2 | 6,175,180 um2, open after three attempts (`signoff/pending`) | A2, U1 |
 | channels between partitions at most 80 um | 79.68 and 79.80 um | P1, 622fa5f |
 | top outline about 3:2 | 1.495 | M6 (tests/check_top_layout.tcl), a1b07f0 |
 | partition static IR drop within its 2.0% share | 0.12% (1.43 mV) | M6, a1b07f0 |
