@@ -295,13 +295,18 @@ for ``2t+7``. Gain index ``g`` (0 to 3) of a ring address selects bits ``[16g+15
 While ``fade_enable[t]`` is 0, every gain of table ``t`` is 32768, so ``f = x``, and its pair and
 step counters are held at 0. While it is 1, pairs are numbered ``q = 0, 1, 2, ...`` in the order in
 which their phase-0 beats are written, and pair ``q`` uses step ``s(q) = floor(q / L) mod 256``,
-where ``L`` is ``step_length``. ``L = 0`` keeps step 0 for ever.
+where ``L`` is ``step_length``. The table keeps a step number and a count of the pairs taken in the
+step, both 0 at the enable. A pair reads the table at the step number when the count is 0, the first
+pair after the enable always and later pairs only while ``L > 0``. After each pair, with ``L`` as it
+is then, the count returns to 0 and the step number advances by one if the count plus one is at
+least ``L > 0``. Otherwise the count increases by one, or returns to 0 while ``L = 0``. For a
+constant ``L`` this gives ``s(q)``, and ``L = 0`` from the enable keeps step 0 for ever. A 0 written
+later keeps the step reached.
 
-The table is read only when a pair starts a step (``q = 0``, or ``q mod L = 0`` with ``L > 0``). For
-a pair whose phase-0 beat is taken at edge ``Bq``, the read is latched at ``Bq+1``, captured at
-``Bq+2``, and the gain register loads at ``Bq+3``. Both beats of that pair and every later pair of
-the step use that gain register. A ring write to a word therefore reaches the gains only the next
-time its step is read.
+The table is read only when a pair starts a step, as above. For a pair whose phase-0 beat is taken
+at edge ``Bq``, the read is latched at ``Bq+1``, captured at ``Bq+2``, and the gain register loads at
+``Bq+3``. Both beats of that pair and every later pair of the step use that gain register. A ring
+write to a word therefore reaches the gains only the next time its step is read.
 
 Combining and output
 --------------------
@@ -309,7 +314,8 @@ Combining and output
 Port ``p`` sums carriers ``3p``, ``3p+1`` and ``3p+2``. Ports 0 and 1 take phase-0 beats (lanes 0 to
 2 and 3 to 5), and ports 2 and 3 take phase-1 beats (the same lanes). The shift of port ``p`` is
 register 0x0018+p. The combined sample goes to the port's partition, and the partition's output
-appears on ``out_data`` with ``out_valid`` high for one cycle per sample.
+appears on ``out_data`` with ``out_valid`` high for one cycle per sample. While ``out_valid`` is low,
+``out_data`` holds its last value.
 
 Clip flags
 ----------
@@ -583,6 +589,9 @@ executed, and the bytes already forwarded stay as they were forwarded. The heade
 packet was processed as usual when it passed, so its hop count was decremented, or its executed bit
 set at the target, even though nothing executes.
 
+A valid byte sampled before R counts as valid for framing, so a packet whose first byte comes before
+R is dropped whole, with the packets that follow it until valid has been low for one cycle.
+
 After a ring reset a node is unframed. It forwards nothing (its valid output stays low) until it has
 seen its ``ring_in_valid`` low for one cycle. Cycles during the reset count, so a source that holds
 valid low during the reset can send its first packet at the ring's first active edge. A source that
@@ -704,12 +713,15 @@ needs to reach all levels at one edge will come from flat timing.
   0, the gains are unity until you enable a table. Reload each table that you enable.
 * The ring keeps running. A write or read whose status byte reaches any node while the ``clk``
   domains are in reset is refused, in its own packet or, in the first three ``ring_clk`` periods
-  after ``rst_n`` falls, as pending followed by refused. A command that was pending when ``rst_n``
-  fell ends refused, unless its acknowledge had already been seen, in which case it ends with its
-  normal result. Either way the registers take their reset values.
-* A write or read whose status byte reaches a node less than 135 ns (two ``clk`` periods plus three
-  ``ring_clk`` periods) after ``rst_n`` rises can be refused, and one that reaches it later is not
-  refused for the reset.
+  plus two ``clk`` periods after ``rst_n`` falls at the pin, as pending followed by refused. A
+  command that was pending when ``rst_n`` fell ends refused, unless the ring side saw its
+  acknowledge before it saw the reset, in which case it ends with its normal result. Either way the
+  registers take their reset values.
+* A write or read whose status byte reaches a node less than 150.1 ns (four ``clk`` periods plus
+  three ``ring_clk`` periods) after ``rst_n`` rises at the pin can be refused, and one that reaches it
+  later is not refused for the reset. The raw reset takes up to one ``clk`` period to reach a
+  partition's pin and one more to reach its synchronizers, as the constraints bound it within each
+  level (see First active edge), so these windows hold from the pin for every level.
 
 ``ring_rst_n`` alone
 --------------------
@@ -806,7 +818,9 @@ Where requests meet
        matters.
    * - ``fade_enable``, ``step_length``
      - ring write while carriers stream
-     - The change takes effect at a pair that is not specified.
+     - The change takes effect at an edge between the command's start and its applied status. An
+       enable or a new ``step_length`` acts from the next pair, and a disable can act between the two
+       beats of a pair.
    * - ``shift``, ``drive_gain``, ``mu_shift``, ``lms_enable``
      - ring write while samples stream
      - The change takes effect at an edge between the command's start and its applied status, for
