@@ -779,10 +779,14 @@ pins. The ring node's output is a register next to the pin and its input reaches
 a few gates, so each partition share is a few ns in practice.
 
 Scan ports carry nothing in mode ``func`` and keep the budget of the other ports on their clock. In
-mode ``shift``, where both clocks run at 40 ns, every data, ring and scan port has 20 ns outside the
-partition. The raw resets are bounded to one ``clk`` period from the pin to the synchronizers, with
-no hold check, and that bound does not keep the releases of the levels in one cycle (see the
-interface document, section First active edge).
+mode ``shift``, where both clocks run at 40 ns, every data, ring and scan output port has 20 ns
+outside the partition. A scan input has 30 ns, because the top drives it either from a lockup latch,
+which opens at the falling edge, 20 ns into the cycle, or from its own ``scan_in`` pin, whose tester
+budget is 20 ns (section Scan). A chain's first flop sits near the pin, so 9.77 ns inside is ample.
+A scan output is captured by a lockup latch, which may borrow up to the rising edge that closes it,
+so the top's share runs to that edge, as it does to a flop's. The raw resets are bounded to one
+``clk`` period from the pin to the synchronizers, with no hold check, and that bound does not keep
+the releases of the levels in one cycle (see the interface document, section First active edge).
 
 Minimum delays are zero, so each side fixes its own hold margin.
 
@@ -854,11 +858,16 @@ driving cells, since the top times its own drivers.
      - 19.77 ns
      - 20 ns
      - input or output delay 20 ns (min 0)
-   * - every data, ring and scan port
+   * - every data and ring port, ``scan_out[4:0]``
      - shift, both clocks at 40 ns
      - 19.77 ns
      - 20 ns
      - input or output delay 20 ns (min 0)
+   * - ``scan_in[4:0]``
+     - shift, both clocks at 40 ns
+     - pin to the chain's first flop, 9.77 ns
+     - lockup latch or the top's ``scan_in`` pin to the partition's pin, 30 ns
+     - input delay 30 ns (min 0)
    * - ``rst_n``, ``ring_rst_n``
      - asynchronous
      - pin to synchronizers, 7.518 ns

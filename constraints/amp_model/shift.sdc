@@ -29,21 +29,34 @@ source /opt/signoff/sdc.tcl
 set sample_arrival [at_mean_arrival clk]
 set ring_arrival [at_mean_arrival ring_clk]
 
-# sample ports
-set sample_inputs [get_ports {in_* ref_* scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set sample_outputs [get_ports {out_* scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay {*}$sample_arrival -max 20.0 $sample_inputs
-set_input_delay {*}$sample_arrival -min 0.0 $sample_inputs
-set_output_delay {*}$sample_arrival -max 20.0 $sample_outputs
-set_output_delay {*}$sample_arrival -min 0.0 $sample_outputs
+# Port budgets outside the partition, in ns after the mean clock arrival. Both clocks run at 40 ns,
+# so every data, ring and scan port gets 20 ns outside and the rest of the cycle inside. A scan input
+# gets 30 ns, because the top drives it from a lockup latch that opens at the falling edge, or from
+# its own scan input, whose tester budget is 20 ns.
+set port_budgets {
+    in_*         input   sample  20.0
+    ref_*        input   sample  20.0
+    out_*        output  sample  20.0
+    ring_in_*    input   ring    20.0
+    ring_out_*   output  ring    20.0
+    scan_in[0]   input   sample  30.0
+    scan_in[1]   input   sample  30.0
+    scan_in[2]   input   sample  30.0
+    scan_in[3]   input   sample  30.0
+    scan_in[4]   input   ring    30.0
+    scan_out[0]  output  sample  20.0
+    scan_out[1]  output  sample  20.0
+    scan_out[2]  output  sample  20.0
+    scan_out[3]  output  sample  20.0
+    scan_out[4]  output  ring    20.0
+}
 
-# ring ports
-set ring_inputs [get_ports {ring_in_* scan_in[4]}]
-set ring_outputs [get_ports {ring_out_* scan_out[4]}]
-set_input_delay {*}$ring_arrival -max 20.0 $ring_inputs
-set_input_delay {*}$ring_arrival -min 0.0 $ring_inputs
-set_output_delay {*}$ring_arrival -max 20.0 $ring_outputs
-set_output_delay {*}$ring_arrival -min 0.0 $ring_outputs
+# apply the budgets
+foreach {ports direction clock budget} $port_budgets {
+    set arrival [set ${clock}_arrival]
+    set_${direction}_delay {*}$arrival -max $budget [get_ports $ports]
+    set_${direction}_delay {*}$arrival -min 0.0 [get_ports $ports]
+}
 
 # scan port limits
 # The top's lockup latch (sg13g2_dllrq_1) has D setup and hold tables up to 2.5074 ns, slow corner
