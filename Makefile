@@ -485,6 +485,7 @@ flat-timing:
 	    signoff run signoff/$$level.toml --only parasitics -j 3 --out $(FLAT_DIR)/so_$$level || exit 1; \
 	  fi; \
 	done
+	failed=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  libs="$(flat_libs_slow)"; spef=$(flat_spef_slow); \
 	  if [ $$corner = typ ]; then libs="$(flat_libs_typ)"; spef=$(flat_spef_typ); fi; \
@@ -494,10 +495,13 @@ flat-timing:
 	  FLAT_TOP_NETLIST=$(FLAT_DIR)/$(TOP).v FLAT_PARTITION_NETLIST=$(FLAT_DIR)/$(PARTITION).v \
 	  FLAT_TOP_SPEF=$(FLAT_DIR)/so_$(TOP)/parasitics/$$spef.spef \
 	  FLAT_PARTITION_SPEF=$(FLAT_DIR)/so_$(PARTITION)/parasitics/$$spef.spef \
-	  FLAT_SDC=constraints/$(TOP)/$$mode.sdc FLAT_PARTITION_SDC=constraints/$(PARTITION)/func.sdc \
-	  $(LAYOUT_TOOL) -exit -no_init -threads 8 flow/flat_timing.tcl || exit 1; \
-	done; done
-	FLAT_STEP=table FLAT_DIR=$(FLAT_DIR) $(LAYOUT_TOOL) -exit -no_init flow/flat_timing.tcl
+	  FLAT_SDC=constraints/$(TOP)/$$mode.sdc FLAT_PARTITION_SDC=constraints/$(PARTITION)/$$mode.sdc \
+	  $(LAYOUT_TOOL) -exit -no_init -threads 8 flow/flat_timing.tcl || failed=$$((failed + 1)); \
+	done; done; \
+	FLAT_STEP=table FLAT_DIR=$(FLAT_DIR) FLAT_MODES="$(FLAT_MODES)" \
+	  $(LAYOUT_TOOL) -exit -no_init flow/flat_timing.tcl || failed=$$((failed + 1)); \
+	echo "flat timing: $$failed of $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS)) table) steps failed"; \
+	test $$failed -eq 0
 
 # Partition port context: the loads and driving cells that the routed top gives the partition's ports,
 # written into its constraints and sign-off entries. The top is read as sign-off extracted it, with the

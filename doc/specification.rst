@@ -885,15 +885,14 @@ driving cells, since the top times its own drivers.
      - clock definitions
 
 Flat timing across both levels with extracted parasitics must show each budget in all four placed
-contexts. Flat timing of release run M2 shows every one of the 40 rows met on the routed levels.
-The largest top share of a ``clk`` port is 2.383 ns of 3.6 (``in_data`` at ``u_amp3``), the largest
-partition share 1.706 ns of 3.688 (``out_data`` at ``u_amp3``), and the earliest arrival at a pin is
-0.204 ns after the mean clock or later at the fast corner. Ring shares are under 3.4 ns of 10 ns
-(partition) and 20 ns (top).
-
-Flat, the worst setup slack is +0.071 ns at the slow corner, inside a partition on the path from the
-tap line's slot select into the first partial-sum register of the array, which is the partition's
-own sign-off figure. The worst hold slack is +0.069 ns at the fast corner, on the top's carrier input.
+contexts, in both modes. ``make flat-timing`` times the top with the partition's netlist in each
+placement and sign-off's parasitics of both levels, each mode at the slow, typical and fast corners
+in a session of its own. It reconciles the budgets of each mode from the setup paths at the slow
+corner and the earliest arrivals at the fast corner: 40 rows in mode ``func``, where the scan ports
+carry nothing, and 48 in mode ``shift``. It fails on a budget that is missed, a port bit without a
+timed path or an earliest arrival before the mean clock, and in any session on a negative worst
+setup or hold slack, a session with no timed path, or any slew, capacitance or fanout violator of the
+flat design. No exception is taken. The figures of each run are in its record.
 
 
 Power grid

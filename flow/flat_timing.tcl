@@ -45,11 +45,11 @@ proc read_rows { path } {
   return $rows
 }
 
-# Tabulate the budgets for the documents, from the functional sessions of both corners
+# Tabulate the budgets of each mode, shares from the slow corner and earliest arrivals from the fast one
 # Each port of each placement shows its worst bit. A bit without a timed path counts as a miss.
-if { $step eq "table" } {
+proc budget_rows { mode } {
   set worst {}
-  foreach row [read_rows $out/func_slow/ports.csv] {
+  foreach row [read_rows $::out/${mode}_slow/ports.csv] {
     set key [list [dict get $row port] [dict get $row instance]]
     foreach field { outside_budget inside_budget } {
       dict set worst $key $field [dict get $row $field]
@@ -65,8 +65,11 @@ if { $step eq "table" } {
       }
     }
   }
-  foreach row [read_rows $out/func_fast/ports.csv] {
+  foreach row [read_rows $::out/${mode}_fast/ports.csv] {
     set key [list [dict get $row port] [dict get $row instance]]
+    if { ![dict exists $worst $key] } {
+      error "${mode}_fast has port $key, which ${mode}_slow lacks"
+    }
     foreach field { earliest hold_slack } {
       set value [dict get $row $field]
       if { $value eq "" } {
@@ -78,18 +81,15 @@ if { $step eq "table" } {
       }
     }
   }
-
-  # Write the fragment: a short legend, then a simple table grouped by port
-  set widths { 20 11 16 16 10 10 10 8 }
-  set format [join [lmap width $widths { string cat %- $width s }] " "]
-  set rule [join [lmap width $widths { string repeat = $width }] " "]
-  set ports {}
-  foreach key [dict keys $worst] {
-    if { [lindex $key 0] ni $ports } {
-      lappend ports [lindex $key 0]
+  dict for { key entry } $worst {
+    if { ![dict exists $entry earliest] && ![dict exists $entry untimed] } {
+      error "${mode}_slow has port $key, which ${mode}_fast lacks"
     }
   }
-  set misses 0
+  return $worst
+}
+
+if { $step eq "table" } {
   set target [open $out/budgets.rst w]
   puts $target "Shares are in ns after the mean clock arrival at the registers of the placement, for the worst"
   puts $target "bit of each port, and each stands beside its budget. They come from setup paths at the slow corner."
@@ -98,48 +98,71 @@ if { $step eq "table" } {
   puts $target "worst paths through the port. The top share of a ring port runs to or from the neighbouring node,"
   puts $target "so between partitions it holds that placement's share as well. The wire that crosses the pin is"
   puts $target "shared between the levels in proportion to its Elmore delays."
-  puts $target ""
-  puts $target $rule
-  puts $target [string trimright [format $format Port Placement "Top share" "Partition share" Earliest Setup Hold Result]]
-  puts $target $rule
-  set by_port [list apply { { ports first second } {
-    expr { [lsearch $ports [lindex $first 0]] - [lsearch $ports [lindex $second 0]] }
-  } } $ports]
-  foreach key [lsort -command $by_port [lsort -index 1 [dict keys $worst]]] {
-    set entry [dict get $worst $key]
-    lassign $key port instance
-    set result met
-    if { [dict exists $entry untimed] } {
-      set result untimed
-    } elseif { [dict get $entry outside] > [dict get $entry outside_budget]
-            || [dict get $entry inside] > [dict get $entry inside_budget]
-            || [dict get $entry earliest] < 0 } {
-      set result missed
-    }
-    if { $result ne "met" } {
-      incr misses
-    }
-    set cells [list "``$port``" "``$instance``"]
-    foreach { share budget } { outside outside_budget inside inside_budget } {
-      if { [dict exists $entry $share] } {
-        lappend cells [format "%.3f / %.3f" [dict get $entry $share] [dict get $entry $budget]]
-      } else {
-        lappend cells none
+  set widths { 20 11 16 16 10 10 10 8 }
+  set format [join [lmap width $widths { string cat %- $width s }] " "]
+  set rule [join [lmap width $widths { string repeat = $width }] " "]
+  set misses 0
+  set total 0
+  foreach mode $::env(FLAT_MODES) {
+    set worst [budget_rows $mode]
+
+    # Write one table a mode, grouped by port
+    set ports {}
+    foreach key [dict keys $worst] {
+      if { [lindex $key 0] ni $ports } {
+        lappend ports [lindex $key 0]
       }
     }
-    foreach field { earliest setup_slack hold_slack } {
-      if { [dict exists $entry $field] } {
-        lappend cells [format %.3f [dict get $entry $field]]
-      } else {
-        lappend cells none
+    puts $target ""
+    puts $target "Mode ``$mode``:"
+    puts $target ""
+    puts $target $rule
+    puts $target [string trimright [format $format Port Placement "Top share" "Partition share" Earliest Setup Hold Result]]
+    puts $target $rule
+    set by_port [list apply { { ports first second } {
+      expr { [lsearch $ports [lindex $first 0]] - [lsearch $ports [lindex $second 0]] }
+    } } $ports]
+    set mode_misses 0
+    foreach key [lsort -command $by_port [lsort -index 1 [dict keys $worst]]] {
+      set entry [dict get $worst $key]
+      lassign $key port instance
+      set result met
+      if { [dict exists $entry untimed] } {
+        set result untimed
+      } elseif { [dict get $entry outside] > [dict get $entry outside_budget]
+              || [dict get $entry inside] > [dict get $entry inside_budget]
+              || [dict get $entry earliest] < 0 } {
+        set result missed
       }
+      if { $result ne "met" } {
+        incr mode_misses
+        puts "Budget $result in mode $mode: $port at $instance"
+      }
+      set cells [list "``$port``" "``$instance``"]
+      foreach { share budget } { outside outside_budget inside inside_budget } {
+        if { [dict exists $entry $share] } {
+          lappend cells [format "%.3f / %.3f" [dict get $entry $share] [dict get $entry $budget]]
+        } else {
+          lappend cells none
+        }
+      }
+      foreach field { earliest setup_slack hold_slack } {
+        if { [dict exists $entry $field] } {
+          lappend cells [format %.3f [dict get $entry $field]]
+        } else {
+          lappend cells none
+        }
+      }
+      lappend cells $result
+      puts $target [string trimright [format $format {*}$cells]]
     }
-    lappend cells $result
-    puts $target [string trimright [format $format {*}$cells]]
+    puts $target $rule
+    puts "Budgets in mode $mode: [dict size $worst] ports, $mode_misses not met"
+    incr misses $mode_misses
+    incr total [dict size $worst]
   }
-  puts $target $rule
   close $target
-  puts "Budget table written: $out/budgets.rst, [dict size $worst] ports, $misses not met"
+  puts "Budget table written: $out/budgets.rst, $total ports, $misses not met"
   if { $misses > 0 } {
     exit 1
   }
@@ -151,6 +174,7 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set partitions $::env(FLAT_PARTITIONS)
 set session $out/${mode}_$corner
+file delete -force $session
 file mkdir $session
 set started [clock milliseconds]
 
@@ -420,6 +444,16 @@ proc path_figures { json } {
   foreach { all arrival } [regexp -all -inline {"arrival": ([-0-9.e+]+)} $target] {
     set capture [expr { $arrival * 1e9 }]
   }
+
+  # Count a lockup latch's capture from the end of the cycle, like a flop's
+  # The top's lockup latches open at the falling edge and may borrow up to the rising edge that
+  # closes them, so their share runs to that edge. The report counts the capture from the falling edge.
+  if { [regexp {"type": "latch_check"} $json] } {
+    if { ![regexp {"target_clock": "([^"]*)"} $json -> clock] || ![regexp {"target_clock_edge": "fall"} $json] } {
+      error "a latch check that does not open on a falling edge: [dict get $figures endpoint]"
+    }
+    set capture [expr { $capture - [lindex [[get_clocks $clock] waveform] 1] * 1e9 }]
+  }
   dict set figures capture $capture
   return $figures
 }
@@ -482,12 +516,12 @@ proc pin_split { instance port side } {
   return $figures
 }
 
-# Reconcile the partition port budgets in functional mode
+# Reconcile the partition port budgets of the mode, from the partition's constraints of that mode
 # Each share counts from the mean clock arrival at the partition's registers. The outside share of an
 # input runs from that mean to the pin, and the inside share from the pin to the register, less the
 # capture clock's lead over the mean. Outputs are the mirror image. Setup uncertainty belongs to
 # neither share, and the common clock path's credit is left out.
-if { $mode eq "func" } {
+if { [info exists ::env(FLAT_PARTITION_SDC)] } {
   set source [open $::env(FLAT_PARTITION_SDC)]
   set constraints [read $source]
   close $source
@@ -564,3 +598,35 @@ set figures [string map { "\n" ", " } [string trim [read $summary]]]
 close $summary
 puts "Flat timing, mode $mode, corner $corner: $figures"
 puts [format "Loaded in %.1f s, done in %.1f s" $loaded [expr { ([clock milliseconds] - $started) / 1000.0 }]]
+
+# Judge the session: no negative setup or hold slack, and no slew, capacitance or fanout violator
+# A check with no timed path is a miss too, since the timer then reports an infinite slack.
+set misses {}
+foreach { side check } { max setup min hold } {
+  set worst [sta::worst_slack -$side]
+  if { $worst > 1e20 } {
+    lappend misses "no $check path was timed"
+  } elseif { $worst < 0 } {
+    lappend misses [format "worst %s slack %.3f ns" $check $worst]
+  }
+}
+foreach { kind count } [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+                          fanout [sta::max_fanout_violation_count]] {
+  if { $count > 0 } {
+    lappend misses "$count max $kind violators (electrical.txt)"
+  }
+}
+set verdict [open $session/verdict.txt w]
+if { [llength $misses] == 0 } {
+  puts $verdict "met"
+  puts "Flat timing, mode $mode, corner $corner: met"
+} else {
+  foreach miss $misses {
+    puts $verdict "missed: $miss"
+    puts "Flat timing, mode $mode, corner $corner: missed, $miss"
+  }
+}
+close $verdict
+if { [llength $misses] > 0 } {
+  exit 1
+}
