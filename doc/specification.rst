@@ -1279,7 +1279,8 @@ level's database as a grounded shape, extracts with and without it at the slow a
 compares the worst 100 setup and hold paths of each mode, the clock arrivals and the slews. Grounded
 fill adds more capacitance than floating fill, so this is a bound. The extraction takes the cut
 resistances of the technology LEF through ``flow/extraction_resistances.tcl``, as every extraction
-of the flow does.
+of the flow does. The step fails when, in either mode, the worst setup slack with fill at the slow
+corner or the worst hold slack with fill at the slow or the fast corner is negative.
 
 On the partition, the bound with the fill of run F4 is:
 

@@ -9,6 +9,11 @@ FILL_LEVELS = $(PARTITION) $(TOP)
 FILL_CORNERS = slow fast
 FILL_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
+# Corners whose slack with fill must not be negative: timing holds at the slow corner, and hold also
+# at the fast one
+FILL_SETUP_CORNERS = slow
+FILL_HOLD_CORNERS = slow fast
+
 # Extraction runs in OpenROAD on the DEF, as sign-off's does. The layout tool's own extraction gave
 # 3.9% more wire capacitance than sign-off's on the partition, and 71 ps less setup slack.
 FILL_THREADS ?= 3
@@ -62,7 +67,8 @@ fill-parasitics-$(1): $(call fill_rects,$(1))
 	python3 flow/fill_parasitics.py --work $(FILL_PARASITICS_DIR)/$(1) --level $(1) \
 	  --modes "$(FLAT_MODES)" --corners "$(FILL_CORNERS)" --signoff $(FILL_SIGNOFF_DIR)/$(1)/report.json \
 	  --signoff-corners "$(foreach corner,$(FILL_CORNERS),$(corner)=$(flat_spef_$(corner)))" \
-	  --partitions "$(call fill_partitions,$(1))" --output $(FILL_PARASITICS_DIR)/$(1)/comparison.txt
+	  --partitions "$(call fill_partitions,$(1))" --setup-corners "$(FILL_SETUP_CORNERS)" \
+	  --hold-corners "$(FILL_HOLD_CORNERS)" --output $(FILL_PARASITICS_DIR)/$(1)/comparison.txt
 endef
 $(foreach level,$(FILL_LEVELS),$(eval $(call fill_parasitics_rules,$(level))))
 

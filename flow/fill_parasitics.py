@@ -231,10 +231,16 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off's report.json of the level")
     parser.add_argument("--signoff-corners", required=True, help="CORNER=SIGNOFF_CORNER pairs")
     parser.add_argument("--partitions", default="")
+    parser.add_argument("--setup-corners", required=True, help="corners whose setup slack with fill is judged")
+    parser.add_argument("--hold-corners", required=True, help="corners whose hold slack with fill is judged")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
     modes = arguments.modes.split()
     corners = arguments.corners.split()
+    judged = {"setup": arguments.setup_corners.split(), "hold": arguments.hold_corners.split()}
+    for kind, names in judged.items():
+        if not names or not set(names) <= set(corners):
+            raise InputError(f"{kind} is judged at {names}, which the timed corners {corners} do not cover")
 
     # Read sign-off's figures
     signoff_corners = dict(pair.split("=", 1) for pair in arguments.signoff_corners.split())
@@ -248,6 +254,7 @@ def main():
     text = [f"Timing of {arguments.level} with and without metal fill", ""]
     text += parasitics_section(arguments.work, corners)
     summaries = []
+    misses = []
     for mode in modes:
         for corner in corners:
             print(f"Reading {mode} {corner}")
@@ -270,6 +277,10 @@ def main():
                        f"no fill against sign-off: setup {worst_before['setup'] - signoff['setup']:+.4f}, "
                        f"hold {worst_before['hold'] - signoff['hold']:+.4f}")
             summaries.append(summary)
+            for kind in ("setup", "hold"):
+                if corner in judged[kind] and worst_after[kind] < 0:
+                    misses.append(f"{mode} {corner}: {kind} slack with fill {worst_after[kind]:+.4f} ns, "
+                                  f"{-worst_after[kind]:.4f} ns short of zero")
             text += ["", "", f"== Mode {mode}, corner {corner}", "", summary, ""]
             text.append(f"Sign-off's worst slack: setup {signoff['setup']:.4f}, hold {signoff['hold']:.4f} ns.")
             for kind in ("setup", "hold"):
@@ -280,18 +291,30 @@ def main():
             text.append("")
             text.append(slew_line(before["slews"], after["slews"]))
 
-    # Put the summary lines first
-    text = text[:2] + ["Worst slack in ns, without -> with fill:", ""] + summaries + [""] + text[2:]
+    # Judge the slack with fill at the given corners
+    scope = (f"setup at {', '.join(judged['setup'])}, hold at {', '.join(judged['hold'])}, "
+             f"modes {', '.join(modes)}")
+    if misses:
+        verdict = [f"FAIL: the margins do not cover the fill ({scope})"] + [f"FAIL: {miss}" for miss in misses]
+    else:
+        verdict = [f"PASS: no negative slack with fill ({scope})"]
+
+    # Put the summary lines and the verdict first
+    text = (text[:2] + ["Worst slack in ns, without -> with fill:", ""] + summaries + [""] + verdict + [""]
+            + text[2:])
     with open(arguments.output, "w") as target:
         target.write("\n".join(text) + "\n")
     for summary in summaries:
         print(summary)
     print(f"Comparison written: {arguments.output}")
+    for line in verdict:
+        print(line)
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":
     try:
-        main()
+        sys.exit(main())
     except InputError as error:
         print(f"fill comparison failed: {error}", file=sys.stderr)
         sys.exit(1)
