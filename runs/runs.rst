@@ -505,3 +505,14 @@ does not reach are marked n/r.
      - 0, density rules included (TM2.c pending)
      - 456,162 um2 (partition cells)
      - layout-1
+   * - J1
+     - 9f9ce7f on the layout of 2da8d53, and a scratch top
+     - amp_model, scratch top
+     - audit of the own checks; the fill's timing bound now fails on a negative slack, passed on the partition and on a scratch top whose detailed route started 3 tracks over, failed on copies of the constraints with a tightened clock
+     - +0.300 (partition), +0.978 (scratch top), sign-off; with fill +0.181, +0.844
+     - 0.00
+     - +0.135, +0.115 (fast); with fill +0.139, +0.128
+     - 0 (partition); scratch top 3
+     - n/r
+     - n/r
+     - checks-1
