@@ -516,3 +516,14 @@ does not reach are marked n/r.
      - n/r
      - n/r
      - checks-1
+   * - H1
+     - 987232d on the layout of main, and a scratch top
+     - both, flat
+     - flat timing that fails on negative slack, missing paths, electrical violators and missed budgets of both modes; first pass missed the shift budget of ``scan_in`` (the top's lockup latch and tester pin), which became 30 ns; second pass met every session and 88 of 88 rows, on a scratch top whose detailed route started 3 tracks over; each judgement failed on a bad input
+     - +0.299 (flat, func); +1.167 (shift)
+     - 0.00
+     - +0.115 (flat, fast)
+     - scratch top 3
+     - n/r
+     - n/r
+     - flat-timing-3

@@ -75,6 +75,9 @@ Figures of main (local runs, not a release run):
 | partition sign-off, whole (not `--release`), Release 1.3's core | **SIGNOFF PASS**, 30 checks (`rebuilt` passed again after the views were renewed); setup +0.300 ns, hold +0.135 ns, 456,162 um2 of cells, 29.91 mW | V2, [runs/layout-1.rst](runs/layout-1.rst) |
 | partition density DRC (`make density-amp_model`) | every rule passes but the pending TopMetal2 row | V2 |
 | top layout | stops before detailed routing: the global route ends one to five tracks over its derated capacity at the hub's north-west corner or beside `u_amp1`'s north-west corner, with either partition | V1, V2 |
+| partition sign-off with the release bars, scan inputs at 30 ns in mode `shift` | **SIGNOFF PASS**, 31 checks; setup +0.300 ns, hold +0.135 ns | H1, [runs/flat-timing-3.rst](runs/flat-timing-3.rst) |
+| flat timing, both modes at three corners, on main's design with the top routed past the congestion limit in a scratch build (not a layout that main builds) | every session met (flat setup +0.299 ns, hold +0.115 ns, no slew, capacitance or fanout violator), 40 of 40 `func` and 48 of 48 `shift` budget rows | H1 |
+| the project's own checks, audited for figures written without a verdict | only the fill's timing bound was such a check; it now fails on a negative slack with fill | J1, [runs/checks-1.rst](runs/checks-1.rst) |
 
 What stays open for Release 2.0:
 
@@ -82,7 +85,9 @@ What stays open for Release 2.0:
   small changes (the hub's north-west corner, the horizontal channel's west mouth beside `u_amp1`),
   while the router reports free tracks there. Release 1.3's top, with the same floorplan, ended with
   none. Detailed routing starts only from none, so the top has no routed layout, no sign-off run and
-  no hand-off views, and `make signoff` stops at the top's detailed route;
+  no hand-off views, and `make signoff` stops at the top's detailed route. In the scratch build of run
+  H1, with that limit raised, the detailed router ended with no violation from the global route 3
+  tracks over;
 - the die-area goal of 5,560,000 um2 (`signoff/mimetite.toml`) is missed with the die of Release 1.3,
   6,175,180 um2, after the three attempts above, and stands in `signoff/pending`;
 - the top's rows of the committed record `runs/signoff.csv` and its committed views in
@@ -91,8 +96,10 @@ What stays open for Release 2.0:
 - the partition's placed cells stand at 57.4% of its core, not the 56% that the outline should follow
   from. Holding them at 56% needs an outline about 3% larger, or fill that reaches the density
   minimums with a smaller margin;
-- power on the sustained workload, the latencies, throughput and flat timing of Release 2.0 are not
-  measured yet;
+- flat timing stands in `signoff/pending` under `flat-timing`: main's top has no routed layout, so
+  `make flat-timing` has nothing of main to time. Run H1 timed main's design with the top routed past
+  the congestion limit in a scratch build, and met;
+- power on the sustained workload, the latencies and throughput of Release 2.0 are not measured yet;
 - a change of `align_delay` in traffic leaves one set trainable whose older tap comes from before the
   change, so one sweep applies a wrong step (design review G6), as the specified model does;
 - the top bench reports its verdict by a `BENCH FAIL` line, which sign-off reads, but a direct
@@ -474,7 +481,10 @@ congestion-LEVEL`, which draws the global route's congestion. `make signoff RELE
 rebuilds every level from a clean checkout to its filled GDS, runs the sign-off command with its
 release bars (the top's DRC with the kit's density rules over the whole block), the project's own
 checks, flat timing, the hand-off and the run's path and clock records (`build/records/`), and then
-measures the fill's effect on timing and the density of each layer. `make four-state-netlist` runs
+measures the fill's effect on timing and the density of each layer. Flat timing fails on a negative
+setup or hold slack in any mode and corner, on any slew, capacitance or fanout violator of the flat
+design, and on a partition port budget missed in either mode (specification, section Partition port
+budgets), and the fill's timing bound fails on a negative slack with fill. `make four-state-netlist` runs
 the four-state benches on both levels' final netlists with their data inputs at zero. It is outside
 `make signoff` and fails on the top (run X1). `make density-amp_model` runs the sign-off's DRC with
 the kit's density rules on the filled partition alone. `make fill-LEVEL`, `make fill-parasitics`,
