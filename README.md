@@ -26,10 +26,13 @@ section gives them.
 **Clip flags in the base design.** The four flags are ordinary registers of the top's RTL, so the
 flow's scan swap and stitch put them on the top's `clk` chains like every other flop (specification,
 section Release 1.2: clip flags), which closes Release 1.2's open item. The top's bench runs the
-`clip_flag` test inside its `delay_fill` run. The clip flag ECO (`eco/` and its configuration and make
-rules) applied only to the routed database of Release 1.1 and is retired: `make fill-mimetite` fills
-the top itself, `signoff/mimetite.toml` reads `build/mimetite/filled.gds` with the kit's density
-rules (`[decks] density = true`), and the hand-off takes the top's filled GDS.
+`clip_flag` test inside its `delay_fill` run. The clip flag ECO applied only to the routed database
+of Release 1.1 and is retired from main's build: `make fill-mimetite` fills the top itself,
+`signoff/mimetite.toml` reads `build/mimetite/filled.gds` with the kit's density rules (`[decks]
+density = true`), and the hand-off takes the top's filled GDS. The ECO's scripts and patch stay in
+`eco/`, outside main's build and CI. They run at commit 059bcb9 (Release 1.3), whose Makefile
+includes `eco/eco.mk` and whose `make signoff` applies them, with the ECO's configuration and views of
+that commit.
 
 **Fixes from the review of Release 1.3** (run F4, [runs/fill-3.rst](runs/fill-3.rst)). The flow's
 extraction takes Via3's 20 ohm from the technology LEF's live line instead of 0.68 ohm from a comment,
