@@ -106,7 +106,12 @@ What stays open for Release 2.0:
 - a change of `align_delay` in traffic leaves one set trainable whose older tap comes from before the
   change, so one sweep applies a wrong step (design review G6), as the specified model does;
 - the top bench reports its verdict by a `BENCH FAIL` line, which sign-off reads, but a direct
-  simulator run of it exits 0 even when it fails (unchanged since Release 1.1).
+  simulator run of it exits 0 even when it fails (unchanged since Release 1.1);
+- three own figures have no verdict (run J1): the offset between the levels' clocks with the fill's
+  parasitics, which the specification asks for again with fill and which no target writes (about
+  +11 ps on the scratch top of run H1); the fill comparison's own distance from sign-off's timing and
+  the drivers its parasitics leave out; and the `scan_en` slacks behind the hand-off's tester rule,
+  for which the specification gives no limit.
 
 ## Rebuilding a release
 
