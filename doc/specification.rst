@@ -1312,9 +1312,9 @@ On the partition, the bound with the fill of run F4 is:
      - +8.6
 
 Fill delays the top's clocks and the partitions' clocks by different amounts, and the difference
-moves their offset at the partitions' boundary, which the clock balance holds within 0.05 ns. Check
-that offset again in flat timing with fill (``make flat-timing-fill``) after any change of the
-keep-outs.
+moves their offset at the partitions' boundary, which the clock balance holds within 0.05 ns.
+``make flat-timing-fill`` therefore runs the clock report's flat sessions on the fill's parasitics
+too, and fails an offset beyond 0.05 ns there as it does without fill.
 
 Later ECOs
 ----------

@@ -73,7 +73,8 @@ endef
 $(foreach level,$(FILL_LEVELS),$(eval $(call fill_parasitics_rules,$(level))))
 
 # Flat timing across both levels with the fill's parasitics, which make fill-parasitics extracts at
-# the slow and fast corners
+# the slow and fast corners, then the clock report's flat sessions on them, which hold the offset
+# between the levels' clocks within its tolerance with fill too
 FILL_FLAT_DIR = $(BUILD)/flat_fill
 .PHONY: flat-timing-fill
 flat-timing-fill:
@@ -87,3 +88,5 @@ flat-timing-fill:
 	  done; \
 	done
 	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FILL_FLAT_DIR) FLAT_PARASITICS=given FLAT_CORNERS="$(FILL_CORNERS)"
+	$(MAKE) --no-print-directory clock-report CLOCK_LEVELS=flat CLOCK_CORNERS="$(FILL_CORNERS)" FLAT_DIR=$(FILL_FLAT_DIR) \
+	  RECORDS_SIGNOFF=$(FILL_FLAT_DIR) CLOCK_SPEF_PREFIX=so_ CLOCK_REPORT_DIR=$(RECORDS_DIR)/clocks_fill

@@ -157,11 +157,48 @@ Table steps read edited copies of the second pass's ``ports.csv`` files.
 The same table steps on the unedited copies exited 0. The make rule's count was seen on the first
 pass above, whose failed table step made ``make flat-timing`` fail after all six sessions had run.
 
+With fill
+=========
+
+Run J1 found that the offset between the levels' clocks with the fill's parasitics, which the
+specification asks to check again with fill, was written by no target. ``make flat-timing-fill`` now
+runs the clock report's flat sessions on the fill's parasitics after flat timing, with the report's
+own tolerance of 0.05 ns. On the scratch build, with the fill parasitics of run J1 (the fill stage's
+own extraction with the fill tied to ground, a bound), against flat timing on sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without fill
+     - With fill
+   * - ``clk`` offset, top's boundary registers less the partitions' registers, slow (ns)
+     - -0.042
+     - -0.048
+   * - ``clk`` offset, fast (ns)
+     - +0.013
+     - +0.011
+   * - ``ring_clk`` offset, slow and fast (ns)
+     - -0.025, -0.013
+     - -0.018, -0.011
+   * - flat setup WNS, ``func`` and ``shift``, slow (ns)
+     - +0.299, +1.167
+     - +0.181, +0.954
+   * - flat hold WNS, fast (ns)
+     - +0.115
+     - +0.130
+
+``make flat-timing-fill`` met its four sessions and 88 of 88 budget rows, and both clock report
+sessions passed, in 55 seconds. The ``clk`` offset at the slow corner stands 2 ps inside its
+tolerance with fill. With the tolerance lowered to 0.045 ns in a scratch copy of the clock report,
+the session with fill failed (``FAIL clk: the top's 300 boundary registers arrive -0.048 ns after the
+partitions' registers, within 0.045 ns``, ``clock report: 1 of 2 sessions failed``) and the one
+without fill passed.
+
 Not run
 =======
 
 * Flat timing on a layout that main builds, since main's top does not route within the limit. Flat
   timing stands in ``signoff/pending`` for that reason.
-* ``make flat-timing-fill``, which runs the same judgements with the fill's parasitics.
 * A latch check that opens on a rising edge, which stops the session by design. The design has none,
   so that branch was not run.

@@ -25,7 +25,8 @@ clock_db_amp_model ?= $(call results_dir,amp_model)/6_final.odb
 clock_db_mimetite ?= $(call results_dir,mimetite)/6_final.odb
 clock_sdc_amp_model ?= constraints/amp_model/func.sdc
 clock_sdc_mimetite ?= constraints/mimetite/func.sdc
-clock_spef = $(RECORDS_SIGNOFF)/$(1)/parasitics/$(flat_spef_$(2)).spef
+CLOCK_SPEF_PREFIX ?=
+clock_spef = $(RECORDS_SIGNOFF)/$(CLOCK_SPEF_PREFIX)$(1)/parasitics/$(flat_spef_$(2)).spef
 clock_libs = $(flat_libs_$(2)) $(if $(filter $(1),$(TOP)),$(TOP_VIEWS_DIR)/$(PARTITION)_$(2).lib)
 clock_inputs_amp_model = CLOCK_DB=$(clock_db_amp_model) CLOCK_SPEF=$(call clock_spef,amp_model,$(1)) \
 	CLOCK_SDC="$(clock_sdc_amp_model)"

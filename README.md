@@ -107,11 +107,9 @@ What stays open for Release 2.0:
   change, so one sweep applies a wrong step (design review G6), as the specified model does;
 - the top bench reports its verdict by a `BENCH FAIL` line, which sign-off reads, but a direct
   simulator run of it exits 0 even when it fails (unchanged since Release 1.1);
-- three own figures have no verdict (run J1): the offset between the levels' clocks with the fill's
-  parasitics, which the specification asks for again with fill and which no target writes (about
-  +11 ps on the scratch top of run H1); the fill comparison's own distance from sign-off's timing and
-  the drivers its parasitics leave out; and the `scan_en` slacks behind the hand-off's tester rule,
-  for which the specification gives no limit.
+- two own figures have no verdict, because the specification gives them no limit (run J1): the fill
+  comparison's own distance from sign-off's timing with the drivers its parasitics leave out, and the
+  `scan_en` slacks behind the hand-off's tester rule.
 
 ## Rebuilding a release
 
@@ -492,7 +490,9 @@ checks, flat timing, the hand-off and the run's path and clock records (`build/r
 measures the fill's effect on timing and the density of each layer. Flat timing fails on a negative
 setup or hold slack in any mode and corner, on any slew, capacitance or fanout violator of the flat
 design, and on a partition port budget missed in either mode (specification, section Partition port
-budgets), and the fill's timing bound fails on a negative slack with fill. `make four-state-netlist` runs
+budgets). The fill's timing bound fails on a negative slack with fill, and `make flat-timing-fill`
+runs flat timing and the clock report's flat sessions on the fill's parasitics with the same
+verdicts. `make four-state-netlist` runs
 the four-state benches on both levels' final netlists with their data inputs at zero. It is outside
 `make signoff` and fails on the top (run X1). `make density-amp_model` runs the sign-off's DRC with
 the kit's density rules on the filled partition alone. `make fill-LEVEL`, `make fill-parasitics`,
